@@ -168,7 +168,7 @@ The slice counts ticks in a 10-bit time. A slot records the time of its first co
 
 After every rollback the job's retry timer runs. When it has run for the job's timeout in ticks, and no contribution at PSN F with epoch E has been accepted since the rollback, the NACK for E and F is queued again with cause retry and the timer restarts. The timer stops when such a contribution is accepted, and when the job is written.
 
-The NACK of a rollback is sent only after the rollback's slots are invalid. The time from the acceptance of the last beat of the contribution that causes a rollback to the first flit of its NACK on the slice link therefore bounds the clear time. That bound must stay within ``SLOTS``/4 cycles (256 at 1,024 slots) for a rollback over a full window while arrivals continue at one beat a cycle.
+The NACK of a rollback is sent only after the rollback's slots are invalid. The time from the acceptance of the last beat of the contribution that causes a rollback to the first flit of its NACK on the slice link therefore bounds the clear time. That bound must stay within ``SLOTS``/4 cycles (192 at 768 slots) for a rollback over a full window (W = 512) while arrivals continue at one beat a cycle.
 
 A rollback cancels every contribution of its job whose slot lies in the invalidated range and whose slot read came before the clear. Under the sender rule above, such a contribution carries an older epoch and a PSN at or above the new floor, so its verdict is drop-stale, exactly as the rules give.
 
@@ -235,10 +235,10 @@ Job entry:
      - rank base + fan-in at most 256
    * - 28:18
      - slot base
-     - a multiple of W, slot base + W at most ``SLOTS``
+     - a multiple of W, slot base + W at most ``SLOTS``, which is 768
    * - 32:29
      - window, log2 W
-     - 0 to 10
+     - 0 to 9
    * - 42:33
      - timeout in ticks
      - 1 to 1,023
