@@ -1,0 +1,307 @@
+// Arrival pipeline from the rank compare to the commit of a contribution. The rank
+// word is compared in the cycle after its read and the slot word merged in the next,
+// and no table is written before the beat with in_last. Only one contribution is ever
+// between its reads and its commit, so neither table needs a bypass. A rollback of the
+// job that lands after the compare makes the commit apply the stale rule again.
+module are_merge
+  import are_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+
+  // framing
+  input logic start_now,
+  input logic end_now,
+  input logic bad_now,
+  input logic [JOB_W-1:0] header_job,
+
+  // checked header
+  input logic [JOB_W-1:0] parsed_job,
+  input logic [EPOCH_W-1:0] parsed_epoch,
+  input logic [PSN_W-1:0] parsed_psn,
+  input logic [PSN_W-1:0] parsed_psn_next,
+  input logic [FAN_IN_W-1:0] parsed_fan_in,
+  input logic parsed_single,
+  input logic parsed_fields_ok,
+
+  // job state
+  input logic [EPOCH_W-1:0] job_epoch [JOBS],
+  input logic [PSN_W-1:0] job_floor [JOBS],
+  input logic [PSN_W-1:0] job_oldest [JOBS],
+  input logic update_valid,
+  input logic [JOB_W-1:0] update_job,
+  input logic [EPOCH_W-1:0] update_epoch,
+  input logic [PSN_W-1:0] update_floor,
+  input logic update_floor_is_psn,
+  input logic [PSN_W-1:0] update_psn,
+  input logic jt_load,
+  input logic [JOB_W-1:0] jt_load_index,
+  input logic [TIME_W-1:0] time_now,
+
+  // table reads
+  input rank_word_t rank_read,
+  input slot_word_t slot_read,
+  input logic slot_valid_read,
+
+  output logic active,
+
+  // commit
+  output logic commit,
+  output logic [3:0] verdict_code,
+  output logic rank_write,
+  output rank_word_t rank_write_word,
+  output logic slot_write,
+  output slot_word_t slot_write_word,
+  output logic valid_write,
+  output logic valid_value,
+  output logic oldest_advance,
+  output logic [PSN_W-1:0] oldest_next,
+  output logic retry_stop,
+  output logic rollback_request,
+  output logic [PSN_W-1:0] rollback_psn,
+  output logic [1:0] rollback_cause
+);
+
+  // arrival context
+  logic compare_now;
+  logic merge_now;
+  logic [EPOCH_W-1:0] current_epoch;
+  logic [PSN_W-1:0] current_floor;
+  logic [PSN_W-1:0] oldest;
+  logic rolled_back;
+  logic cancelled;
+  logic job_rewritten;
+  logic update_hits;
+  logic cancel_on_update;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b0;
+      compare_now <= 1'b0;
+      merge_now <= 1'b0;
+    end else begin
+      compare_now <= start_now;
+      merge_now <= compare_now;
+      if (start_now) begin
+        active <= 1'b1;
+      end else if (end_now || bad_now) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // The stale rule under the new epoch and floor, worked out as the rollback updates
+  // them. The new floor is the request's PSN or the old floor, so both compares run
+  // ahead of that choice and the commit only reads a register.
+  assign update_hits = active && update_valid && update_job == parsed_job;
+  assign cancel_on_update = (parsed_epoch != current_epoch + 1'b1)
+                            && (update_floor_is_psn ? parsed_psn >= update_psn : parsed_psn >= current_floor);
+
+  // epoch and floor follow every rollback of the job
+  always_ff @(posedge clk) begin
+    if (start_now) begin
+      if (update_valid && update_job == header_job) begin
+        current_epoch <= update_epoch;
+        current_floor <= update_floor;
+      end else begin
+        current_epoch <= job_epoch[header_job];
+        current_floor <= job_floor[header_job];
+      end
+      oldest <= job_oldest[header_job];
+      rolled_back <= 1'b0;
+      cancelled <= 1'b0;
+      job_rewritten <= 1'b0;
+    end else if (active) begin
+      if (update_hits) begin
+        current_epoch <= update_epoch;
+        current_floor <= update_floor;
+        rolled_back <= 1'b1;
+        cancelled <= cancel_on_update;
+      end
+      if (jt_load && jt_load_index == parsed_job) begin
+        job_rewritten <= 1'b1;
+      end
+    end
+  end
+
+  // rank compare
+  logic rebase;
+  logic expected_below_floor;
+  logic use_floor;
+  logic [PSN_W-1:0] expected_rebased;
+  logic psn_below_expected;
+  logic psn_equal_expected;
+  logic psn_below_floor;
+  logic psn_equal_floor;
+
+  assign rebase = (rank_read.epoch != current_epoch);
+  assign expected_below_floor = (rank_read.expected < current_floor);
+  assign use_floor = rebase && !expected_below_floor;
+  assign psn_below_expected = (parsed_psn < rank_read.expected);
+  assign psn_equal_expected = (parsed_psn == rank_read.expected);
+  assign psn_below_floor = (parsed_psn < current_floor);
+  assign psn_equal_floor = (parsed_psn == current_floor);
+  assign expected_rebased = use_floor ? current_floor : rank_read.expected;
+
+  logic compared_rank_valid;
+  logic compared_pending;
+  logic [PSN_W-1:0] compared_expected;
+  logic compared_below;
+  logic compared_equal;
+  logic compared_stale;
+  logic compared_at_floor;
+
+  // used by the merge in the next cycle only
+  always_ff @(posedge clk) begin
+    compared_rank_valid <= rank_read.valid;
+    compared_pending <= rank_read.pending;
+    compared_expected <= expected_rebased;
+    compared_below <= use_floor ? psn_below_floor : psn_below_expected;
+    compared_equal <= use_floor ? psn_equal_floor : psn_equal_expected;
+    compared_stale <= (parsed_epoch != current_epoch) && !psn_below_floor;
+    compared_at_floor <= psn_equal_floor;
+  end
+
+  // slot merge
+  logic checks_ok;
+  logic slot_busy;
+  logic [FAN_IN_W-1:0] count_next;
+  logic slot_full;
+  logic [3:0] merged_code;
+  logic merged_rank_write;
+  rank_word_t merged_rank_word;
+  logic merged_slot_write;
+  slot_word_t merged_slot_word;
+  logic merged_valid_write;
+  logic merged_valid_value;
+  logic merged_advance;
+  logic merged_accept;
+  logic merged_request;
+  logic [PSN_W-1:0] merged_request_psn;
+  logic [1:0] merged_request_cause;
+
+  assign checks_ok = parsed_fields_ok && compared_rank_valid;
+  assign slot_busy = slot_valid_read && (slot_read.psn != parsed_psn);
+  assign count_next = slot_read.count + 1'b1;
+  assign slot_full = (count_next == parsed_fan_in);
+
+  always_comb begin
+    merged_code = VERDICT_DROP_ERROR;
+    merged_rank_write = checks_ok;
+    merged_rank_word.valid = 1'b1;
+    merged_rank_word.pending = compared_pending;
+    merged_rank_word.epoch = current_epoch;
+    merged_rank_word.expected = compared_expected;
+    merged_slot_write = 1'b0;
+    merged_slot_word = slot_read;
+    merged_valid_write = 1'b0;
+    merged_valid_value = 1'b0;
+    merged_advance = 1'b0;
+    merged_accept = 1'b0;
+    merged_request = 1'b0;
+    merged_request_psn = compared_expected;
+    merged_request_cause = CAUSE_GAP;
+
+    if (!checks_ok) begin
+      merged_code = VERDICT_DROP_ERROR;
+    end else if (compared_stale) begin
+      merged_code = VERDICT_DROP_STALE;
+    end else if (compared_below) begin
+      merged_code = VERDICT_DROP_DUPLICATE;
+    end else if (!compared_equal) begin
+      merged_code = VERDICT_DROP_GAP;
+      merged_rank_word.pending = 1'b1;
+      merged_request = !compared_pending;
+    end else if (slot_busy) begin
+      merged_code = VERDICT_DROP_BUSY;
+      merged_request = 1'b1;
+      merged_request_psn = parsed_psn;
+      merged_request_cause = CAUSE_BUSY;
+    end else begin
+      merged_accept = 1'b1;
+      merged_rank_word.pending = 1'b0;
+      merged_rank_word.expected = parsed_psn_next;
+      if (slot_valid_read) begin
+        merged_slot_word.count = count_next;
+        if (slot_full) begin
+          merged_code = VERDICT_ACCEPT_COMPLETE;
+          merged_valid_write = 1'b1;
+          merged_advance = 1'b1;
+        end else begin
+          merged_code = VERDICT_ACCEPT_MERGE;
+          merged_slot_write = 1'b1;
+        end
+      end else begin
+        merged_slot_word.job = parsed_job;
+        merged_slot_word.epoch = current_epoch;
+        merged_slot_word.psn = parsed_psn;
+        merged_slot_word.count = FAN_IN_W'(1);
+        merged_slot_word.fan_in = parsed_fan_in;
+        merged_slot_word.start = time_now;
+        if (parsed_single) begin
+          merged_code = VERDICT_ACCEPT_SINGLE;
+          merged_advance = 1'b1;
+        end else begin
+          merged_code = VERDICT_ACCEPT_FIRST;
+          merged_slot_write = 1'b1;
+          merged_valid_write = 1'b1;
+          merged_valid_value = 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [3:0] result_code;
+  logic result_rank_write;
+  logic result_slot_write;
+  logic result_valid_write;
+  logic result_advance;
+  logic result_accept;
+  logic result_at_floor;
+  logic result_request;
+
+  always_ff @(posedge clk) begin
+    if (merge_now) begin
+      result_code <= merged_code;
+      result_rank_write <= merged_rank_write;
+      rank_write_word <= merged_rank_word;
+      result_slot_write <= merged_slot_write;
+      slot_write_word <= merged_slot_word;
+      result_valid_write <= merged_valid_write;
+      valid_value <= merged_valid_value;
+      result_advance <= merged_advance;
+      oldest_next <= oldest + 1'b1;
+      result_accept <= merged_accept;
+      result_at_floor <= compared_at_floor;
+      result_request <= merged_request;
+      rollback_psn <= merged_request_psn;
+      rollback_cause <= merged_request_cause;
+    end
+  end
+
+  // commit on the last beat
+  logic writes_ok;
+
+  assign commit = end_now && active;
+  assign writes_ok = commit && !job_rewritten && !cancelled;
+
+  always_comb begin
+    if (job_rewritten) begin
+      verdict_code = VERDICT_DROP_ERROR;
+    end else if (cancelled) begin
+      verdict_code = VERDICT_DROP_STALE;
+    end else begin
+      verdict_code = result_code;
+    end
+  end
+
+  assign rank_write = writes_ok && result_rank_write;
+  assign slot_write = writes_ok && result_slot_write;
+  assign valid_write = writes_ok && result_valid_write;
+  assign oldest_advance = writes_ok && result_advance;
+  assign retry_stop = writes_ok && result_accept && result_at_floor && !rolled_back;
+  assign rollback_request = writes_ok && result_request;
+
+  end_without_merge : assert property (@(posedge clk) disable iff (reset) end_now |-> !compare_now && !merge_now);
+
+endmodule

@@ -1,0 +1,65 @@
+// NACK link transmitter: four 16-bit flits a record, spending one credit each
+module are_nack_link_tx
+  import are_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+  input logic link_enable,
+  input logic record_ready,
+  input nack_t record,
+  output logic record_taken,
+  input logic nack_credit,
+  output logic nack_flit_valid,
+  output logic [15:0] nack_flit
+);
+
+  localparam int CREDITS = 4;
+
+  logic credit_return;
+  logic [2:0] credits;
+  logic [1:0] flits_left;
+  logic [NACK_W-17:0] rest;
+
+  // credit pulse from the top, captured at the pin
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= nack_credit;
+    end
+  end
+
+  assign record_taken = link_enable && record_ready && (credits != 3'd0) && (!nack_flit_valid || flits_left == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits <= 3'(CREDITS);
+      nack_flit_valid <= 1'b0;
+      flits_left <= 2'd0;
+    end else begin
+      credits <= credits - 3'(record_taken) + 3'(credit_return);
+      if (record_taken) begin
+        nack_flit_valid <= 1'b1;
+        flits_left <= 2'd3;
+      end else if (flits_left != 2'd0) begin
+        flits_left <= flits_left - 1'b1;
+      end else begin
+        nack_flit_valid <= 1'b0;
+      end
+    end
+  end
+
+  // flits, low bits first
+  always_ff @(posedge clk) begin
+    if (record_taken) begin
+      nack_flit <= record[15:0];
+      rest <= record[NACK_W-1:16];
+    end else begin
+      nack_flit <= rest[15:0];
+      rest <= {16'd0, rest[NACK_W-17:16]};
+    end
+  end
+
+  credit_overflow : assert property (@(posedge clk) disable iff (reset) credits <= 3'(CREDITS));
+
+endmodule

@@ -1,0 +1,22 @@
+// Behavioural model of the 256x34 SRAM macro, read before write
+module fakeram7_256x34 (
+  output reg [33:0] rd_out,
+  input [7:0] addr_in,
+  input we_in,
+  input [33:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [33:0] memory [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
