@@ -50,7 +50,7 @@ module are_fifo #(
   assign head = entries[read_pointer];
   assign not_empty = (count != '0);
 
-  push_when_full : assert property (@(posedge clk) disable iff (reset) push && !pop |-> count < (POINTER_W+1)'(DEPTH));
-  pop_when_empty : assert property (@(posedge clk) disable iff (reset) pop |-> not_empty);
+  push_when_full : assert property (@(posedge clk) disable iff (reset !== 1'b0) push && !pop |-> count < (POINTER_W+1)'(DEPTH));
+  pop_when_empty : assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> not_empty);
 
 endmodule

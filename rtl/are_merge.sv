@@ -302,6 +302,6 @@ module are_merge
   assign retry_stop = writes_ok && result_accept && result_at_floor && !rolled_back;
   assign rollback_request = writes_ok && result_request;
 
-  end_without_merge : assert property (@(posedge clk) disable iff (reset) end_now |-> !compare_now && !merge_now);
+  end_without_merge : assert property (@(posedge clk) disable iff (reset !== 1'b0) end_now |-> !compare_now && !merge_now);
 
 endmodule

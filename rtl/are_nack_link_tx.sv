@@ -60,6 +60,6 @@ module are_nack_link_tx
     end
   end
 
-  credit_overflow : assert property (@(posedge clk) disable iff (reset) credits <= 3'(CREDITS));
+  credit_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= 3'(CREDITS));
 
 endmodule

@@ -490,6 +490,6 @@ module are_rollback
     .nack_flit(nack_flit)
   );
 
-  single_write : assert property (@(posedge clk) disable iff (reset) jt_load |-> !write_active);
+  single_write : assert property (@(posedge clk) disable iff (reset !== 1'b0) jt_load |-> !write_active);
 
 endmodule

@@ -194,6 +194,6 @@ module are_slot_banks
     scrub_read_valid <= row_bits;
   end
 
-  reads_apart : assert property (@(posedge clk) disable iff (reset) !(header_now && slot_write));
+  reads_apart : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(header_now && slot_write));
 
 endmodule

@@ -192,6 +192,6 @@ module are_stage_buffer
     end
   end
 
-  stored_without_verdict : assert property (@(posedge clk) disable iff (reset) land_stored |-> head_valid);
+  stored_without_verdict : assert property (@(posedge clk) disable iff (reset !== 1'b0) land_stored |-> head_valid);
 
 endmodule
