@@ -32,7 +32,7 @@ Clocks and resets
      - scan shift enable. Held low in functional mode
 
 Reset of ``rst_n`` alone
-   Every register on ``clk`` is reset. The job table is emptied (every entry disabled), the NACK FIFOs are emptied, slot and rank state is lost, and the timebase divisor returns to 156. ``out_valid``, ``nack_valid`` and ``cfg_rsp_valid`` are low in reset. ``in_ready``, ``cfg_ready`` and every slice's NACK link stay low from the assertion of ``rst_n`` until the rank table of every slice has been initialized, which takes 256 cycles after the slice leaves reset. A contribution that was partly accepted when reset came is lost, and no verdict is given for it. A beat offered in the first cycle in which ``in_ready`` is high again is accepted. The ``ref_clk`` divider keeps running.
+   Every register on ``clk`` is reset. The job table is emptied (every entry disabled), the NACK FIFOs are emptied, slot and rank state is lost, and the timebase divisor returns to 156. ``out_valid``, ``nack_valid`` and ``cfg_rsp_valid`` are low in reset. ``in_ready``, ``cfg_ready`` and every slice's NACK link stay low from the time the reset reaches the logic behind them until the rank table of every slice has been initialized, which takes 256 cycles after the slice leaves reset. At the slice, ``rst_n`` is registered at its pin, so the slice is in reset from the second rising edge that samples ``rst_n`` low. At the top, ``rst_n`` passes a two-stage synchronizer and the reset pipeline first, so the ports fall at most six cycles after ``rst_n`` is asserted, and a pulse of ``rst_n`` must span two rising edges of ``clk`` to be seen. The configuration port stays off until 384 cycles after the stretched reset ends. A contribution that was partly accepted when reset came is lost, and no verdict is given for it. A beat offered in the first cycle in which ``in_ready`` is high again is accepted. The ``ref_clk`` divider keeps running.
 
 Reset of ``ref_rst_n`` alone
    The ``ref_clk`` divider stops and ticks are masked in ``clk`` while the reset is asserted and for the synchronizer depth after it, so no tick, no timeout and no NACK retry comes from the reset. The core keeps running, contributions and configuration are served as usual, and the divisor keeps its value. Ticks resume after the release, counting from zero in the prescaler.
@@ -153,7 +153,7 @@ Contributions on one slice take effect one at a time, in the order in which thei
 
 A rollback at PSN g:
 
-- The new floor is F' = g when every rank has been rebased since the last rollback, and F' = min(g, F) otherwise. Every rank counts as rebased when the job has had no rollback since it was initialized, and when L is above F (slot F has then completed in the current epoch, which needs every rank).
+- The new floor is F' = g when every rank has been rebased since the last rollback, and F' = min(g, F) otherwise. Every rank counts as rebased when the job has had no rollback since it was initialized, when L is above F (slot F has then completed in the current epoch, which needs every rank), and when the rank walk or arrivals have rebased every rank of the job since the last rollback. The bench cannot see the walk, so after a rollback it must accept either floor once a walk pass could have ended.
 - E rises by one (modulo 256), F becomes F'.
 - The slots of PSNs F' to L + W - 1 of the job become invalid.
 - One NACK is queued with the job, the new E, the PSN F', the rank and the cause.
@@ -243,7 +243,7 @@ Job entry:
      - timeout in ticks
      - 1 to 1,023
 
-Response beat: 63:60 the opcode, 59:56 the job index, 55:52 the status, and 42:0 the entry or divisor read. Status 0 is done, 1 an unknown opcode, 2 a packet of more than one beat, and 3 an illegal field, in which case nothing changes. A job write is broadcast to every slice, which reinitializes the job (its E, F, L, retry timer, every rank of its new range, and the valid bits of its old and new windows). The response is sent only when every slice has finished. A divisor of 0 is illegal.
+Response beat: 63:60 the opcode, 59:56 the job index, 55:52 the status, and 42:0 the entry or divisor read (zero for writes and errors). The other bits are zero. A status-2 response echoes the opcode and job index of the packet's first beat. The fields of a job write are checked even when its enable bit is 0. Status 0 is done, 1 an unknown opcode, 2 a packet of more than one beat, and 3 an illegal field, in which case nothing changes. A job write is broadcast to every slice, which reinitializes the job (its E, F, L, retry timer, every rank of its new range, and the valid bits of its old and new windows). The response is sent only when every slice has finished. A divisor of 0 is illegal.
 
 Timebase
 --------
