@@ -1,0 +1,61 @@
+# Port buffers, electrical and timing repair, and detailed placement
+
+set checkpoint 6_scan_stitch
+source flow/load.tcl
+
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+estimate_parasitics -placement
+
+# scan_en is held constant in both sign-off modes, which hides its fanout from repair.
+# Here it is timed as an input instead, so that it gets a buffer tree. It changes only
+# between shift and capture, under the slow shift clock, so it arrives at the clock edge.
+unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
+set_input_delay -clock clk $SCAN_ENABLE_DELAY [get_ports $SCAN_ENABLE_PORT]
+
+# port buffers
+# A port that switches drives, or is driven by, exactly one buffer, which stands on the port
+# so that legalization puts it in the strip between the die edge and the slice. Some ports
+# had their buffer from the placer's timing repair, wherever that left it.
+buffer_ports -inputs -outputs
+repair_design
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getSigType] ne "SIGNAL" || $net eq "NULL" || ![llength [$net getITerms]]} continue
+  if {[$port getName] in $clock_ports} continue
+  set iterms [$net getITerms]
+  set buffer [[lindex $iterms 0] getInst]
+  if {[llength $iterms] != 1 || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    error "detailed placement: port [$port getName] has no buffer of its own"
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+detailed_placement
+
+# The long wires across the die lose time in legalization, so timing is repaired once more
+# in functional mode.
+set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+save_checkpoint 7_place

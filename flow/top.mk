@@ -1,0 +1,99 @@
+# Chip top: slice views, synthesis, floorplan with the slices, power grid and placement
+
+TOP := build/are_top
+SLICE_VIEWS := $(SLICE)/views
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/are_top.json"))["files"]))')
+TOP_FUNC_SDC := constraints/are_top.func.sdc
+TOP_SETTINGS := flow/settings/are_top.tcl flow/load.tcl
+SLICE_LEF := $(SLICE_VIEWS)/are_slice.lef
+SLICE_SLOW_LIB := $(SLICE_VIEWS)/are_slice_slow.lib
+SLICE_VIEW_FILES := $(SLICE_LEF) $(foreach corner,slow fast typical,$(SLICE_VIEWS)/are_slice_$(corner).lib)
+
+include tools/top.mk
+
+# The slice stands in the top as a macro, beside the memories.
+top_stage = DESIGN=are_top STAGE=$(2) RESULTS=$(TOP) SETTINGS=flow/settings/are_top.tcl LEVEL_DIR=flow/are_top \
+  SDC=$(TOP_FUNC_SDC) MEMORY_LEFS="$(MEMORY_LEFS) $(SLICE_LEF)" MEMORY_LIBS="$(MEMORY_LIBS) $(SLICE_SLOW_LIB)" \
+  $(PLACE_AND_ROUTE_STAGE) $(1) > $(TOP)/logs/$(2).log 2>&1 || { tail -20 $(TOP)/logs/$(2).log; exit 1; }
+
+# $(1): view, $(2): that corner's cell libraries, $(3): file
+view_stage = VIEW=$(1) CORNER_LIBS="$(2)" CHECKPOINT=$(SLICE)/7_place.odb VIEW_SDC=$(SLICE_VIEWS)/are_slice.sdc \
+  VIEW_FILE=$(3) $(PLACE_AND_ROUTE) flow/are_top/slice_views.tcl > $(SLICE_VIEWS)/logs/$(1).log 2>&1 \
+  || { tail -20 $(SLICE_VIEWS)/logs/$(1).log; exit 1; }
+
+.PHONY: views-slice synth-top floorplan-top pdn-top place-top early-top picture-top
+
+# slice views
+# The abstract and the timing views come from the slice's placed checkpoint. The views'
+# SDC leaves out the ports' driving cells, which would add their delay to every arc.
+views-slice: $(SLICE_VIEW_FILES)
+$(SLICE_VIEWS)/views.sha: $(SLICE)/7_place.sha FORCE
+	$(call stamp,$@,$< flow/are_top/slice_views.tcl $(SLICE_FUNC_SDC))
+$(SLICE_VIEWS)/are_slice.sdc: $(SLICE_VIEWS)/views.sha
+	grep -v '^ *set_driving_cell' $(SLICE_FUNC_SDC) > $@
+$(SLICE_LEF): $(SLICE_VIEWS)/views.sha $(SLICE)/7_place.odb
+	$(call view_stage,lef,,$@)
+$(SLICE_VIEWS)/are_slice_slow.lib: $(SLICE_VIEWS)/views.sha $(SLICE_VIEWS)/are_slice.sdc $(SLICE)/7_place.odb
+	$(call view_stage,slow,$(SS_LIBS),$@)
+$(SLICE_VIEWS)/are_slice_fast.lib: $(SLICE_VIEWS)/views.sha $(SLICE_VIEWS)/are_slice.sdc $(SLICE)/7_place.odb
+	$(call view_stage,fast,$(FF_LIBS),$@)
+$(SLICE_VIEWS)/are_slice_typical.lib: $(SLICE_VIEWS)/views.sha $(SLICE_VIEWS)/are_slice.sdc $(SLICE)/7_place.odb
+	$(call view_stage,typical,$(TT_LIBS),$@)
+
+# synthesis
+synth-top: $(TOP)/1_synth.v
+$(TOP)/1_synth.sha: $(SLICE_SLOW_LIB) FORCE | $(PLATFORM)/platform.mk
+	$(call stamp,$@,$(TOP_RTL) $(TOP_FUNC_SDC) $(TOP_SYNTH_SCRIPT) $(PLATFORM)/platform.mk $(SLICE_SLOW_LIB))
+$(TOP)/1_synth.v: $(TOP)/1_synth.sha
+	rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
+	$(call synthesize_top,$(TOP)/synth,$(TOP_RTL),$(TOP_FUNC_SDC),$(SLICE_SLOW_LIB)) \
+	  > $(TOP)/logs/1_synth.log 2>&1 || { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
+	cp $(TOP)/synth/are_top.v $@
+	@grep -h "FLOW-040" $(TOP)/logs/1_synth.log
+
+# floorplan with the slices and the pins
+floorplan-top: $(TOP)/2_floorplan.odb
+$(TOP)/2_floorplan.sha: $(TOP)/1_synth.sha $(SLICE_LEF) FORCE
+	$(call stamp,$@,$< $(SLICE_LEF) flow/floorplan.tcl flow/are_top/macros.tcl flow/are_top/pins.tcl \
+	  $(TOP_SETTINGS) $(TOP_FUNC_SDC))
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha $(TOP)/1_synth.v
+	$(call top_stage,flow/floorplan.tcl,2_floorplan)
+
+# power grid and bump sites
+pdn-top: $(TOP)/3_pdn.odb
+$(TOP)/3_pdn.sha: $(TOP)/2_floorplan.sha FORCE
+	$(call stamp,$@,$< flow/are_top/pdn.tcl $(TOP_SETTINGS))
+$(TOP)/3_pdn.odb: $(TOP)/3_pdn.sha $(TOP)/2_floorplan.odb
+	$(call top_stage,flow/are_top/pdn.tcl,3_pdn)
+
+# scan swap, global placement, scan stitch and detailed placement
+$(TOP)/4_scan_swap.sha: $(TOP)/3_pdn.sha FORCE
+	$(call stamp,$@,$< flow/scan_swap.tcl $(TOP_SETTINGS))
+$(TOP)/4_scan_swap.odb: $(TOP)/4_scan_swap.sha $(TOP)/3_pdn.odb
+	$(call top_stage,flow/scan_swap.tcl,4_scan_swap)
+
+$(TOP)/5_global_place.sha: $(TOP)/4_scan_swap.sha FORCE
+	$(call stamp,$@,$< flow/are_top/global_place.tcl flow/are_top/link_registers.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC))
+$(TOP)/5_global_place.odb: $(TOP)/5_global_place.sha $(TOP)/4_scan_swap.odb
+	$(call top_stage,flow/are_top/global_place.tcl,5_global_place)
+
+$(TOP)/6_scan_stitch.sha: $(TOP)/5_global_place.sha FORCE
+	$(call stamp,$@,$< flow/are_top/scan_stitch.tcl $(TOP_SETTINGS))
+$(TOP)/6_scan_stitch.odb: $(TOP)/6_scan_stitch.sha $(TOP)/5_global_place.odb
+	$(call top_stage,flow/are_top/scan_stitch.tcl,6_scan_stitch)
+
+place-top: $(TOP)/7_place.odb
+$(TOP)/7_place.sha: $(TOP)/6_scan_stitch.sha FORCE
+	$(call stamp,$@,$< flow/are_top/detail_place.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC))
+$(TOP)/7_place.odb: $(TOP)/7_place.sha $(TOP)/6_scan_stitch.odb
+	$(call top_stage,flow/are_top/detail_place.tcl,7_place)
+	@grep -h "^Design area\|^worst slack\|^tns" $(TOP)/logs/7_place.log
+
+# sign-off's early checks on the placed layout, with the slice's views
+early-top: $(TOP)/7_place.odb $(SLICE_VIEW_FILES)
+	signoff run signoff/are_top.toml --early $(TOP)/7_place.def
+
+picture-top: $(TOP)/7_place.odb
+	MEMORY_LEFS="$(MEMORY_LEFS) $(SLICE_LEF)" PICTURE_DEF=$(TOP)/7_place.def PICTURE_PNG=$(TOP)/are_top.png \
+	  PICTURE_OPTIONS="{Nets/Power false} {Nets/Ground false}" PICTURE_RESOLUTION=0.15 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/picture.tcl
