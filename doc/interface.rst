@@ -164,7 +164,7 @@ While a job has had 127 rollbacks since the rank walk last started a pass, a fur
 Timeouts and retries
 --------------------
 
-The slice counts ticks in a 10-bit time. A slot records the time of its first contribution. A valid slot whose age (time minus start time, modulo 1,024) has reached the job's timeout causes a rollback at its PSN with cause timeout. The scrubber finds such a slot no later than two ticks plus 512 cycles after the age reaches the timeout. If an arrival holds or writes the slot between the scrub read and the clear, the timeout is dropped for that pass.
+The slice counts ticks in a 10-bit time. A slot records the time of its first contribution, sampled at some cycle from the acceptance of its header to that of its last beat. A valid slot whose age (time minus start time, modulo 1,024) has reached the job's timeout causes a rollback at its PSN with cause timeout. The scrubber finds such a slot no later than two ticks plus 512 cycles after the age reaches the timeout. If an arrival holds or writes the slot between the scrub read and the clear, the timeout is dropped for that pass.
 
 After every rollback the job's retry timer runs. When it has run for the job's timeout in ticks, and no contribution at PSN F with epoch E has been accepted since the rollback, the NACK for E and F is queued again with cause retry and the timer restarts. The timer stops when such a contribution is accepted, and when the job is written.
 
@@ -243,7 +243,7 @@ Job entry:
      - timeout in ticks
      - 1 to 1,023
 
-Response beat: 63:60 the opcode, 59:56 the job index, 55:52 the status, and 42:0 the entry or divisor read (zero for writes and errors). The other bits are zero. A status-2 response echoes the opcode and job index of the packet's first beat. The fields of a job write are checked even when its enable bit is 0. Status 0 is done, 1 an unknown opcode, 2 a packet of more than one beat, and 3 an illegal field, in which case nothing changes. A job write is broadcast to every slice, which reinitializes the job (its E, F, L, retry timer, every rank of its new range, and the valid bits of its old and new windows). The response is sent only when every slice has finished. A divisor of 0 is illegal.
+Response beat: 63:60 the opcode, 59:56 the job index, 55:52 the status, and 42:0 the entry or divisor read (zero for writes and errors). The other bits are zero. A status-2 response echoes the opcode and job index of the packet's first beat. The fields of a job write are checked even when its enable bit is 0. Status 0 is done, 1 an unknown opcode, 2 a packet of more than one beat, and 3 an illegal field, in which case nothing changes. A job write is broadcast to every slice, which reinitializes the job (its E, F, L, retry timer, every rank of its new range, the valid bits of its new window, and those of its old window when the old entry was enabled). After reset every entry reads as zero. The response is sent only when every slice has finished. A divisor of 0 is illegal.
 
 Timebase
 --------
