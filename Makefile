@@ -17,8 +17,8 @@ slice_stage = DESIGN=are_slice STAGE=$(2) RESULTS=$(SLICE) SETTINGS=flow/setting
   LEVEL_DIR=flow/are_slice SDC=$(SLICE_FUNC_SDC) $(PLACE_AND_ROUTE_STAGE) $(1) > $(SLICE)/logs/$(2).log 2>&1 \
   || { tail -20 $(SLICE)/logs/$(2).log; exit 1; }
 
-.PHONY: all setup synth-slice floorplan-slice pdn-slice place-slice check-floorplan check-shape \
-  eqcheck-slice early-slice picture-slice model tool-versions FORCE
+.PHONY: all setup synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice finish-slice gds-slice \
+  check-floorplan check-shape eqcheck-slice early-slice picture-slice model tool-versions FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice
@@ -88,6 +88,40 @@ $(SLICE)/7_place.odb: $(SLICE)/7_place.sha $(SLICE)/6_scan_stitch.odb
 	$(call slice_stage,flow/detail_place.tcl,7_place)
 	@grep -h "^Design area\|^worst slack\|^tns" $(SLICE)/logs/7_place.log
 
+# clock tree with the memory branch, repair at both corners
+cts-slice: $(SLICE)/8_cts.odb
+$(SLICE)/8_cts.sha: $(SLICE)/7_place.sha FORCE
+	$(call stamp,$@,$< flow/cts.tcl flow/load_corners.tcl tools/tools.mk $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
+$(SLICE)/8_cts.odb: $(SLICE)/8_cts.sha $(SLICE)/7_place.odb
+	$(call slice_stage,flow/cts.tcl,8_cts)
+	@grep -h "^memory clock branch: mean\|^scan_en:\|^cells:\|^worst slack\|^tns" $(SLICE)/logs/8_cts.log
+
+# global and detailed route
+route-slice: $(SLICE)/9_route.odb
+$(SLICE)/9_route.sha: $(SLICE)/8_cts.sha FORCE
+	$(call stamp,$@,$< flow/route.tcl flow/load_corners.tcl $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
+$(SLICE)/9_route.odb: $(SLICE)/9_route.sha $(SLICE)/8_cts.odb
+	$(call slice_stage,flow/route.tcl,9_route)
+	@grep -h "^\[INFO GRT-0096\]\|^Total  \|^\[INFO DRT-.*violations\|^worst slack\|^tns" $(SLICE)/logs/9_route.log
+
+# fill, final database, netlist and parasitics
+SLICE_ROUTED := 9_route
+finish-slice: $(SLICE)/final.odb
+$(SLICE)/final.sha: $(SLICE)/$(SLICE_ROUTED).sha FORCE
+	$(call stamp,$@,$< flow/finish.tcl flow/load_corners.tcl $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
+$(SLICE)/final.odb: $(SLICE)/final.sha $(SLICE)/$(SLICE_ROUTED).odb
+	ROUTED=$(SLICE_ROUTED) $(call slice_stage,flow/finish.tcl,10_finish)
+	@grep -h "^worst slack\|^tns" $(SLICE)/logs/10_finish.log
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
+
+# GDS: the kit's cells merged into the routed layout, memories as black boxes
+gds-slice: $(SLICE)/final.gds
+$(SLICE)/final.gds: $(SLICE)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(PLATFORM)/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) --gds $(wildcard $(PLATFORM)/asap7sc7p5t_28_*.gds) \
+	  > $(SLICE)/logs/gds.log 2>&1 || { tail -20 $(SLICE)/logs/gds.log; exit 1; }
+
+
 # own checks
 check-floorplan: $(SLICE)/7_place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(SLICE)/2_floorplan.def CHECK_SETTINGS=flow/settings/are_slice.tcl \
@@ -118,3 +152,23 @@ tool-versions:
 
 FORCE:
 -include flow/top.mk
+
+# landing checks
+# Each step runs even when an earlier one failed, and the summary line counts them.
+CI_STEPS := ci-function-slice ci-function-top place-slice check-floorplan check-shape eqcheck-slice early-slice early-top
+.PHONY: ci ci-function-slice ci-function-top $(CI_STEPS)
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "--- $$step: ok"; \
+	  else failed=$$((failed + 1)); echo "--- $$step: FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function-slice:
+	signoff run signoff/are_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_slice
+
+ci-function-top:
+	signoff run signoff/are_top.toml --only lock,design,bench -j 4 --out build/signoff/ci_top

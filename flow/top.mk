@@ -95,5 +95,5 @@ early-top: $(TOP)/7_place.odb $(SLICE_VIEW_FILES)
 
 picture-top: $(TOP)/7_place.odb
 	MEMORY_LEFS="$(MEMORY_LEFS) $(SLICE_LEF)" PICTURE_DEF=$(TOP)/7_place.def PICTURE_PNG=$(TOP)/are_top.png \
-	  PICTURE_OPTIONS="{Nets/Power false} {Nets/Ground false}" PICTURE_RESOLUTION=0.15 \
+	  PICTURE_OPTIONS="{Nets/Power false} {Nets/Ground false}" PICTURE_RESOLUTION=$(or $(PICTURE_RESOLUTION),0.15) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/picture.tcl
