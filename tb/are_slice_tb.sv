@@ -1,0 +1,1153 @@
+// Slice testbench: plays the top's side of the slice link and checks every port
+module are_slice_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import are_ref_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic [511:0] in_data = '0;
+  logic in_last = 1'b0;
+  wire in_ready;
+  wire out_valid;
+  wire [511:0] out_data;
+  wire out_first;
+  wire out_last;
+  wire [18:0] out_verdict;
+  logic out_ready = 1'b0;
+  logic jt_valid = 1'b0;
+  logic [3:0] jt_index = '0;
+  logic [42:0] jt_entry = '0;
+  wire jt_done;
+  logic tick = 1'b0;
+  wire nack_flit_valid;
+  wire [15:0] nack_flit;
+  logic nack_credit = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  are_slice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .in_last(in_last),
+    .in_ready(in_ready),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .out_first(out_first),
+    .out_last(out_last),
+    .out_verdict(out_verdict),
+    .out_ready(out_ready),
+    .jt_valid(jt_valid),
+    .jt_index(jt_index),
+    .jt_entry(jt_entry),
+    .jt_done(jt_done),
+    .tick(tick),
+    .nack_flit_valid(nack_flit_valid),
+    .nack_flit(nack_flit),
+    .nack_credit(nack_credit),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clock
+  real period_ns = 1.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  longint cycle;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // bench state
+  are_timebase timebase;
+  are_slice_model model;
+  are_slice_agent agent;
+  string test_name = "workload";
+  string failures[$];
+  int failure_count;
+  longint watchdog = 100000;
+
+  bit rst_driven_before;
+  bit reset_acted;
+  int reset_edges;
+  bit reset_late;
+  bit in_reset;
+  bit in_init;
+  longint release_cycle = -1;
+  longint init_cycles = -1;
+  longint first_ready_cycle = -1;
+
+  int tick_period;
+  int tick_phase;
+
+  int credits;
+  longint credit_due[$];
+  int credit_delay_min = 1;
+  int credit_delay_max = 3;
+  int flit_count;
+  bit [63:0] flit_record;
+  longint flit_first;
+
+  bit jt_pending;
+
+  bit out_ready_before;
+
+  function automatic void fail(string text);
+    failure_count++;
+    if (failure_count <= 20) $display("MISMATCH cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void collect();
+    string found[$];
+    agent.collect_errors(found);
+    foreach (found[i]) fail(found[i]);
+  endfunction
+
+  function automatic void finish_run();
+    collect();
+    $display("%s", agent.summary());
+    if (failure_count > 0) begin
+      $display("%0d mismatches", failure_count);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  // one clock cycle: account for the edge just past, then drive the next
+  event cycle_done;
+  bit bench_started;
+
+  always @(negedge clk) begin
+    if (bench_started) cycle_work();
+    ->cycle_done;
+  end
+
+  task automatic step();
+    @(cycle_done);
+  endtask
+
+  function automatic void cycle_work();
+    bit reset_edge;
+    timebase.now = cycle;
+    reset_edge = !rst_driven_before;
+
+    if (cycle > watchdog) begin
+      fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
+      finish_run();
+    end
+
+    if (reset_edge && reset_edges >= 1) reset_acted = 1;
+    if (reset_acted) check_outputs(reset_edge);
+    else if (reset_edge) reset_edges++;
+
+    agent.ingress_cycle(cycle, in_ready === 1'b1, reset_edge);
+    agent.egress_cycle(cycle, out_valid === 1'b1, out_first, out_last, out_data, out_verdict,
+                       out_ready_before, reset_edge);
+    if (!reset_edge) begin
+      monitor_nack();
+      monitor_jt_done();
+    end
+
+    // next drives
+    in_valid = agent.drive_valid;
+    in_data = agent.drive_valid ? agent.drive_data : 512'b0;
+    in_last = agent.drive_valid && agent.drive_last;
+    out_ready = reset_edge ? 1'b0 : agent.choose_out_ready(cycle);
+    out_ready_before = out_ready;
+    drive_tick();
+    drive_credit();
+    drive_jt();
+
+    if (cycle % 64 == 0 && reset_acted && rst_driven_before) begin
+      string overdue = model.check_overdue(cycle, 1);
+      if (overdue != "") fail(overdue);
+    end
+
+    collect();
+    if (failure_count >= 20) finish_run();
+  endfunction
+
+  task automatic run(longint cycles);
+    repeat (cycles) step();
+  endtask
+
+  function automatic void check_outputs(bit reset_edge);
+    if ($isunknown({in_ready, out_valid, nack_flit_valid, jt_done}))
+      fail($sformatf("control output unknown: in_ready %b out_valid %b nack_flit_valid %b jt_done %b",
+                     in_ready, out_valid, nack_flit_valid, jt_done));
+    if (out_valid === 1'b1 && $isunknown({out_first, out_last, out_verdict}))
+      fail("out_first, out_last or out_verdict unknown with out_valid high");
+    if (nack_flit_valid === 1'b1 && $isunknown(nack_flit))
+      fail("nack_flit unknown with nack_flit_valid high");
+    if (scan_out !== 8'b0) fail($sformatf("scan_out %b with scan_en low", scan_out));
+    // The slice captures rst_n in a pin flop, so its outputs are judged from
+    // the second edge of a reset on.
+    if (reset_edge) begin
+      reset_edges++;
+      if (reset_edges == 1 && in_ready === 1'b1) reset_late = 1;
+      if (reset_edges >= 2) begin
+        if (in_ready !== 1'b0 || out_valid !== 1'b0 || nack_flit_valid !== 1'b0 || jt_done !== 1'b0)
+          fail($sformatf("in reset: in_ready %b out_valid %b nack_flit_valid %b jt_done %b", in_ready,
+                         out_valid, nack_flit_valid, jt_done));
+      end
+      in_reset = 1;
+      in_init = 0;
+      return;
+    end
+    reset_edges = 0;
+    if (in_reset) begin
+      in_reset = 0;
+      in_init = 1;
+      release_cycle = cycle;
+    end
+    if (in_init) begin
+      if (nack_flit_valid !== 1'b0 || out_valid !== 1'b0 || jt_done !== 1'b0)
+        fail($sformatf("during rank table initialization: out_valid %b nack_flit_valid %b jt_done %b",
+                       out_valid, nack_flit_valid, jt_done));
+      if (in_ready === 1'b1) begin
+        in_init = 0;
+        init_cycles = cycle - release_cycle + 1;
+        first_ready_cycle = cycle;
+        if (init_cycles < 256 || init_cycles > 272)
+          fail($sformatf("in_ready rose %0d cycles after reset was released, expected 256",
+                         init_cycles));
+      end
+    end
+  endfunction
+
+  // NACK link: four flits on consecutive cycles, one credit each NACK
+  function automatic void monitor_nack();
+    if (nack_flit_valid === 1'b1) begin
+      if (flit_count == 0) begin
+        flit_first = cycle;
+        credits--;
+        if (credits < 0) fail("NACK sent without a credit");
+      end
+      flit_record[flit_count*16 +: 16] = nack_flit;
+      flit_count++;
+      if (flit_count == 4) begin
+        flit_count = 0;
+        if (flit_record[63:46] != 0)
+          fail($sformatf("NACK record %h has bits above 45 set", flit_record));
+        agent.nack(int'(flit_record[3:0]), int'(flit_record[11:4]), int'(flit_record[35:12]),
+                   int'(flit_record[43:36]), int'(flit_record[45:44]), flit_first);
+        credit_due.push_back(cycle + $urandom_range(credit_delay_min, credit_delay_max));
+      end
+    end else if (flit_count != 0) begin
+      fail($sformatf("NACK flit %0d missing after flit %0d", flit_count + 1, flit_count));
+      flit_count = 0;
+    end
+  endfunction
+
+  function automatic void drive_credit();
+    nack_credit = 1'b0;
+    if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      void'(credit_due.pop_front());
+      nack_credit = 1'b1;
+      credits++;
+    end
+  endfunction
+
+  function automatic void drive_tick();
+    tick = 1'b0;
+    if (tick_period > 0 && ((cycle + 1) % tick_period) == tick_phase) begin
+      tick = 1'b1;
+      timebase.add(cycle + 1);
+    end
+  endfunction
+
+  function automatic void monitor_jt_done();
+    if (jt_done === 1'b1) begin
+      if (!jt_pending) fail("jt_done without a job table write");
+      jt_pending = 0;
+    end
+  endfunction
+
+  function automatic void ticks_on(int period);
+    tick_period = period;
+    tick_phase = $urandom_range(0, period - 1);
+    timebase.period = period;
+    timebase.running = 1;
+  endfunction
+
+  function automatic void ticks_off();
+    tick_period = 0;
+    timebase.running = 0;
+  endfunction
+
+  // synchronous reset held for some cycles, then the rank table initialization
+  task automatic reset_slice(int cycles, bit wait_ready = 1);
+    rst_n = 1'b0;
+    rst_driven_before = 0;
+    step();
+    agent.reset_all();
+    credit_due.delete();
+    credits = 4;
+    flit_count = 0;
+    jt_pending = 0;
+    repeat (cycles - 1) step();
+    rst_n = 1'b1;
+    rst_driven_before = 1;
+    if (wait_ready) wait_ready_after_reset();
+  endtask
+
+  task automatic wait_ready_after_reset();
+    longint start = cycle;
+    first_ready_cycle = -1;
+    while (first_ready_cycle < 0) begin
+      step();
+      if (cycle - start > 400) begin
+        fail("in_ready did not rise within 400 cycles after reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  // job table write, then wait for jt_done
+  bit jt_request;
+  int jt_request_job;
+  bit [42:0] jt_request_entry;
+  longint jt_valid_cycle;
+
+  task automatic jt_write(int job, are_job_config entry, bit wait_done = 1);
+    if (jt_pending) fail("bench: job table write while another is pending");
+    jt_request = 1;
+    jt_request_job = job;
+    jt_request_entry = entry.encode();
+    step();
+    if (wait_done) wait_jt_done(job);
+  endtask
+
+  function automatic void drive_jt();
+    jt_valid = 1'b0;
+    if (jt_request) begin
+      jt_valid = 1'b1;
+      jt_index = jt_request_job[3:0];
+      jt_entry = jt_request_entry;
+      jt_request = 0;
+      jt_pending = 1;
+      jt_valid_cycle = cycle + 1;
+      model.job_write_begin(jt_request_job, jt_request_entry);
+    end
+  endfunction
+
+  task automatic wait_jt_done(int job);
+    longint start = cycle;
+    while (jt_pending) begin
+      step();
+      if (cycle - start > 5000) begin
+        fail($sformatf("no jt_done within 5000 cycles of the write to job %0d", job));
+        finish_run();
+      end
+    end
+    model.job_write_done(job);
+  endtask
+
+  task automatic setup_job(int job, int fanin, int rank_base, int slot_base, int log2w,
+                           int timeout, bit active = 1, bit enable = 1);
+    are_job_config entry = new(enable, fanin, rank_base, slot_base, log2w, timeout);
+    jt_write(job, entry);
+    agent.start_job(job, active);
+  endtask
+
+  // every contribution and NACK accounted for
+  task automatic drain(longint limit = 3000);
+    longint start = cycle;
+    agent.random_traffic = 0;
+    while (!agent.drained()) begin
+      step();
+      if (cycle - start > limit) begin
+        fail($sformatf("not drained %0d cycles after traffic stopped: %0d verdicts, %0d NACKs outstanding, ingress %s",
+                       limit, agent.expect_queue.size(), model.outstanding_nacks(),
+                       agent.ingress_idle() ? "idle" : "busy"));
+        return;
+      end
+    end
+    run(40);
+  endtask
+
+  task automatic wait_idle(longint limit = 2000);
+    longint start = cycle;
+    while (!agent.settled()) begin
+      step();
+      if (cycle - start > limit) begin
+        fail($sformatf("directed sequence did not settle within %0d cycles", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_nacks(int job, int count, longint limit = 3000);
+    longint start = cycle;
+    while (agent.nacks_seen[job] < count) begin
+      step();
+      if (cycle - start > limit) begin
+        fail($sformatf("job %0d: NACK %0d not seen within %0d cycles", job, count, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void expect_model(bit condition, string text);
+    if (!condition) fail({"bench self-check: ", text});
+  endfunction
+
+  function automatic void print_sweep();
+    $display("FIGURE sweep_cycles %0d", agent.sweep_max);
+  endfunction
+
+  function automatic void print_latency();
+    if (agent.latency_count > 0) $display("FIGURE verdict_latency_cycles %0d", agent.latency_max);
+  endfunction
+
+  // Job layout used by the random runs: disjoint ranks and windows.
+  // Job 15 stays disabled and carries the filler traffic.
+  task automatic setup_mixed_jobs(int timeout_low, int timeout_high);
+    int fanins[12] = '{1, 2, 3, 4, 8, 16, 64, 2, 5, 32, 6, 12};
+    int log2ws[12] = '{4, 5, 4, 6, 5, 6, 4, 2, 7, 5, 3, 8};
+    int rank_base = 0;
+    int slot_base = 0;
+    int order[12] = '{11, 8, 3, 5, 1, 4, 9, 0, 2, 6, 10, 7};
+    int bases[12];
+    foreach (order[i]) begin
+      int j = order[i];
+      int window = 1 << log2ws[j];
+      slot_base = (slot_base + window - 1) / window * window;
+      bases[j] = slot_base;
+      slot_base += window;
+    end
+    for (int j = 0; j < 12; j++) begin
+      setup_job(j, fanins[j], rank_base, bases[j], log2ws[j],
+                $urandom_range(timeout_low, timeout_high));
+      rank_base += fanins[j];
+    end
+    agent.filler_job = 15;
+  endtask
+
+  function automatic void traffic_mix(int loss, int replay, int errors, int overrun, int pause);
+    agent.loss_permille = loss;
+    agent.replay_permille = replay;
+    agent.error_permille = errors;
+    agent.overrun_permille = overrun;
+    agent.pause_permille = pause;
+  endfunction
+
+  // one beat a cycle, many jobs, every kind of verdict
+  task automatic test_workload();
+    longint steady = 24000;
+    ticks_on(16);
+    setup_mixed_jobs(24, 48);
+    traffic_mix(12, 30, 8, 3, 3);
+    agent.wrong_length_permille = 2;
+    agent.latency_exact = 1;
+    agent.random_traffic = 1;
+    run(500);
+    agent.window_start = cycle + 1;
+    agent.window_end = cycle + 1 + steady;
+    run(steady);
+    drain();
+    $display("FIGURE ingress_gbps %0.1f", agent.ingress_gbps(period_ns));
+    print_latency();
+    print_sweep();
+    $display("FIGURE slots %0d", SLOTS);
+    expect_model(agent.causes_seen[CAUSE_GAP] > 0 && agent.causes_seen[CAUSE_TIMEOUT] > 0,
+                 "the workload raised no gap or no timeout NACK");
+  endtask
+
+  // random out_ready and slow credits
+  task automatic test_backpressure();
+    ticks_on(16);
+    model.latency_tolerance = 2500;
+    agent.freeze_margin = 400;
+    setup_mixed_jobs(60, 120);
+    traffic_mix(20, 40, 10, 3, 2);
+    agent.idle_permille = 50;
+    agent.out_ready_permille = 550;
+    agent.ready_burst_max = 12;
+    credit_delay_min = 0;
+    credit_delay_max = 60;
+    agent.random_traffic = 1;
+    run(9000);
+
+    agent.out_ready_permille = 1000;
+    credit_delay_max = 4;
+    drain(6000);
+
+    // Credits held back while every job rolls back twice and then retries:
+    // in_ready falls once contributions in flight could overfill the NACK queue,
+    // the retries fill it, and every NACK comes out once credits return.
+    setup_mixed_jobs(60, 100);
+    model.latency_tolerance = 6000;
+    credit_delay_min = 2800;
+    credit_delay_max = 2800;
+    for (int j = 0; j < 12; j++) begin
+      int a = model.jobs[j].config_now.rank_base;
+      agent.send(j, a, 1);
+      if (model.jobs[j].config_now.fanin > 1) agent.send(j, a + 1, 1);
+    end
+    run(1400);
+    expect_model(model.outstanding_nacks() >= 6 && in_ready === 1'b0,
+                 $sformatf("NACK queue not filled (%0d NACKs outstanding, in_ready %b)",
+                           model.outstanding_nacks(), in_ready));
+    run(1500);
+    credit_delay_min = 0;
+    credit_delay_max = 4;
+    drain(8000);
+  endtask
+
+  // bubbles inside contributions, short and long contributions
+  task automatic test_framing();
+    ticks_on(16);
+    setup_mixed_jobs(40, 80);
+    agent.freeze_margin = 96;
+    traffic_mix(10, 20, 5, 0, 1);
+    agent.wrong_length_permille = 120;
+    agent.bubble_permille = 250;
+    agent.idle_permille = 100;
+    agent.bubble_max = 4;
+
+    // each wrong-length contribution carries a header that would change state
+    for (int length = 1; length <= 7; length++) begin
+      if (length != 4) begin
+        int a = model.jobs[1].config_now.rank_base;
+        int b = a + 1;
+        int p = agent.send_next[a];
+        agent.plan.push_back(agent.make(1, agent.send_epoch[a], a, p, length));
+        agent.send(1, a, p);
+        agent.send(1, b, p);
+        agent.plan.push_back(agent.make(1, agent.send_epoch[a], a, p + 3, length));
+        agent.send_next[a] = p + 1;
+        agent.send_next[b] = p + 1;
+        wait_idle();
+      end
+    end
+    expect_model(agent.wrong_length_count == 12, "directed wrong-length contributions not all sent");
+
+    agent.random_traffic = 1;
+    run(7000);
+    drain();
+  endtask
+
+  // rst_n alone in mid-traffic with NACKs queued in the slice
+  task automatic test_reset();
+    longint start;
+    ticks_on(16);
+    setup_mixed_jobs(40, 80);
+    traffic_mix(40, 30, 10, 0, 0);
+    agent.random_traffic = 1;
+    agent.latency_exact = 1;
+    credit_delay_min = 150;
+    credit_delay_max = 250;
+    run(1500);
+
+    // reset in the middle of a contribution while NACKs wait for credits
+    start = cycle;
+    while (!(agent.current != null && agent.beat_data.size() > 0 && model.outstanding_nacks() > 0)) begin
+      step();
+      if (cycle - start > 4000) begin
+        fail("bench: no point with a contribution half sent and NACKs queued");
+        finish_run();
+      end
+    end
+    $display("reset at cycle %0d with %0d NACKs queued and %0d verdicts in flight", cycle,
+             model.outstanding_nacks(), agent.expect_queue.size());
+    reset_slice(5, 0);
+    if (reset_late) $display("note: in_ready was still high after the first edge with rst_n low");
+    agent.random_traffic = 0;
+    credit_delay_min = 1;
+    credit_delay_max = 3;
+    agent.send_epoch_of(3, 0, 10, 0);
+    wait_ready_after_reset();
+    $display("in_ready rose %0d cycles after reset was released", init_cycles);
+    run(2);
+    if (agent.first_accept != first_ready_cycle + 1)
+      fail($sformatf("beat offered when in_ready rose at cycle %0d was not accepted at the next edge (header at %0d)",
+                     first_ready_cycle, agent.first_accept));
+    wait_idle();
+
+    // resets a few cycles after a gap, while its rollback is in progress
+    for (int delay = 0; delay < 10; delay++) begin
+      setup_job(4, 2, 0, 32, 4, 1023, 0);
+      agent.send(4, 0, 0);
+      agent.send(4, 1, 0);
+      agent.send(4, 0, 2);
+      while (model.outstanding_nacks() == 0) step();
+      run(delay);
+      reset_slice(3);
+      run(40);
+    end
+
+    // the slice works as new after the reset
+    setup_mixed_jobs(40, 80);
+    agent.random_traffic = 1;
+    run(2000);
+    drain();
+    print_latency();
+  endtask
+
+  // full-window rollback at line rate, then the window resent
+  task automatic test_window();
+    int a = 0;
+    int b = 1;
+    int window = 512;
+    ticks_off();
+    agent.latency_exact = 1;
+    agent.filler_job = 15;
+    setup_job(0, 2, 0, 0, 9, 1023, 0);
+    agent.random_traffic = 1;
+
+    for (int p = 0; p < window; p++) agent.send(0, a, p);
+    wait_idle(4 * window + 1000);
+    expect_model(model.jobs[0].valid_slots.size() == window, "window not full before the rollback");
+
+    // gap at PSN 0 rolls back every slot while stale traffic goes on
+    agent.send(0, b, 1);
+    for (int i = 0; i < 100; i++) agent.send_epoch_of(0, 0, a, 24 + i);
+    wait_nacks(0, 1);
+    expect_model(model.jobs[0].valid_slots.size() == 0 && agent.nack_psn[0] == 0,
+                 "full-window rollback did not clear the window");
+    wait_idle();
+
+    for (int p = 0; p < window; p++) agent.send(0, a, p);
+    for (int p = 0; p < window; p++) agent.send(0, b, p);
+    wait_idle(8 * window + 1000);
+    expect_model(model.jobs[0].oldest == window && agent.verdicts_seen[ACCEPT_COMPLETE] == window,
+                 "window not completed after the resend");
+
+    // a rank a window ahead finds its slot busy; the floor lies past the window, so nothing clears
+    for (int p = window; p < 2 * window; p++) agent.send(0, a, p);
+    wait_idle(4 * window + 1000);
+    agent.send(0, a, 2 * window);
+    for (int i = 0; i < 50; i++) agent.send_epoch_of(0, 1, b, 2 * window + 8 + i);
+    wait_nacks(0, 2);
+    wait_idle();
+    expect_model(model.jobs[0].valid_slots.size() == window && agent.nack_psn[0] == 2 * window,
+                 "busy rollback past the window not as expected");
+
+    // the lagging rank then gaps at L and the lower floor clears the whole window again
+    agent.send(0, b, window + 1);
+    for (int i = 0; i < 100; i++) agent.send_epoch_of(0, 2, b, window + 8 + i);
+    wait_nacks(0, 3);
+    expect_model(model.jobs[0].valid_slots.size() == 0 && agent.nack_psn[0] == window,
+                 "second full-window rollback did not clear the window");
+    wait_idle();
+    for (int p = window; p < 2 * window; p++) agent.send(0, a, p);
+    for (int p = window; p < 2 * window; p++) agent.send(0, b, p);
+    wait_idle(8 * window + 1000);
+    expect_model(model.jobs[0].oldest == 2 * window, "window not completed after the second resend");
+
+    // Two rollbacks whose range wraps past the end of the window: the first
+    // keeps the lower half valid and clears the rest, the second keeps the
+    // upper half and clears the rest, so nearly every slot is kept by one
+    // wrapping clear and cleared by the other. Both windows cover all 768 slots.
+    setup_job(1, 3, 10, 0, 9, 1023, 0);
+    fill_to(1, $urandom_range(1, 16));
+    wrap_rollback(1, window, window / 2);
+    fill_to(1, model.jobs[1].oldest + window / 2 - 1);
+    wrap_rollback(1, window, window - 1 - (model.jobs[1].oldest % window));
+    setup_job(2, 3, 20, 512, 8, 1023, 0);
+    fill_to(2, $urandom_range(1, 16));
+    wrap_rollback(2, 256, 128);
+    fill_to(2, model.jobs[2].oldest + 127);
+    wrap_rollback(2, 256, 255 - (model.jobs[2].oldest % 256));
+    print_latency();
+    print_sweep();
+  endtask
+
+  // ranks a, b and c complete every PSN below the given one
+  task automatic fill_to(int job, int psn);
+    int a = model.jobs[job].config_now.rank_base;
+    for (int p = model.jobs[job].oldest; p < psn; p++) begin
+      agent.send(job, a, p);
+      agent.send(job, a + 1, p);
+      agent.send(job, a + 2, p);
+    end
+    wait_idle(12 * psn + 1000);
+  endtask
+
+  // From L, rank a fills the whole window and b the part below a gap at the
+  // given offset. The rollback clears from the gap to the end of the window,
+  // which wraps, and must leave b's part valid until c completes it.
+  task automatic wrap_rollback(int job, int window, int offset);
+    int a = model.jobs[job].config_now.rank_base;
+    int b = a + 1;
+    int c = a + 2;
+    int start = model.jobs[job].oldest;
+    int gap = start + offset;
+    int nacks = agent.nacks_seen[job];
+    for (int p = start; p < start + window; p++) agent.send(job, a, p);
+    for (int p = start; p < gap; p++) agent.send(job, b, p);
+    agent.send(job, b, gap + 1);
+    wait_nacks(job, nacks + 1, 4 * (2 * window) + 1000);
+    expect_model(agent.nack_psn[job] == gap, "wrapping rollback not at its gap");
+    wait_idle();
+    for (int p = start; p < gap; p++) agent.send(job, c, p);
+    for (int p = gap; p < start + window; p++) begin
+      agent.send(job, a, p);
+      agent.send(job, b, p);
+      agent.send(job, c, p);
+    end
+    wait_idle(4 * (4 * window) + 1000);
+    expect_model(model.jobs[job].oldest == start + window, "window not completed after the wrapping rollback");
+  endtask
+
+  // the last contribution of a slot meets the scrubber at its timeout
+  task automatic test_scrub();
+    int rounds[16];
+    longint due[16];
+    int phase[16];
+    int psn[16];
+    int completes;
+    int timeouts;
+    int timeout = 4;
+    longint start = cycle;
+    ticks_on(32);
+    agent.filler_job = 0;
+    for (int j = 1; j < 16; j++) setup_job(j, 2, 2 * j, 4 * j, 2, timeout, 0);
+    agent.random_traffic = 1;
+
+    // rank a opens a slot; rank b closes it from the tick at which the slot
+    // reaches its timeout to 300 cycles later, where the scrubber finds it
+    while (cycle - start < 24000) begin
+      for (int j = 1; j < 16; j++) begin
+        int a = 2 * j;
+        int b = 2 * j + 1;
+        if (agent_job_quiet(j)) begin
+          if (phase[j] == 0 && cycle >= due[j]) begin
+            psn[j] = agent.send_next[a];
+            agent.send(j, a, psn[j]);
+            agent.send_next[a] = psn[j] + 1;
+            phase[j] = 1;
+          end else if (phase[j] == 1) begin
+            int s = agent.slot_of(j, psn[j]);
+            due[j] = cycle;
+            if (model.slot_valid[s])
+              due[j] = tick_time(model.slot_start_low[s] + timeout) + $urandom_range(0, 300);
+            phase[j] = 2;
+          end else if (phase[j] == 2 && cycle >= due[j]) begin
+            agent.send(j, b, psn[j]);
+            agent.send_next[b] = psn[j] + 1;
+            phase[j] = 3;
+          end else if (phase[j] == 3) begin
+            rounds[j]++;
+            due[j] = cycle + $urandom_range(0, 40);
+            phase[j] = 0;
+          end
+        end
+      end
+      step();
+    end
+    drain(3000);
+    for (int j = 1; j < 16; j++) completes += model.jobs[j].completions;
+    timeouts = agent.causes_seen[CAUSE_TIMEOUT];
+    $display("scrub races: %0d completions, %0d timeouts", completes, timeouts);
+    expect_model(completes > 0 && timeouts > 0, "races did not give both outcomes");
+  endtask
+
+  // cycle of the n-th tick, past or to come
+  function automatic longint tick_time(int n);
+    if (n <= timebase.ticks.size()) return timebase.ticks[n - 1];
+    return timebase.ticks[$] + longint'(n - timebase.ticks.size()) * tick_period;
+  endfunction
+
+  function automatic bit agent_job_quiet(int job);
+    if (model.jobs[job].unresolved || model.jobs[job].expected.size() > 0) return 0;
+    foreach (agent.plan[i])
+      if (agent.plan[i].job == job) return 0;
+    foreach (agent.beat_owner[i])
+      if (agent.beat_owner[i].job == job) return 0;
+    foreach (agent.expect_queue[i])
+      if (agent.expect_queue[i].c.job == job) return 0;
+    return 1;
+  endfunction
+
+  // a rank silent through 256 rollbacks, then walk against arrivals
+  task automatic test_silent();
+    int a = 0;
+    int b = 1;
+    int nacks;
+    ticks_off();
+    agent.filler_job = 15;
+    setup_job(0, 2, 0, 0, 4, 1023, 0);
+    agent.random_traffic = 1;
+
+    for (int p = 0; p < 6; p++) begin
+      agent.send(0, a, p);
+      agent.send(0, b, p);
+    end
+    for (int p = 6; p <= 8; p++) agent.send(0, b, p);
+    agent.send(0, a, 6);
+    agent.send(0, a, 8);
+    wait_nacks(0, 1);
+    nacks = 1;
+
+    // rank b stays silent while the epoch goes round to its own value again
+    while (model.jobs[0].epoch < 256) begin
+      agent.send_epoch_of(0, agent.nack_epoch[0], a, agent.nack_psn[0]);
+      agent.send_epoch_of(0, agent.nack_epoch[0], a, agent.nack_psn[0] + 2);
+      nacks = agent.nacks_seen[0] + 1;
+      wait_nacks(0, nacks);
+      wait_idle();
+      run(12);
+    end
+    expect_model(model.jobs[0].epoch == 256, "epoch went past 256 in one step");
+
+    // both ranks resend as go-back-N senders and the job moves on
+    agent.job_active[0] = 1;
+    traffic_mix(0, 0, 0, 0, 0);
+    begin
+      longint start = cycle;
+      while (model.jobs[0].oldest < 40 && cycle - start < 6000) step();
+    end
+    expect_model(model.jobs[0].oldest >= 40,
+                 $sformatf("job stuck at L %0d after the silent rank resumed", model.jobs[0].oldest));
+    agent.job_active[0] = 0;
+    wait_idle();
+
+    // lagging ranks receive arrivals while the walk rebases them
+    ticks_on(16);
+    setup_job(1, 64, 64, 64, 3, 60);
+    traffic_mix(30, 250, 0, 0, 0);
+    run(5000);
+    drain();
+  endtask
+
+  // a second rollback while a rank is not yet rebased keeps the lower floor
+  task automatic test_floor();
+    int a = 0;
+    int b = 1;
+    ticks_off();
+    agent.filler_job = 15;
+    setup_job(0, 2, 0, 0, 4, 1023, 0);
+    agent.random_traffic = 1;
+
+    for (int p = 0; p < 4; p++) begin
+      agent.send(0, a, p);
+      agent.send(0, b, p);
+    end
+    for (int p = 4; p <= 8; p++) agent.send(0, a, p);
+    agent.send(0, b, 4);
+    agent.send(0, b, 5);
+    agent.send(0, b, 7);
+    wait_nacks(0, 1);
+    expect_model(agent.nack_psn[0] == 6 && agent.nack_epoch[0] == 1, "first rollback not at 6");
+
+    // rank a has not been heard from, so the floor stays at 6 unless the walk
+    // has already rebased it; its resends below are right for either
+    agent.send_epoch_of(0, 1, b, 6);
+    agent.send_epoch_of(0, 1, b, 8);
+    wait_nacks(0, 2);
+    expect_model((agent.nack_psn[0] == 6 || agent.nack_psn[0] == 7) && agent.nack_epoch[0] == 2,
+                 "second rollback not at 6 or 7");
+    if (agent.nack_psn[0] == 7) $display("note: the second rollback found rank a rebased by the walk");
+
+    for (int p = 6; p < 13; p++) begin
+      agent.send_epoch_of(0, 2, a, p);
+      agent.send_epoch_of(0, 2, b, p);
+    end
+    wait_idle();
+    expect_model(model.jobs[0].oldest == 13, "job did not complete after the second rollback");
+
+    // once slot F has completed the next rollback sets the floor at its own PSN
+    for (int p = 13; p <= 16; p++) agent.send_epoch_of(0, 2, a, p);
+    agent.send_epoch_of(0, 2, b, 13);
+    agent.send_epoch_of(0, 2, b, 15);
+    wait_nacks(0, 3);
+    expect_model(agent.nack_psn[0] == 14, "rollback after completion of F did not use its own PSN");
+    for (int p = 14; p < 20; p++) begin
+      agent.send_epoch_of(0, 3, a, p);
+      agent.send_epoch_of(0, 3, b, p);
+    end
+    wait_idle();
+    expect_model(model.jobs[0].oldest == 20, "job did not complete after the third rollback");
+  endtask
+
+  // job table entry reused with new ranks and window
+  task automatic test_reuse();
+    are_job_config entry;
+    ticks_off();
+    agent.filler_job = 14;
+    setup_job(15, 4, 10, 64, 4, 1023, 0);
+    agent.random_traffic = 1;
+
+    for (int p = 0; p < 4; p++)
+      for (int r = 10; r < 14; r++) agent.send(15, r, p);
+    agent.send(15, 10, 4);
+    agent.send(15, 11, 4);
+    agent.send(15, 10, 5);
+    wait_idle();
+    expect_model(model.jobs[15].oldest == 4 && model.jobs[15].valid_slots.size() == 2,
+                 "partly filled slots not set up");
+
+    // writes while traffic of the job arrives: dropped with drop-error until jt_done
+    entry = new(1, 64, 100, 64, 3, 1023);
+    jt_write(15, entry, 0);
+    agent.send_epoch_of(15, 0, 10, 6);
+    agent.send_epoch_of(15, 0, 100, 0);
+    while (jt_pending) step();
+    if (cycle - jt_valid_cycle < 16)
+      $display("note: jt_done came %0d cycles after the write", cycle - jt_valid_cycle);
+    model.job_write_done(15);
+    agent.start_job(15, 0);
+    wait_idle();
+    expect_model(agent.job_verdicts[15][DROP_ERROR] == 2, "contributions during initialization not dropped");
+
+    // clean start at PSN 0 in the new window, old ranks rejected
+    for (int r = 100; r < 164; r++) agent.send(15, r, 0);
+    agent.send(15, 10, 0);
+    for (int p = 1; p < 6; p++)
+      for (int r = 100; r < 164; r++) agent.send(15, r, p);
+    agent.send_epoch_of(15, 5, 100, 6);
+    wait_idle(4000);
+    expect_model(model.jobs[15].oldest == 6, "reused job did not complete PSNs 0 to 5");
+
+    // the same entry written again after a rollback starts the job over at E = F = 0
+    agent.send(15, 100, 8);
+    wait_nacks(15, 1);
+    wait_idle();
+    setup_job(15, 64, 100, 64, 3, 1023, 0);
+    agent.send_epoch_of(15, 1, 100, 2);
+    agent.send(15, 100, 6);
+    wait_nacks(15, 2);
+    expect_model(agent.nack_psn[15] == 0 && agent.nack_epoch[15] == 1,
+                 "rewritten job did not start from PSN 0 in epoch 0");
+    for (int r = 100; r < 164; r++) agent.send_epoch_of(15, 1, r, 0);
+    wait_idle(4000);
+    expect_model(model.jobs[15].oldest == 1, "rewritten job did not complete PSN 0");
+  endtask
+
+  // the NACK is lost and the retry timer sends it again, on four jobs at once
+  task automatic test_retry();
+    int jobs[4] = '{0, 12, 13, 14};
+    int timeout = 8;
+    ticks_on(16);
+    agent.filler_job = 15;
+    foreach (jobs[i]) begin
+      setup_job(jobs[i], 2, 2 * i, 16 * i, 4, timeout, 0);
+      agent.react[jobs[i]] = 0;
+    end
+    agent.random_traffic = 1;
+
+    foreach (jobs[i]) begin
+      for (int p = 0; p < 4; p++) begin
+        agent.send(jobs[i], 2 * i, p);
+        agent.send(jobs[i], 2 * i + 1, p);
+      end
+      agent.send(jobs[i], 2 * i, 5);
+    end
+    foreach (jobs[i]) wait_nacks(jobs[i], 1);
+
+    // neither an old epoch nor a later PSN stops the timer
+    foreach (jobs[i]) wait_nacks(jobs[i], 2, 2000);
+    foreach (jobs[i]) begin
+      agent.send_epoch_of(jobs[i], 0, 2 * i, 4);
+      agent.send_epoch_of(jobs[i], 1, 2 * i, 6);
+    end
+    foreach (jobs[i]) wait_nacks(jobs[i], 4, 4000);
+    expect_model(agent.causes_seen[CAUSE_RETRY] == 12, "three retries a job expected");
+
+    // PSN F in epoch E stops it
+    foreach (jobs[i]) begin
+      agent.send_epoch_of(jobs[i], 1, 2 * i, 4);
+      agent.send_epoch_of(jobs[i], 1, 2 * i + 1, 4);
+    end
+    run(timeout * 16 * 4);
+    expect_model(agent.causes_seen[CAUSE_RETRY] == 12, "retry after PSN F was accepted");
+
+    // a job write stops it too
+    foreach (jobs[i]) agent.send_epoch_of(jobs[i], 1, 2 * i, 6);
+    foreach (jobs[i]) wait_nacks(jobs[i], 5);
+    foreach (jobs[i]) begin
+      wait_nacks(jobs[i], 6, 2000);
+      setup_job(jobs[i], 2, 2 * i, 16 * i, 4, timeout, 0);
+      agent.react[jobs[i]] = 0;
+    end
+    run(timeout * 16 * 4);
+    foreach (jobs[i])
+      expect_model(agent.nacks_seen[jobs[i]] == 6, $sformatf("job %0d: retry after the job was written", jobs[i]));
+    wait_idle();
+  endtask
+
+  // fan-in 1 and the busy rule
+  task automatic test_single();
+    ticks_off();
+    agent.filler_job = 15;
+    setup_job(3, 1, 20, 128, 2, 1023, 0);
+    setup_job(4, 2, 30, 132, 2, 1023, 0);
+    setup_job(5, 2, 40, 136, 2, 1023, 0);
+    agent.random_traffic = 1;
+
+    for (int p = 0; p < 10; p++) agent.send(3, 20, p);
+    wait_idle();
+    expect_model(agent.verdicts_seen[ACCEPT_SINGLE] == 10, "fan-in 1 not accept-single");
+
+    // a partly filled slot is gone once the job is rewritten with fan-in 1
+    agent.send(4, 30, 0);
+    agent.send(4, 30, 1);
+    wait_idle();
+    setup_job(4, 1, 30, 132, 2, 1023, 0);
+    agent.send(4, 30, 0);
+    agent.send(4, 30, 1);
+    wait_idle();
+    expect_model(agent.verdicts_seen[ACCEPT_SINGLE] == 12, "reused slot not accept-single");
+
+    // a rank that runs a window ahead finds its slot busy
+    for (int p = 0; p < 5; p++) agent.send(5, 40, p);
+    wait_nacks(5, 1);
+    expect_model(agent.causes_seen[CAUSE_BUSY] == 1 && agent.nack_psn[5] == 4,
+                 "busy slot did not roll back at PSN 4");
+    for (int p = 0; p < 4; p++) agent.send_epoch_of(5, 0, 41, p);
+    for (int p = 4; p < 8; p++) begin
+      agent.send_epoch_of(5, 1, 40, p);
+      agent.send_epoch_of(5, 1, 41, p);
+    end
+    wait_idle();
+    expect_model(model.jobs[5].oldest == 8, "job did not complete after the busy rollback");
+  endtask
+
+  // message-order corner cases
+  task automatic test_model();
+    int a = 50;
+    int b = 51;
+    int c = 52;
+    ticks_off();
+    agent.filler_job = 15;
+    setup_job(6, 3, 50, 256, 3, 1023, 0);
+    agent.random_traffic = 1;
+
+    for (int p = 0; p < 2; p++) begin
+      agent.send(6, a, p);
+      agent.send(6, b, p);
+      agent.send(6, c, p);
+    end
+    agent.send(6, c, 2);
+    agent.send(6, a, 2);
+    agent.send(6, b, 2);
+
+    // rank c lags while a gap rolls back to 6; its old-epoch contributions
+    // below the new floor count as current, those at or above it are stale
+    for (int p = 3; p <= 6; p++) agent.send(6, a, p);
+    for (int p = 3; p <= 5; p++) agent.send(6, b, p);
+    agent.send(6, b, 7);
+    for (int p = 3; p <= 6; p++) agent.send_epoch_of(6, 0, c, p);
+    agent.send_epoch_of(6, 0, a, 7);
+    wait_nacks(6, 1);
+    expect_model(agent.nack_psn[6] == 6 && agent.nack_epoch[6] == 1, "gap rollback not at 6");
+    wait_idle();
+    expect_model(model.jobs[6].oldest == 6, "old-epoch contributions below the floor not merged");
+
+    // the rank whose NACK is pending gaps again and raises no rollback
+    agent.send_epoch_of(6, 1, b, 8);
+    agent.send_epoch_of(6, 1, a, 6);
+    agent.send_epoch_of(6, 1, b, 6);
+    agent.send_epoch_of(6, 1, c, 6);
+    wait_idle();
+    expect_model(agent.nacks_seen[6] == 1 && model.jobs[6].oldest == 7,
+                 "pending NACK did not hold back a second rollback");
+
+    // once accepted, the rank's next gap rolls back again
+    agent.send_epoch_of(6, 1, b, 8);
+    wait_nacks(6, 2);
+    expect_model(agent.nack_psn[6] == 7 && agent.nack_epoch[6] == 2, "second gap rollback not at 7");
+
+    // two contributions of one slot back to back, each followed by its duplicate
+    agent.send_epoch_of(6, 2, a, 7);
+    agent.send_epoch_of(6, 2, b, 7);
+    agent.send_epoch_of(6, 2, b, 7);
+    agent.send_epoch_of(6, 2, c, 7);
+    agent.send_epoch_of(6, 2, c, 7);
+    wait_idle();
+    expect_model(model.jobs[6].oldest == 8 && agent.verdicts_seen[DROP_DUPLICATE] == 2,
+                 "corner-case sequence did not complete PSN 7");
+  endtask
+
+  initial begin
+    int seed;
+    string overdue;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    else void'($urandom(1));
+    timebase = new();
+    model = new("slice", timebase);
+    agent = new("slice", model, timebase);
+    agent.trace = $test$plusargs("trace");
+    credits = 4;
+    rst_driven_before = 0;
+    $display("test %s seed %0d", test_name, seed);
+
+    bench_started = 1;
+    reset_slice(8);
+
+    case (test_name)
+      "workload": begin
+        watchdog = 40000;
+        test_workload();
+      end
+      "backpressure": begin
+        watchdog = 30000;
+        test_backpressure();
+      end
+      "framing": begin
+        watchdog = 20000;
+        test_framing();
+      end
+      "reset": begin
+        watchdog = 20000;
+        test_reset();
+      end
+      "window": begin
+        watchdog = 80000;
+        test_window();
+      end
+      "scrub": begin
+        watchdog = 30000;
+        test_scrub();
+      end
+      "silent": begin
+        watchdog = 40000;
+        test_silent();
+      end
+      "floor": begin
+        watchdog = 10000;
+        test_floor();
+      end
+      "reuse": begin
+        watchdog = 20000;
+        test_reuse();
+      end
+      "retry": begin
+        watchdog = 20000;
+        test_retry();
+      end
+      "single": begin
+        watchdog = 10000;
+        test_single();
+      end
+      "model": begin
+        watchdog = 10000;
+        test_model();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    overdue = model.check_overdue(cycle, 1);
+    if (overdue != "") fail(overdue);
+    if (agent.expect_queue.size() > 0)
+      fail($sformatf("%0d contributions gave no egress", agent.expect_queue.size()));
+    finish_run();
+  end
+
+endmodule
