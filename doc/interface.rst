@@ -294,4 +294,4 @@ The NACK record is 64 bits: 3:0 job, 11:4 epoch, 35:12 PSN, 43:36 rank, 45:44 ca
 Scan ports
 ----------
 
-The slice has ``scan_in[7:0]`` and ``scan_out[7:0]``, the top ``scan_in[2:0]``, ``scan_out[2:0]`` and ``s<k>_scan_in[7:0]``, ``s<k>_scan_out[7:0]``. With ``scan_en`` low the scan outputs carry no function and are held low in the RTL. The chains are stitched after placement.
+The slice has ``scan_in[7:0]`` and ``scan_out[7:0]``, the top ``scan_in[2:0]``, ``scan_out[2:0]`` and ``s<k>_scan_in[7:0]``, ``s<k>_scan_out[7:0]``. With ``scan_en`` low the scan outputs carry no function. They are held low in the RTL and carry the last flop of each chain once the chains are stitched, so nothing may be read from them in functional mode. The chains are stitched after placement.

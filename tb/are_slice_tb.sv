@@ -79,7 +79,6 @@ module are_slice_tb;
   bit rst_driven_before;
   bit reset_acted;
   int reset_edges;
-  bit reset_late;
   bit in_reset;
   bit in_init;
   longint release_cycle = -1;
@@ -190,12 +189,10 @@ module are_slice_tb;
       fail("out_first, out_last or out_verdict unknown with out_valid high");
     if (nack_flit_valid === 1'b1 && $isunknown(nack_flit))
       fail("nack_flit unknown with nack_flit_valid high");
-    if (scan_out !== 8'b0) fail($sformatf("scan_out %b with scan_en low", scan_out));
-    // The slice captures rst_n in a pin flop, so its outputs are judged from
-    // the second edge of a reset on.
+    // The slice registers rst_n at its pin, so it is in reset from the second
+    // edge that samples rst_n low.
     if (reset_edge) begin
       reset_edges++;
-      if (reset_edges == 1 && in_ready === 1'b1) reset_late = 1;
       if (reset_edges >= 2) begin
         if (in_ready !== 1'b0 || out_valid !== 1'b0 || nack_flit_valid !== 1'b0 || jt_done !== 1'b0)
           fail($sformatf("in reset: in_ready %b out_valid %b nack_flit_valid %b jt_done %b", in_ready,
@@ -563,7 +560,6 @@ module are_slice_tb;
     $display("reset at cycle %0d with %0d NACKs queued and %0d verdicts in flight", cycle,
              model.outstanding_nacks(), agent.expect_queue.size());
     reset_slice(5, 0);
-    if (reset_late) $display("note: in_ready was still high after the first edge with rst_n low");
     agent.random_traffic = 0;
     credit_delay_min = 1;
     credit_delay_max = 3;

@@ -195,7 +195,7 @@ module are_top_tb;
   // core reset as the ports see it
   bit core_reset;
   longint reset_assert_cycle = -1;
-  int reset_allowance = 10;
+  int reset_allowance = 6;
   bit outputs_judged;
   bit slice_ready_seen [SLICES];
   longint slice_ready_cycle [SLICES];
@@ -293,9 +293,12 @@ module are_top_tb;
   int cfg_rsp_ready_permille = 1000;
   longint cfg_first_accept = -1;
 
+  // Bits 42:0 of a response carry what a read returns and are zero otherwise.
+  localparam bit [42:0] ALL = '1;
+
   function automatic void cfg_command(int opcode, int index, bit [42:0] payload, int beats,
                                       int status, int action = ACTION_NONE,
-                                      bit [42:0] mask = '0, bit [42:0] value = '0,
+                                      bit [42:0] mask = ALL, bit [42:0] value = '0,
                                       bit active = 1);
     response_t response;
     response.opcode = opcode;
@@ -372,9 +375,9 @@ module are_top_tb;
       fail($sformatf("response opcode %0d index %0d status %0d, expected opcode %0d index %0d status %0d",
                      data[63:60], data[59:56], data[55:52], expected.opcode, expected.index,
                      expected.status));
-    else if ((data[42:0] & expected.mask) != (expected.value & expected.mask))
+    else if (data[51:43] != 0 || (data[42:0] & expected.mask) != (expected.value & expected.mask))
       fail($sformatf("response to opcode %0d index %0d carries %h, expected %h (mask %h)",
-                     expected.opcode, expected.index, data[42:0], expected.value, expected.mask));
+                     expected.opcode, expected.index, data[51:0], expected.value, expected.mask));
     if (expected.action == ACTION_JOB && expected.status == 0) begin
       for (int k = 0; k < SLICES; k++) begin
         models[k].job_write_done(expected.index);
@@ -505,11 +508,11 @@ module are_top_tb;
   endfunction
 
   // Outputs are judged once a reset has acted. rst_n is asynchronous and is
-  // synchronized and pipelined to the slices, so after its assertion the
-  // outputs get reset_allowance cycles to fall.
+  // synchronized and pipelined to the slices, so the ports fall within six
+  // cycles of its assertion: they are judged from the sixth edge after it.
   function automatic void check_outputs();
     bit all_low = 1;
-    if (reset_assert_cycle >= 0 && cycle >= reset_assert_cycle + reset_allowance) outputs_judged = 1;
+    if (reset_assert_cycle >= 0 && cycle >= reset_assert_cycle + reset_allowance - 1) outputs_judged = 1;
     if (!outputs_judged) return;
 
     for (int k = 0; k < SLICES; k++) begin
@@ -517,7 +520,6 @@ module are_top_tb;
         fail($sformatf("slice %0d in_ready %b out_valid %b unknown", k, in_ready[k], out_valid[k]));
       if (out_valid[k] === 1'b1 && $isunknown({out_first[k], out_last[k], out_verdict[k]}))
         fail($sformatf("slice %0d egress control unknown with out_valid high", k));
-      if (slice_scan_out[k] !== 8'b0) fail($sformatf("s%0d_scan_out %b with scan_en low", k, slice_scan_out[k]));
     end
     if ($isunknown({cfg_ready, cfg_rsp_valid, nack_valid}))
       fail($sformatf("cfg_ready %b cfg_rsp_valid %b nack_valid %b unknown", cfg_ready, cfg_rsp_valid,
@@ -525,7 +527,6 @@ module are_top_tb;
     if (nack_valid === 1'b1 && $isunknown(nack_fields())) fail("NACK fields unknown with nack_valid high");
     if (cfg_rsp_valid === 1'b1 && $isunknown({cfg_rsp_data, cfg_rsp_last}))
       fail("response unknown with cfg_rsp_valid high");
-    if (scan_out !== 3'b0) fail($sformatf("scan_out %b with scan_en low", scan_out));
 
     if (!measuring_reset) return;
     for (int k = 0; k < SLICES; k++) begin
@@ -544,7 +545,8 @@ module are_top_tb;
       cfg_ready_cycle = cycle;
     end
     // the stretched reset lasts at least 16 cycles from the first that it acts in
-    if (cycle >= reset_assert_cycle + reset_allowance && cycle < reset_assert_cycle + reset_allowance + 16) begin
+    if (cycle >= reset_assert_cycle + reset_allowance - 1 &&
+        cycle < reset_assert_cycle + reset_allowance + 15) begin
       if (!all_low || cfg_ready !== 1'b0 || cfg_rsp_valid !== 1'b0 || nack_valid !== 1'b0)
         fail($sformatf("%0d cycles after rst_n fell: an in_ready, out_valid, cfg_ready, cfg_rsp_valid or nack_valid is high",
                        cycle - reset_assert_cycle));
@@ -633,7 +635,7 @@ module are_top_tb;
   task automatic job_write(int job, int fanin, int rank_base, int slot_base, int log2w, int timeout,
                            bit active = 1, bit enable = 1);
     bit [42:0] entry = entry_of(enable, fanin, rank_base, slot_base, log2w, timeout);
-    cfg_command(1, job, entry, 1, 0, ACTION_JOB, '0, '0, active);
+    cfg_command(1, job, entry, 1, 0, ACTION_JOB, ALL, '0, active);
     wait_responses();
   endtask
 
@@ -743,32 +745,29 @@ module are_top_tb;
   // every opcode and status, read-back, multi-beat packets
   task automatic test_config();
     bit [42:0] legal;
-    bit [42:0] all_bits = '1;
     cfg_rsp_ready_permille = 500;
 
-    // after reset: default divisor, every entry disabled
-    cfg_command(4, 0, '0, 1, 0, ACTION_NONE, 43'hffff, 43'd156);
-    for (int j = 0; j < JOBS; j++) cfg_command(2, j, '0, 1, 0, ACTION_NONE, 43'h1, 43'h0);
+    // after reset: default divisor, every entry zero
+    cfg_command(4, 0, '0, 1, 0, ACTION_NONE, ALL, 43'd156);
+    for (int j = 0; j < JOBS; j++) cfg_command(2, j, '0, 1, 0, ACTION_NONE, ALL, '0);
     wait_responses();
 
     // legal entries, edges of the legal ranges included
     legal = entry_of(1, 4, 8, 64, 4, 100);
-    cfg_command(1, 9, entry_of(1, 1, 255, 512, 8, 1023), 1, 0, ACTION_JOB, '0, '0, 0);
-    cfg_command(1, 10, entry_of(1, 256, 0, 0, 9, 1), 1, 0, ACTION_JOB, '0, '0, 0);
-    cfg_command(1, 10, entry_of(0, 256, 0, 0, 9, 1), 1, 0, ACTION_JOB, '0, '0, 0);
-    cfg_command(2, 9, '0, 1, 0, ACTION_NONE, all_bits, entry_of(1, 1, 255, 512, 8, 1023));
-    cfg_command(2, 10, '0, 1, 0, ACTION_NONE, all_bits, entry_of(0, 256, 0, 0, 9, 1));
+    cfg_command(1, 9, entry_of(1, 1, 255, 512, 8, 1023), 1, 0, ACTION_JOB, ALL, '0, 0);
+    cfg_command(1, 10, entry_of(1, 256, 0, 0, 9, 1), 1, 0, ACTION_JOB, ALL, '0, 0);
+    cfg_command(1, 10, entry_of(0, 256, 0, 0, 9, 1), 1, 0, ACTION_JOB, ALL, '0, 0);
+    cfg_command(2, 9, '0, 1, 0, ACTION_NONE, ALL, entry_of(1, 1, 255, 512, 8, 1023));
+    cfg_command(2, 10, '0, 1, 0, ACTION_NONE, ALL, entry_of(0, 256, 0, 0, 9, 1));
     wait_responses();
 
     // background traffic on two jobs while the table is written
-    // Slot 0 stays unused here: the first write of an entry clears the window of
-    // its reset value, which is not specified.
     job_write(5, 4, 100, 128, 4, 1023);
     job_write(6, 2, 110, 144, 3, 1023);
     traffic(10, 30, 0, 0, 0);
     for (int k = 0; k < SLICES; k++) agents[k].filler_job = 15;
     job_write(2, 4, 8, 64, 4, 100, 0);
-    cfg_command(2, 2, '0, 1, 0, ACTION_NONE, all_bits, legal);
+    cfg_command(2, 2, '0, 1, 0, ACTION_NONE, ALL, legal);
     wait_responses();
 
     // illegal fields: status 3 and nothing changes
@@ -779,14 +778,16 @@ module are_top_tb;
     cfg_command(1, 2, entry_of(1, 4, 8, 512, 9, 100), 1, 3);
     cfg_command(1, 2, entry_of(1, 4, 8, 0, 10, 100), 1, 3);
     cfg_command(1, 2, entry_of(1, 4, 8, 64, 4, 0), 1, 3);
-    cfg_command(2, 2, '0, 1, 0, ACTION_NONE, all_bits, legal);
+    cfg_command(1, 2, entry_of(0, 0, 8, 64, 4, 100), 1, 3);
+    cfg_command(1, 2, entry_of(0, 4, 8, 64, 4, 0), 1, 3);
+    cfg_command(2, 2, '0, 1, 0, ACTION_NONE, ALL, legal);
     wait_responses();
 
     // divisor
     cfg_command(3, 0, 43'd0, 1, 3, ACTION_DIVISOR);
-    cfg_command(4, 0, '0, 1, 0, ACTION_NONE, 43'hffff, 43'd156);
+    cfg_command(4, 0, '0, 1, 0, ACTION_NONE, ALL, 43'd156);
     cfg_command(3, 0, 43'd200, 1, 0, ACTION_DIVISOR);
-    cfg_command(4, 7, '0, 1, 0, ACTION_NONE, 43'hffff, 43'd200);
+    cfg_command(4, 7, '0, 1, 0, ACTION_NONE, ALL, 43'd200);
     wait_responses();
 
     // unknown opcodes and packets of more than one beat
@@ -795,8 +796,8 @@ module are_top_tb;
     cfg_command(15, 5, '0, 1, 1);
     cfg_command(1, 4, entry_of(1, 4, 20, 128, 4, 100), 2, 2);
     cfg_command(3, 0, 43'd9, 3, 2);
-    cfg_command(2, 4, '0, 1, 0, ACTION_NONE, 43'h1, 43'h0);
-    cfg_command(4, 0, '0, 1, 0, ACTION_NONE, 43'hffff, 43'd200);
+    cfg_command(2, 4, '0, 1, 0, ACTION_NONE, ALL, '0);
+    cfg_command(4, 0, '0, 1, 0, ACTION_NONE, ALL, 43'd200);
     wait_responses();
 
     // the written job carries traffic on every slice
@@ -807,11 +808,11 @@ module are_top_tb;
 
     // disabled, then reused with new ranks and window: its contributions
     // are dropped with drop-error while the write is in progress
-    cfg_command(1, 2, entry_of(0, 4, 8, 64, 4, 100), 1, 0, ACTION_JOB, '0, '0, 0);
+    cfg_command(1, 2, entry_of(0, 4, 8, 64, 4, 100), 1, 0, ACTION_JOB, ALL, '0, 0);
     wait_responses();
     for (int k = 0; k < SLICES; k++) agents[k].send(2, 8, 3);
     wait_settled(2);
-    cfg_command(1, 2, entry_of(1, 64, 150, 256, 3, 1023), 1, 0, ACTION_JOB, '0, '0, 0);
+    cfg_command(1, 2, entry_of(1, 64, 150, 256, 3, 1023), 1, 0, ACTION_JOB, ALL, '0, 0);
     run(12);
     for (int k = 0; k < SLICES; k++) agents[k].send_epoch_of(2, 0, 150, 0);
     wait_responses();
@@ -857,8 +858,8 @@ module are_top_tb;
 
     // an access waits at every port for the first cycle it can be taken
     for (int k = 0; k < SLICES; k++) agents[k].send_epoch_of(3, 0, 20, 0);
-    cfg_command(4, 0, '0, 1, 0, ACTION_NONE, 43'hffff, 43'd156);
-    cfg_command(2, 3, '0, 1, 0, ACTION_NONE, 43'h1, 43'h0);
+    cfg_command(4, 0, '0, 1, 0, ACTION_NONE, ALL, 43'd156);
+    cfg_command(2, 3, '0, 1, 0, ACTION_NONE, ALL, '0);
     wait_all_ready();
     for (int k = 0; k < SLICES; k++) begin
       $display("slice %0d: in_ready fell %0d cycles after rst_n, rose %0d cycles after",
@@ -868,6 +869,8 @@ module are_top_tb;
                        slice_ready_cycle[k] - slice_fall_cycle[k]));
     end
     $display("cfg_ready rose %0d cycles after rst_n", cfg_ready_cycle - reset_assert_cycle);
+    if (cfg_ready_cycle - reset_assert_cycle < 2 + 16 + 384)
+      fail("cfg_ready rose before 384 cycles after the stretched reset could have ended");
     run(3);
     if (cfg_first_accept != cfg_ready_cycle + 1)
       fail("command offered when cfg_ready rose was not taken at the next edge");
@@ -915,7 +918,7 @@ module are_top_tb;
     earlier = 0;
     for (int k = 0; k < SLICES; k++) earlier += agents[k].causes_seen[CAUSE_TIMEOUT] + agents[k].causes_seen[CAUSE_RETRY];
     while (cycle - start < held) begin
-      if ((cycle - start) % 1500 == 700) cfg_command(4, 0, '0, 1, 0, ACTION_NONE, 43'hffff, 43'd64);
+      if ((cycle - start) % 1500 == 700) cfg_command(4, 0, '0, 1, 0, ACTION_NONE, ALL, 43'd64);
       step();
     end
     begin
@@ -925,7 +928,7 @@ module are_top_tb;
     end
     ref_rst_n = 1'b1;
     prescaler_start(-3);
-    cfg_command(4, 0, '0, 1, 0, ACTION_NONE, 43'hffff, 43'd64);
+    cfg_command(4, 0, '0, 1, 0, ACTION_NONE, ALL, 43'd64);
     for (int k = 0; k < SLICES; k++) agents[k].send(5, 100, agents[k].send_next[100]);
 
     // the timeouts and retries come once ticks resume
