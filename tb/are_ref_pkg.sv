@@ -161,6 +161,7 @@ package are_ref_pkg;
     are_contribution c;
     bit deferred;
     bit [3:0] code;
+    int other_code = -1;
     longint t_header;
     longint t_last;
     bit back_to_back;
@@ -403,9 +404,10 @@ package are_ref_pkg;
       are_job_state state = jobs[job];
       are_job_config old_config = state.config_now;
       are_job_config new_config = state.config_next.copy();
-      for (int s = old_config.slot_base;
-           s < old_config.slot_base + old_config.window() && s < slots; s++)
-        clear_slot(s);
+      if (old_config.enable)
+        for (int s = old_config.slot_base;
+             s < old_config.slot_base + old_config.window() && s < slots; s++)
+          clear_slot(s);
       for (int s = new_config.slot_base;
            s < new_config.slot_base + new_config.window() && s < slots; s++)
         clear_slot(s);
@@ -578,6 +580,16 @@ package are_ref_pkg;
       end
     endfunction
 
+    // drop-error for reasons that no race can change
+    function bit fails_field_checks(are_contribution c);
+      are_job_state state = jobs[c.job];
+      are_job_config config_now = state.config_now;
+      if (!config_now.enable || state.initializing) return 1;
+      if (c.rank < config_now.rank_base || c.rank >= config_now.rank_base + config_now.fanin)
+        return 1;
+      return c.slot != config_now.slot_base + (c.psn & (config_now.window() - 1));
+    endfunction
+
     // verdict of one four-beat contribution, with its state changes
     function bit [3:0] apply(are_contribution c, longint t, int order);
       are_job_state state = jobs[c.job];
@@ -585,14 +597,10 @@ package are_ref_pkg;
       int r = c.rank;
       int p = c.psn;
       int s = c.slot;
-      int window = config_now.window();
       int expected_psn;
       bit [3:0] code;
 
-      if (!config_now.enable || state.initializing) return DROP_ERROR;
-      if (r < config_now.rank_base || r >= config_now.rank_base + config_now.fanin)
-        return DROP_ERROR;
-      if (s != config_now.slot_base + (p & (window - 1))) return DROP_ERROR;
+      if (fails_field_checks(c)) return DROP_ERROR;
 
       expected_psn = (rank_r[r] != state.epoch) ? min_int(rank_x[r], state.floor) : rank_x[r];
 
@@ -662,6 +670,10 @@ package are_ref_pkg;
       x.t_last = t_last;
       x.back_to_back = back_to_back;
       x.seq = seq++;
+      if (fails_field_checks(c)) begin
+        x.code = DROP_ERROR;
+        return x;
+      end
       if (state.unresolved || state.floor_open) begin
         stimulus_error($sformatf("%s job %0d: contribution at cycle %0d while the job waits for %s",
                                  name, c.job, t_last, state.unresolved ?
@@ -1123,10 +1135,17 @@ package are_ref_pkg;
       plan.push_back(make(job, epoch, rank, psn));
     endfunction
 
+    // drop-error traffic: a disabled job, or a rank outside the job's range
     function are_contribution filler();
       are_contribution c;
+      are_job_config config_now;
+      int rank = $urandom_range(0, 255);
       if (filler_job < 0) return null;
-      c = new(filler_job, $urandom_range(0, 255), $urandom_range(0, 255), $urandom_range(0, 4095),
+      config_now = model.jobs[filler_job].config_now;
+      if (config_now.enable)
+        while (rank >= config_now.rank_base && rank < config_now.rank_base + config_now.fanin)
+          rank = $urandom_range(0, 255);
+      c = new(filler_job, $urandom_range(0, 255), rank, $urandom_range(0, 4095),
               $urandom_range(0, 1023));
       return c;
     endfunction
@@ -1211,6 +1230,9 @@ package are_ref_pkg;
       end
     endfunction
 
+    // the contribution whose last beat was accepted last
+    are_expect last_expect;
+
     function bit ingress_idle();
       return beat_data.size() == 0 && !drive_valid && plan.size() == 0;
     endfunction
@@ -1270,6 +1292,7 @@ package are_ref_pkg;
         if (owner.length == 4) begin
           are_expect x = model.ingest(owner, t_header, t, back_to_back);
           expect_queue.push_back(x);
+          last_expect = x;
           if (trace)
             $display("%0d %s in  %s -> %s%s (E %0d F %0d L %0d)", t, name, owner.show(),
                      x.deferred ? "deferred" : verdict_name(x.code), "",
@@ -1341,10 +1364,11 @@ package are_ref_pkg;
         if (x.deferred) begin
           string text = model.resolve(x, code, t);
           if (text != "") error($sformatf("cycle %0d: %s", t, text));
-        end else if (code != x.code) begin
-          error($sformatf("%s verdict %s at cycle %0d for %s (header at cycle %0d), expected %s",
+        end else if (code != x.code && code != x.other_code) begin
+          error($sformatf("%s verdict %s at cycle %0d for %s (header at cycle %0d), expected %s%s",
                           name, verdict_name(code), t, x.c.show(), x.t_header,
-                          verdict_name(x.code)));
+                          verdict_name(x.code), (x.other_code >= 0) ?
+                          {" or ", verdict_name(x.other_code[3:0])} : ""));
         end
         egress_code = code;
         verdicts_seen[code]++;

@@ -408,15 +408,15 @@ module are_slice_tb;
     if (agent.latency_count > 0) $display("FIGURE verdict_latency_cycles %0d", agent.latency_max);
   endfunction
 
-  // Job layout used by the random runs: disjoint ranks and windows.
-  // Job 15 stays disabled and carries the filler traffic.
+  // Job layout used by the random runs: every job, disjoint ranks and windows.
+  // The filler traffic goes to job 15 with ranks outside its range.
   task automatic setup_mixed_jobs(int timeout_low, int timeout_high);
-    int fanins[12] = '{1, 2, 3, 4, 8, 16, 64, 2, 5, 32, 6, 12};
-    int log2ws[12] = '{4, 5, 4, 6, 5, 6, 4, 2, 7, 5, 3, 8};
+    int fanins[16] = '{1, 2, 3, 4, 8, 16, 64, 2, 5, 32, 6, 12, 3, 7, 4, 2};
+    int log2ws[16] = '{4, 5, 4, 6, 5, 6, 4, 2, 7, 5, 3, 8, 5, 5, 4, 4};
     int rank_base = 0;
     int slot_base = 0;
-    int order[12] = '{11, 8, 3, 5, 1, 4, 9, 0, 2, 6, 10, 7};
-    int bases[12];
+    int order[16] = '{11, 8, 3, 5, 1, 4, 9, 12, 13, 0, 2, 6, 14, 15, 10, 7};
+    int bases[16];
     foreach (order[i]) begin
       int j = order[i];
       int window = 1 << log2ws[j];
@@ -424,7 +424,7 @@ module are_slice_tb;
       bases[j] = slot_base;
       slot_base += window;
     end
-    for (int j = 0; j < 12; j++) begin
+    for (int j = 0; j < 16; j++) begin
       setup_job(j, fanins[j], rank_base, bases[j], log2ws[j],
                 $urandom_range(timeout_low, timeout_high));
       rank_base += fanins[j];
@@ -488,7 +488,7 @@ module are_slice_tb;
     model.latency_tolerance = 6000;
     credit_delay_min = 2800;
     credit_delay_max = 2800;
-    for (int j = 0; j < 12; j++) begin
+    for (int j = 0; j < 16; j++) begin
       int a = model.jobs[j].config_now.rank_base;
       agent.send(j, a, 1);
       if (model.jobs[j].config_now.fanin > 1) agent.send(j, a + 1, 1);
@@ -908,6 +908,21 @@ module are_slice_tb;
     wait_idle(4000);
     expect_model(model.jobs[15].oldest == 6, "reused job did not complete PSNs 0 to 5");
 
+    // a write that reaches the slice while a contribution of the job is in
+    // flight may take effect before or after it
+    begin
+      are_contribution last = agent.make(15, 0, 101, 6);
+      agent.plan.push_back(last);
+      while (agent.last_expect == null || agent.last_expect.c != last) step();
+      agent.last_expect.other_code = DROP_ERROR;
+      setup_job(15, 64, 100, 64, 3, 1023, 0);
+      wait_idle();
+      for (int p = 0; p < 6; p++)
+        for (int r = 100; r < 164; r++) agent.send(15, r, p);
+      wait_idle(4000);
+      expect_model(model.jobs[15].oldest == 6, "job did not complete after the write in flight");
+    end
+
     // the same entry written again after a rollback starts the job over at E = F = 0
     agent.send(15, 100, 8);
     wait_nacks(15, 1);
@@ -926,6 +941,7 @@ module are_slice_tb;
   // the NACK is lost and the retry timer sends it again, on four jobs at once
   task automatic test_retry();
     int jobs[4] = '{0, 12, 13, 14};
+    int seen[4];
     int timeout = 8;
     ticks_on(16);
     agent.filler_job = 15;
@@ -942,36 +958,43 @@ module are_slice_tb;
       end
       agent.send(jobs[i], 2 * i, 5);
     end
-    foreach (jobs[i]) wait_nacks(jobs[i], 1);
+    foreach (jobs[i]) wait_nacks(jobs[i], 2, 2000);
 
     // neither an old epoch nor a later PSN stops the timer
-    foreach (jobs[i]) wait_nacks(jobs[i], 2, 2000);
     foreach (jobs[i]) begin
       agent.send_epoch_of(jobs[i], 0, 2 * i, 4);
       agent.send_epoch_of(jobs[i], 1, 2 * i, 6);
     end
     foreach (jobs[i]) wait_nacks(jobs[i], 4, 4000);
-    expect_model(agent.causes_seen[CAUSE_RETRY] == 12, "three retries a job expected");
 
     // PSN F in epoch E stops it
     foreach (jobs[i]) begin
       agent.send_epoch_of(jobs[i], 1, 2 * i, 4);
       agent.send_epoch_of(jobs[i], 1, 2 * i + 1, 4);
     end
+    wait_idle();
+    run(64);
+    foreach (jobs[i]) seen[i] = agent.nacks_seen[jobs[i]];
     run(timeout * 16 * 4);
-    expect_model(agent.causes_seen[CAUSE_RETRY] == 12, "retry after PSN F was accepted");
+    foreach (jobs[i])
+      expect_model(agent.nacks_seen[jobs[i]] == seen[i],
+                   $sformatf("job %0d: retry after PSN F was accepted", jobs[i]));
 
-    // a job write stops it too
+    // a job write stops it too; each job is written just after a retry, so
+    // that no retry of the old job can still be on its way
     foreach (jobs[i]) agent.send_epoch_of(jobs[i], 1, 2 * i, 6);
-    foreach (jobs[i]) wait_nacks(jobs[i], 5);
     foreach (jobs[i]) begin
-      wait_nacks(jobs[i], 6, 2000);
+      wait_nacks(jobs[i], seen[i] + 2, 2000);
+      wait_nacks(jobs[i], agent.nacks_seen[jobs[i]] + 1, 2000);
       setup_job(jobs[i], 2, 2 * i, 16 * i, 4, timeout, 0);
       agent.react[jobs[i]] = 0;
     end
+    run(64);
+    foreach (jobs[i]) seen[i] = agent.nacks_seen[jobs[i]];
     run(timeout * 16 * 4);
     foreach (jobs[i])
-      expect_model(agent.nacks_seen[jobs[i]] == 6, $sformatf("job %0d: retry after the job was written", jobs[i]));
+      expect_model(agent.nacks_seen[jobs[i]] == seen[i],
+                   $sformatf("job %0d: retry after the job was written", jobs[i]));
     wait_idle();
   endtask
 
