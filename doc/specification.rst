@@ -222,6 +222,8 @@ At about 3,300 um2 of cells and 9,490 um2 of macros, a start utilization of 54% 
 
 which gives 4a = 4b + 4m - c - w - e. With m = 8 um, c = 12 um, w = 12 um and e = 2 um the slice comes out 1.5 um wider than tall. Together with ab = 23,700 um2 that is a slice of about 154.7 by 153.2 um and a die of about 669 by 334 um (0.224 mm2). The west strip then holds the top's 5,300 cells of logic (its port buffers stand along the long edges) at about 20% density. The first synthesis fixes these numbers, and its run record gives the measured figures.
 
+The first synthesis of the full RTL gave 32,300 cells at 1,024 slots and 29,800 at 768, so no legal slot count reaches the estimate. We build 768 slots a slice, the count nearest it, and the estimate is corrected to about 29,000 cells a slice. That gives 4,170 um2 of cells and a core of 25,290 um2 at 54%, so the slice is 161.84 by 160.38 um and the die 697.68 by 348.84 um (0.243 mm2). The full-window rollback bound becomes 192 cycles (768/4), and the largest window 512 slots. The run record of the first placement has the figures.
+
 Floorplan
 ---------
 
