@@ -17,6 +17,11 @@ Verdict
 
 ``s<k>_out_verdict`` carries the verdict code, the job and the slot from the header, and holds the same value on all three beats of a contribution. The ALU addresses its accumulator by job and slot, and takes from the code whether to load, add, release or discard. A job with a fan-in of one gets accept-single, which loads the payload and releases it at once. The field layout and the codes are in *Interface*, "Egress (payload with verdict)".
 
+Senders
+-------
+
+The engine relies on the senders behaving as go-back-N senders. A sender uses an epoch only after a NACK that carries it has left the NACK port, resends from the PSN of a NACK with its epoch, and keeps a retransmission timer of its own that resends from its oldest PSN without a result. The engine's own retry timer covers a lost NACK, but the protocol model shows one case that only the sender's timer recovers: every rank loses the same PSN while the job has used its rollback budget for the current walk pass, so that no slot is valid and every rank's NACK-pending bit is set.
+
 Pin order
 ---------
 

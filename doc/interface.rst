@@ -159,18 +159,18 @@ A rollback at PSN g:
 - One NACK is queued with the job, the new E, the PSN F', the rank and the cause.
 - The job's retry timer starts (below).
 
-While a job has had 127 rollbacks since the rank walk last started a pass, a further gap or busy raises no rollback (the verdict and the rank update are as usual, and the loss is recovered by a timeout), and a timeout or retry waits. The walk makes a pass over all 256 ranks at least every 2,048 cycles, and in each it sets R = E and X = min(X, F) for every rank whose R differs from E, so that an epoch that a silent rank holds never comes round to the current one again.
+While a job has had 127 rollbacks since the rank walk last started a pass, a further gap or busy raises no rollback (the verdict and the rank update are as usual, and the loss is recovered by a timeout or by the senders' own retransmission timers), and a timeout or retry waits. The walk makes a pass over all 256 ranks at least every 2,048 cycles, and in each it sets R = E and X = min(X, F) for every rank whose R differs from E, so that an epoch that a silent rank holds never comes round to the current one again.
 
 Timeouts and retries
 --------------------
 
-The slice counts ticks in a 10-bit time. A slot records the time of its first contribution, sampled at some cycle from the acceptance of its header to that of its last beat. A valid slot whose age (time minus start time, modulo 1,024) has reached the job's timeout causes a rollback at its PSN with cause timeout. The scrubber finds such a slot no later than two ticks plus 512 cycles after the age reaches the timeout. If an arrival holds or writes the slot between the scrub read and the clear, the timeout is dropped for that pass.
+The slice counts ticks in a 10-bit time. A slot records the time of its first contribution, sampled at some cycle from the acceptance of its header to that of its last beat. A valid slot whose age (time minus start time, modulo 1,024) has reached the job's timeout causes a rollback at its PSN with cause timeout. The scrubber finds such a slot no later than two ticks plus 512 cycles after the age reaches the timeout. Just before it raises the request the scrubber checks the slot again, and drops it for that pass if an arrival holds the slot or has read it since the scrub read, or if a rollback of any job is in flight. A request once raised is never dropped.
 
 After every rollback the job's retry timer runs. When it has run for the job's timeout in ticks, and no contribution at PSN F with epoch E has been accepted since the rollback, the NACK for E and F is queued again with cause retry and the timer restarts. The timer stops when such a contribution is accepted, and when the job is written.
 
 The NACK of a rollback is sent only after the rollback's slots are invalid. The time from the acceptance of the last beat of the contribution that causes a rollback to the first flit of its NACK on the slice link therefore bounds the clear time. That bound must stay within ``SLOTS``/4 cycles (192 at 768 slots) for a rollback over a full window (W = 512) while arrivals continue at one beat a cycle.
 
-A rollback cancels every contribution of its job whose slot lies in the invalidated range and whose slot read came before the clear. Under the sender rule above, such a contribution carries an older epoch and a PSN at or above the new floor, so its verdict is drop-stale, exactly as the rules give.
+A rollback cancels every contribution of its job whose rank compare came before the clear and which, judged against the new E and F, carries an older epoch and a PSN at or above the new floor. Its writes are suppressed and its verdict is drop-stale, exactly as the rules give. Under the sender rule above only a timeout can meet a contribution between its read and its write, because a gap or busy rollback takes effect before the next contribution's compare.
 
 Requests that meet
 ------------------
@@ -185,7 +185,7 @@ Requests that meet
    * - arrival against a rollback of its job
      - arrivals before the rollback's contribution in ingress order are unaffected. Later ones see the new E and F
    * - arrival against a timeout rollback
-     - the timeout takes effect between two contributions. An arrival that held or wrote the slot since the scrub read cancels the timeout
+     - a raised timeout takes effect between two contributions. An arrival that holds the slot, or has read it since the scrub read, keeps the timeout from being raised in that pass
    * - rank walk against an arrival on the same rank
      - the arrival wins. The walk discards its write and retries that rank
    * - scrubber against an arrival on the same bank
