@@ -288,7 +288,7 @@ module are_merge
   always_comb begin
     if (job_rewritten) begin
       verdict_code = VERDICT_DROP_ERROR;
-    end else if (cancelled) begin
+    end else if (cancelled && result_code != VERDICT_DROP_ERROR) begin
       verdict_code = VERDICT_DROP_STALE;
     end else begin
       verdict_code = result_code;

@@ -306,7 +306,7 @@ module are_rollback
   assign update_floor_is_psn = all_rebased || request_psn < floor_psn;
   assign update_psn = request_psn;
 
-  assign retry_restart = rollback_now || (request_valid && request_kind == REQUEST_RETRY);
+  assign retry_restart = request_valid && request_kind == REQUEST_RETRY;
   assign retry_clear = init_now;
 
   for (genvar job = 0; job < JOBS; job++) begin : g_job
@@ -365,11 +365,15 @@ module are_rollback
       if (reset) begin
         retry_running[job] <= 1'b0;
         retry_ticks[job] <= '0;
-      end else if (selected && retry_restart) begin
+      end else if (selected && rollback_now) begin
         retry_running[job] <= 1'b1;
         retry_ticks[job] <= '0;
       end else if ((selected && retry_clear) || (retry_stop && arrival_job == JOB_W'(job))) begin
         retry_running[job] <= 1'b0;
+      end else if (selected && retry_restart) begin
+        // A retry only restarts a timer that still runs, because the floor PSN may have
+        // been accepted while the retry waited for its turn.
+        retry_ticks[job] <= '0;
       end else if (tick_q && retry_running[job] && retry_ticks[job] != '1) begin
         retry_ticks[job] <= retry_ticks[job] + 1'b1;
       end
