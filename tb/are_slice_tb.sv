@@ -712,9 +712,13 @@ module are_slice_tb;
     agent.filler_job = 0;
     for (int j = 1; j < 16; j++) setup_job(j, 2, 2 * j, 4 * j, 2, timeout, 0);
     agent.random_traffic = 1;
+    agent.bubble_permille = 400;
+    agent.bubble_max = 3;
 
-    // rank a opens a slot; rank b closes it from the tick at which the slot
-    // reaches its timeout to 300 cycles later, where the scrubber finds it
+    // Rank a opens a slot; rank b closes it from the tick at which the slot
+    // reaches its timeout to 300 cycles later, where the scrubber finds it.
+    // A contribution from a rank outside the job goes just ahead of b's and
+    // must stay drop-error whatever the timeout does.
     while (cycle - start < 24000) begin
       for (int j = 1; j < 16; j++) begin
         int a = 2 * j;
@@ -732,6 +736,7 @@ module are_slice_tb;
               due[j] = tick_time(model.slot_start_low[s] + timeout) + $urandom_range(0, 300);
             phase[j] = 2;
           end else if (phase[j] == 2 && cycle >= due[j]) begin
+            agent.plan.push_back(agent.make(j, agent.send_epoch[b], 200, psn[j]));
             agent.send(j, b, psn[j]);
             agent.send_next[b] = psn[j] + 1;
             phase[j] = 3;
@@ -1089,6 +1094,34 @@ module are_slice_tb;
     wait_idle();
     expect_model(model.jobs[6].oldest == 8 && agent.verdicts_seen[DROP_DUPLICATE] == 2,
                  "corner-case sequence did not complete PSN 7");
+
+    // Contributions that fail a field check stay drop-error when they follow a
+    // rollback of their job closely, whatever their slot: a rank outside the
+    // job, then a slot that does not match the PSN.
+    // The second pair comes with bubbles, so that the rollback reaches them
+    // while their beats still arrive.
+    for (int p = 8; p < 12; p++) agent.send_epoch_of(6, 2, a, p);
+    agent.send_epoch_of(6, 2, b, 9);
+    agent.plan.push_back(agent.make(6, 2, c + 1, 10));
+    begin
+      are_contribution wrong_slot = new(6, 2, c, 10, agent.slot_of(6, 11));
+      agent.plan.push_back(wrong_slot);
+    end
+    wait_nacks(6, 3);
+    wait_idle();
+    agent.send_epoch_of(6, 3, b, 8);
+    agent.send_epoch_of(6, 3, b, 10);
+    agent.bubble_permille = 1000;
+    agent.bubble_max = 2;
+    agent.plan.push_back(agent.make(6, 3, c + 1, 12));
+    begin
+      are_contribution wrong_slot = new(6, 3, c, 12, 976);
+      agent.plan.push_back(wrong_slot);
+    end
+    wait_nacks(6, 4);
+    wait_idle();
+    agent.bubble_permille = 0;
+    expect_model(agent.job_verdicts[6][DROP_ERROR] == 4, "field-check drops behind a rollback not seen");
   endtask
 
   initial begin

@@ -529,13 +529,16 @@ module are_top_tb;
       fail("response unknown with cfg_rsp_valid high");
 
     if (!measuring_reset) return;
+    // an in_ready that dips and rises again before the reset acts is traffic
     for (int k = 0; k < SLICES; k++) begin
+      if (in_ready[k] === 1'b1 && cycle < reset_assert_cycle + reset_allowance) slice_fell[k] = 0;
       if (!slice_fell[k] && in_ready[k] === 1'b0) begin
         slice_fell[k] = 1;
         slice_fall_cycle[k] = cycle;
       end
       if (in_ready[k] !== 1'b0 || out_valid[k] !== 1'b0) all_low = 0;
-      if (slice_fell[k] && !slice_ready_seen[k] && in_ready[k] === 1'b1) begin
+      if (slice_fell[k] && !slice_ready_seen[k] && in_ready[k] === 1'b1 &&
+          cycle >= reset_assert_cycle + reset_allowance) begin
         slice_ready_seen[k] = 1;
         slice_ready_cycle[k] = cycle;
       end
@@ -605,7 +608,7 @@ module are_top_tb;
     rst_n = 1'b0;
     ref_rst_n = 1'b0;
     core_reset = 1;
-    reset_assert_cycle = 0;
+    reset_assert_cycle = 1;
     measuring_reset = 1;
     run(20);
     ref_rst_n = 1'b1;
@@ -645,10 +648,10 @@ module are_top_tb;
   endtask
 
   task automatic setup_mixed_jobs(int timeout_low, int timeout_high);
-    int fanins[12] = '{1, 2, 3, 4, 8, 16, 64, 2, 5, 32, 6, 12};
-    int log2ws[12] = '{4, 5, 4, 6, 5, 6, 4, 2, 7, 5, 3, 8};
-    int order[12] = '{11, 8, 3, 5, 1, 4, 9, 0, 2, 6, 10, 7};
-    int bases[12];
+    int fanins[16] = '{1, 2, 3, 4, 8, 16, 64, 2, 5, 32, 6, 12, 3, 7, 4, 2};
+    int log2ws[16] = '{4, 5, 4, 6, 5, 6, 4, 2, 7, 5, 3, 8, 5, 5, 4, 4};
+    int order[16] = '{11, 8, 3, 5, 1, 4, 9, 12, 13, 0, 2, 6, 14, 15, 10, 7};
+    int bases[16];
     int rank_base = 0;
     int slot_base = 0;
     foreach (order[i]) begin
@@ -658,7 +661,7 @@ module are_top_tb;
       bases[j] = slot_base;
       slot_base += window;
     end
-    for (int j = 0; j < 12; j++) begin
+    for (int j = 0; j < 16; j++) begin
       job_write(j, fanins[j], rank_base, bases[j], log2ws[j], $urandom_range(timeout_low, timeout_high));
       rank_base += fanins[j];
     end
@@ -947,21 +950,37 @@ module are_top_tb;
     drain();
   endtask
 
-  // random out_ready on every slice and random nack_ready
+  // random out_ready on every slice and random nack_ready, with wrong-length
+  // contributions, bubbles and a tick fast enough for the slice time to pass 256
   task automatic test_backpressure();
-    divisor_write(64);
+    divisor_write(2);
+    ref_reset_pulse(20);
     for (int k = 0; k < SLICES; k++) begin
       models[k].latency_tolerance = 3000;
       agents[k].freeze_margin = 600;
       agents[k].out_ready_permille = 550;
       agents[k].ready_burst_max = 10;
       agents[k].idle_permille = 30;
+      agents[k].bubble_permille = 60;
+      agents[k].wrong_length_permille = 15;
     end
-    setup_mixed_jobs(6, 12);
+    setup_mixed_jobs(60, 120);
     traffic(20, 40, 8, 2, 2);
     nack_ready_permille = 400;
     run(5000);
     drain(8000);
+  endtask
+
+  // The prescaler counts from zero after ref_rst_n, which gives a divisor
+  // written while it runs a clean start.
+  task automatic ref_reset_pulse(int ref_cycles);
+    @(negedge clk);
+    #(period_ns * 0.4);
+    ref_rst_n = 1'b0;
+    prescaler_stop();
+    #(REF_PERIOD_NS * ref_cycles);
+    ref_rst_n = 1'b1;
+    prescaler_start(-3);
   endtask
 
   // exactly 7 cycles from header to first egress beat on every slice
