@@ -11,6 +11,10 @@ PLACE_AND_ROUTE = laypnr -exit -no_init -threads $(THREADS)
 PLACE_AND_ROUTE_STAGE = $(PLACE_AND_ROUTE) --no-guess
 export STAGE_HOOK := tools/stage_checks.tcl
 
+# The tree builder spends skew on timing unless it is bounded: 40 ps of the slice's 50 ps
+# skew budget, the rest left for routing.
+export CTS_ARGS := -max_skew 40
+
 # equivalence
 EQUIV_REFERENCE = gatesyn ref
 EQUIV_CHECK = eqcheck

@@ -9,3 +9,9 @@ define synthesize_top
 	SYNTH_LIBS="$(SS_LIBS) $(MEMORY_LIBS) $(4)" THREADS=$(THREADS) \
 	$(SYNTHESIZE) --run-record $(1)/run.json $(TOP_SYNTH_SCRIPT)
 endef
+
+# clock tree and routing of the top
+# The tree builder bounds the skew of the register trees under the trunk, and the router
+# takes the trunk's layers and order from a hook.
+TOP_CTS_ARGS = -max_skew 20
+TOP_ROUTE_HOOK = tools/route_top.tcl
