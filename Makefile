@@ -17,8 +17,8 @@ slice_stage = DESIGN=are_slice STAGE=$(2) RESULTS=$(SLICE) SETTINGS=flow/setting
   LEVEL_DIR=flow/are_slice SDC=$(SLICE_FUNC_SDC) $(PLACE_AND_ROUTE_STAGE) $(1) > $(SLICE)/logs/$(2).log 2>&1 \
   || { tail -20 $(SLICE)/logs/$(2).log; exit 1; }
 
-.PHONY: all setup synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice finish-slice gds-slice \
-  check-floorplan check-shape eqcheck-slice early-slice picture-slice model tool-versions FORCE
+.PHONY: all setup synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice finish-slice gds-slice \
+  picture-slice-routed check-floorplan check-shape eqcheck-slice early-slice picture-slice model tool-versions FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice
@@ -104,8 +104,18 @@ $(SLICE)/9_route.odb: $(SLICE)/9_route.sha $(SLICE)/8_cts.odb
 	$(call slice_stage,flow/route.tcl,9_route)
 	@grep -h "^\[INFO GRT-0096\]\|^Total  \|^\[INFO DRT-.*violations\|^worst slack\|^tns" $(SLICE)/logs/9_route.log
 
+# timing ECO on the routed slice
+# It repairs the routed database on its extracted parasitics with a small margin, since the
+# detailed route costs hold slack that the earlier estimates do not see.
+eco-slice: $(SLICE)/9_eco.odb
+$(SLICE)/9_eco.sha: $(SLICE)/9_route.sha FORCE
+	$(call stamp,$@,$< flow/eco.tcl flow/load_corners.tcl $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
+$(SLICE)/9_eco.odb: $(SLICE)/9_eco.sha $(SLICE)/9_route.odb
+	$(call slice_stage,flow/eco.tcl,9_eco)
+	@grep -h "^worst slack\|^tns" $(SLICE)/logs/9_eco.log
+
 # fill, final database, netlist and parasitics
-SLICE_ROUTED := 9_route
+SLICE_ROUTED ?= 9_eco
 finish-slice: $(SLICE)/final.odb
 $(SLICE)/final.sha: $(SLICE)/$(SLICE_ROUTED).sha FORCE
 	$(call stamp,$@,$< flow/finish.tcl flow/load_corners.tcl $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
@@ -140,6 +150,10 @@ eqcheck-slice: $(SLICE)/7_place.odb
 early-slice: $(SLICE)/7_place.odb
 	signoff run signoff/are_slice.toml --early $(SLICE)/7_place.def
 
+picture-slice-routed: $(SLICE)/final.odb
+	PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=runs/are_slice_routed.png PICTURE_OPTIONS="{Nets/Power false} {Nets/Ground false}" \
+	  PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/picture.tcl
+
 picture-slice: $(SLICE)/7_place.odb
 	PICTURE_DEF=$(SLICE)/7_place.def PICTURE_PNG=$(SLICE)/are_slice.png PICTURE_OPTIONS="{Nets/Power false} {Nets/Ground false}" \
 	  PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/picture.tcl
@@ -155,7 +169,7 @@ FORCE:
 
 # landing checks
 # Each step runs even when an earlier one failed, and the summary line counts them.
-CI_STEPS := ci-function-slice ci-function-top place-slice check-floorplan check-shape eqcheck-slice early-slice early-top
+CI_STEPS := ci-function-slice ci-function-top place-slice check-floorplan check-shape eqcheck-slice early-slice early-top check-floorplan-top
 .PHONY: ci ci-function-slice ci-function-top $(CI_STEPS)
 ci:
 	@passed=0; failed=0; \
@@ -172,3 +186,14 @@ ci-function-slice:
 
 ci-function-top:
 	signoff run signoff/are_top.toml --only lock,design,bench -j 4 --out build/signoff/ci_top
+-include scripts/checks.mk
+
+# top floorplan check, on the floorplan and the placed top, and once on a bad input
+check-floorplan-top: build/are_top/7_place.odb
+	@for def in build/are_top/2_floorplan.def build/are_top/7_place.def tests/cases/bad_top_floorplan.def; do \
+	  CHECK_DEF=$$def CHECK_SETTINGS=flow/settings/are_top.tcl openroad -exit -no_init scripts/check_top_floorplan.tcl \
+	    > build/are_top/logs/check_floorplan.log 2>&1; result=$$?; \
+	  grep check_top_floorplan build/are_top/logs/check_floorplan.log; \
+	  case $$def in tests/*) test $$result -ne 0 || { echo "the bad input passed"; exit 1; } ;; \
+	  *) test $$result -eq 0 || exit 1 ;; esac; \
+	done

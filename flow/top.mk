@@ -17,27 +17,27 @@ top_stage = DESIGN=are_top STAGE=$(2) RESULTS=$(TOP) SETTINGS=flow/settings/are_
   $(PLACE_AND_ROUTE_STAGE) $(1) > $(TOP)/logs/$(2).log 2>&1 || { tail -20 $(TOP)/logs/$(2).log; exit 1; }
 
 # $(1): view, $(2): that corner's cell libraries, $(3): file
-view_stage = VIEW=$(1) CORNER_LIBS="$(2)" CHECKPOINT=$(SLICE)/7_place.odb VIEW_SDC=$(SLICE_VIEWS)/are_slice.sdc \
-  VIEW_FILE=$(3) $(PLACE_AND_ROUTE) flow/are_top/slice_views.tcl > $(SLICE_VIEWS)/logs/$(1).log 2>&1 \
+view_stage = VIEW=$(1) CORNER_LIBS="$(2)" CHECKPOINT=$(SLICE)/final.odb VIEW_SDC=$(SLICE_VIEWS)/are_slice.sdc \
+  VIEW_SPEF=$(SLICE)/final.spef VIEW_FILE=$(3) $(PLACE_AND_ROUTE) flow/views.tcl > $(SLICE_VIEWS)/logs/$(1).log 2>&1 \
   || { tail -20 $(SLICE_VIEWS)/logs/$(1).log; exit 1; }
 
 .PHONY: views-slice synth-top floorplan-top pdn-top place-top early-top picture-top
 
 # slice views
-# The abstract and the timing views come from the slice's placed checkpoint. The views'
+# The abstract and the timing views come from the slice's routed database. The views'
 # SDC leaves out the ports' driving cells, which would add their delay to every arc.
 views-slice: $(SLICE_VIEW_FILES)
-$(SLICE_VIEWS)/views.sha: $(SLICE)/7_place.sha FORCE
-	$(call stamp,$@,$< flow/are_top/slice_views.tcl $(SLICE_FUNC_SDC))
+$(SLICE_VIEWS)/views.sha: $(SLICE)/final.sha FORCE
+	$(call stamp,$@,$< flow/views.tcl $(SLICE_FUNC_SDC))
 $(SLICE_VIEWS)/are_slice.sdc: $(SLICE_VIEWS)/views.sha
 	grep -v '^ *set_driving_cell' $(SLICE_FUNC_SDC) > $@
-$(SLICE_LEF): $(SLICE_VIEWS)/views.sha $(SLICE)/7_place.odb
+$(SLICE_LEF): $(SLICE_VIEWS)/views.sha $(SLICE)/final.odb
 	$(call view_stage,lef,,$@)
-$(SLICE_VIEWS)/are_slice_slow.lib: $(SLICE_VIEWS)/views.sha $(SLICE_VIEWS)/are_slice.sdc $(SLICE)/7_place.odb
+$(SLICE_VIEWS)/are_slice_slow.lib: $(SLICE_VIEWS)/views.sha $(SLICE_VIEWS)/are_slice.sdc $(SLICE)/final.odb
 	$(call view_stage,slow,$(SS_LIBS),$@)
-$(SLICE_VIEWS)/are_slice_fast.lib: $(SLICE_VIEWS)/views.sha $(SLICE_VIEWS)/are_slice.sdc $(SLICE)/7_place.odb
+$(SLICE_VIEWS)/are_slice_fast.lib: $(SLICE_VIEWS)/views.sha $(SLICE_VIEWS)/are_slice.sdc $(SLICE)/final.odb
 	$(call view_stage,fast,$(FF_LIBS),$@)
-$(SLICE_VIEWS)/are_slice_typical.lib: $(SLICE_VIEWS)/views.sha $(SLICE_VIEWS)/are_slice.sdc $(SLICE)/7_place.odb
+$(SLICE_VIEWS)/are_slice_typical.lib: $(SLICE_VIEWS)/views.sha $(SLICE_VIEWS)/are_slice.sdc $(SLICE)/final.odb
 	$(call view_stage,typical,$(TT_LIBS),$@)
 
 # synthesis
@@ -97,3 +97,59 @@ picture-top: $(TOP)/7_place.odb
 	MEMORY_LEFS="$(MEMORY_LEFS) $(SLICE_LEF)" PICTURE_DEF=$(TOP)/7_place.def PICTURE_PNG=$(TOP)/are_top.png \
 	  PICTURE_OPTIONS="{Nets/Power false} {Nets/Ground false}" PICTURE_RESOLUTION=$(or $(PICTURE_RESOLUTION),0.15) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/picture.tcl
+
+# clock tree, routing and fill
+# From the clock tree on, each corner reads its own view of the slice.
+SLICE_FAST_LIB := $(SLICE_VIEWS)/are_slice_fast.lib
+top_corner_stage = DESIGN=are_top STAGE=$(2) RESULTS=$(TOP) SETTINGS=flow/settings/are_top.tcl LEVEL_DIR=flow/are_top \
+  SDC=$(TOP_FUNC_SDC) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) CTS_ARGS="$(TOP_CTS_ARGS)" \
+  ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(PLACE_AND_ROUTE_STAGE) $(1) > $(TOP)/logs/$(2).log 2>&1 \
+  || { tail -20 $(TOP)/logs/$(2).log; exit 1; }
+
+.PHONY: cts-top route-top finish-top gds-top picture-routed-top
+
+cts-top: $(TOP)/8_cts.odb
+$(TOP)/8_cts.sha: $(TOP)/7_place.sha FORCE
+	$(call stamp,$@,$< flow/are_top/cts.tcl flow/are_top/clock_balance.tcl flow/are_top/load_corners.tcl tools/top.mk $(TOP_SETTINGS) \
+	  $(TOP_FUNC_SDC) $(SLICE_VIEW_FILES))
+$(TOP)/8_cts.odb: $(TOP)/8_cts.sha $(TOP)/7_place.odb
+	$(call top_corner_stage,flow/are_top/cts.tcl,8_cts)
+	@grep -h "^clock tree: [a-z_0-9]* *\(tap\|clock pin\)\|^cells:\|^worst slack\|^tns" $(TOP)/logs/8_cts.log | tail -24
+
+route-top: $(TOP)/9_route.odb
+$(TOP)/9_route.sha: $(TOP)/8_cts.sha FORCE
+	$(call stamp,$@,$< flow/are_top/route.tcl flow/are_top/load_corners.tcl $(TOP_ROUTE_HOOK) $(TOP_SETTINGS) $(TOP_FUNC_SDC))
+$(TOP)/9_route.odb: $(TOP)/9_route.sha $(TOP)/8_cts.odb
+	$(call top_corner_stage,flow/are_top/route.tcl,9_route)
+	@grep -h "^\[INFO GRT-0096\]\|^Total  \|^\[INFO DRT-.*violations\|^worst slack\|^tns" $(TOP)/logs/9_route.log | tail -8
+
+TOP_ROUTED := 9_eco
+finish-top: $(TOP)/final.odb
+$(TOP)/final.sha: $(TOP)/$(TOP_ROUTED).sha FORCE
+	$(call stamp,$@,$< flow/are_top/finish.tcl flow/are_top/load_corners.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC))
+$(TOP)/final.odb: $(TOP)/final.sha $(TOP)/$(TOP_ROUTED).odb
+	ROUTED=$(TOP_ROUTED) $(call top_corner_stage,flow/are_top/finish.tcl,10_finish)
+	@grep -h "^worst slack\|^tns" $(TOP)/logs/10_finish.log
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
+
+# GDS: the kit's cells and the slice's own GDS merged into the routed top
+gds-top: $(TOP)/final.gds
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(PLATFORM)/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF) \
+	  --gds $(wildcard $(PLATFORM)/asap7sc7p5t_28_*.gds) $(SLICE)/final.gds \
+	  > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+
+picture-routed-top: $(TOP)/final.def
+	MEMORY_LEFS="$(SLICE_LEF)" PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/are_top_routed.png \
+	  PICTURE_OPTIONS="{Nets/Power false} {Nets/Ground false}" PICTURE_RESOLUTION=$(or $(PICTURE_RESOLUTION),0.87) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/picture.tcl
+
+# clock balance and timing repair on the routed database
+eco-top: $(TOP)/9_eco.odb
+$(TOP)/9_eco.sha: $(TOP)/9_route.sha FORCE
+	$(call stamp,$@,$< flow/are_top/eco.tcl flow/are_top/clock_balance.tcl flow/are_top/load_corners.tcl \
+	  $(TOP_ROUTE_HOOK) $(TOP_SETTINGS) $(TOP_FUNC_SDC))
+$(TOP)/9_eco.odb: $(TOP)/9_eco.sha $(TOP)/9_route.odb
+	$(call top_corner_stage,flow/are_top/eco.tcl,9_eco)
+	@grep -h "^clock tree: [a-z_0-9]* *tap\|^\[INFO DRT-.*violations\|^worst slack\|^tns" $(TOP)/logs/9_eco.log | tail -16

@@ -93,6 +93,8 @@ foreach name $east y [list $upper $lower] {
 
 # slot-state banks
 # Two facing columns of four around the merge logic, which keeps the 8:1 read mux short.
+# The banks of a column stand MACRO_GRID_Y apart: a bank's lowest pin lies 48 nm above
+# its edge, closer than the 72 nm that M4 needs from the obstruction of a bank below.
 set slots [macros_of $SLOT_MEMORY]
 lassign [macro_size $SLOT_MEMORY] slot_width slot_height
 if {[llength $slots] != 8} {
@@ -103,22 +105,23 @@ set west_column [expr {$middle - $MERGE_CHANNEL / 2 - $slot_width}]
 set east_column [expr {$middle + $MERGE_CHANNEL / 2}]
 foreach name [lrange $slots 0 3] level {0 1 2 3} {
   place_macro -macro_name $name -orientation MY \
-    -location [list $west_column [expr {$bottom + $level * $slot_height}]]
+    -location [list $west_column [expr {$bottom + $level * ($slot_height + $MACRO_GRID_Y)}]]
 }
 foreach name [lrange $slots 4 7] level {0 1 2 3} {
   place_macro -macro_name $name -orientation R0 \
-    -location [list $east_column [expr {$bottom + $level * $slot_height}]]
+    -location [list $east_column [expr {$bottom + $level * ($slot_height + $MACRO_GRID_Y)}]]
 }
 
 # rank table
-# Back to back with the west slot column, pins facing west to its compare logic.
+# Back to back with the west slot column, pins facing west to its compare logic, and one
+# halo apart from it, since abutting obstructions leave the slot banks' pins too close.
 set rank [macros_of $RANK_MEMORY]
 lassign [macro_size $RANK_MEMORY] rank_width rank_height
 if {[llength $rank] != 1} {
   error "macros: expected one $RANK_MEMORY, found [llength $rank]"
 }
 place_macro -macro_name [lindex $rank 0] -orientation R0 \
-  -location [list [expr {$west_column - $rank_width}] $bottom]
+  -location [list [expr {$west_column - [lindex $MACRO_PLACE_HALO 0] - $rank_width}] $bottom]
 
 # legality
 # Every macro lies inside the core, clear of the others, upright and on a row boundary,

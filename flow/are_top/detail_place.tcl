@@ -26,6 +26,18 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+
+# A port whose net repair has already split among several buffers gets one more at the
+# port itself, since buffer_ports leaves a net alone that already drives buffers.
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT" || $net eq "NULL"} continue
+  if {[$port getName] in $clock_ports} continue
+  if {[llength [$net getITerms]] > 1} {
+    insert_buffer -buffer_cell $PORT_BUFFER_CELL -net [$net getName] -buffer_name port_buffer -net_name port_net
+  }
+}
+
 foreach port [[ord::get_db_block] getBTerms] {
   set net [$port getNet]
   if {[$port getSigType] ne "SIGNAL" || $net eq "NULL" || ![llength [$net getITerms]]} continue

@@ -39,13 +39,16 @@ set PIN_LENGTH 0.5
 # worst load is the slot cluster at 4.2 W/mm2 (a 128x64 draws 1.5 mW on 361 um2), 6.0 uA/um2.
 # A VDD rail (M1 and M2, 28 ohm/um together) carries 0.54 um of rows and drops 0.3 mV between
 # M5 straps 5.4 um apart. An M5 strap 0.12 um wide (3.9 ohm/um) carries a 5.4 um stripe and
-# drops 1.8 mV between M6 straps 10.8 um apart. With the vias that is about 0.3%. Twice the M6
-# pitch would drop 7.4 mV in M5 alone, and the 5.4 um M5 pitch puts three straps over every slot
-# memory's M4 supply bars.
+# drops 1.8 mV between M6 straps 10.8 um apart, and the 5.4 um M5 pitch puts three straps over
+# every slot memory's M4 supply bars. The vias count for more than the metal, though: sign-off
+# takes 11.8 ohm for each M5-M6 cut, and an M5 strap meets an M6 strap with two cuts. With M6
+# straps 10.8 um apart the routed slice (80 mW) dropped 9.2 mV (1.31%) beside the staging
+# memories, where one crossing carried up to 1.5 mA. The M6 straps are therefore 5.4 um apart,
+# which doubles the crossings and halves the M5 runs.
 # Straps: width, spacing, pitch and offset from the core edge
 set PDN_PIN_LAYER M6
 set PDN_M5_STRAP {0.12 0.072 5.4 0.3}
-set PDN_M6_STRAP {0.288 0.096 10.8 0.513}
+set PDN_M6_STRAP {0.288 0.096 5.4 0.513}
 
 # placement
 # The same cells are barred as in synthesis, for the repairs of every later stage.

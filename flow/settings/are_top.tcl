@@ -91,6 +91,7 @@ set BUMP_DIVISION 4
 # placement
 # Port buffers and repairs take no SLVT cells. The top's 8,600 port buffers would otherwise
 # all be SLVT, and the chip keeps its SLVT share (35% at most) for the slices' logic.
+set PORT_BUFFER_CELL BUFx4_ASAP7_75t_R
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR* DFFL* DHL* DLL* *_ASAP7_75t_SL}
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7

@@ -1,0 +1,421 @@
+# Clock trunk to the slices, register trees hung on it, ref_clk buffer and repair at both corners
+
+set checkpoint 7_place
+source $::env(LEVEL_DIR)/load_corners.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $DONT_USE_CELLS
+source $::env(LEVEL_DIR)/clock_balance.tcl
+# Estimates follow the extraction rules, so that the trunk is priced as it will be extracted.
+set_extraction_rules_file $::env(PLATFORM)/rcx_patterns.rules
+
+# The trunk routes on M6 and M7 at twice the spacing. It keeps the single width, because M6 and M7 take only the widths of
+# their width table (32, 160, 288 nm and up), and a 160 nm wire does not fit between the
+# via stacks that join each rail to the M7 straps in the channel.
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+create_ndr -name clock_trunk -width {M1:Pad *1} -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
+
+set TRUNK_BUFFER BUFx16f_ASAP7_75t_L
+set REFERENCE_BUFFER BUFx4_ASAP7_75t_L
+set TAP_BUFFER BUFx8_ASAP7_75t_L
+set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set TRUNK_REPEATER_SPAN 180.0
+set TRUNK_X [expr {$WEST_STRIP / 2}]
+
+# sites
+# Clock cells stand on free sites near their aim, in the rows and clear of taps, slices,
+# fences and each other. Cells already placed there give way in detailed placement.
+set row_height [expr {round($ROW_HEIGHT * $dbu)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows_by_y {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_by_y [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED} || [[$inst getMaster] isBlock]} {
+    lappend blocked [[$inst getBBox] getBox]
+  }
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend blocked [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc site_is_free {x y width} {
+  global blocked row_height
+  foreach box $blocked {
+    if {$x < [$box xMax] && $x + $width > [$box xMin] && $y < [$box yMax] && $y + $row_height > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Places a new cell of master on the free site nearest to (x, y) in microns, fixed.
+proc place_clock_cell {name master_name x y} {
+  global block db dbu rows_by_y row_height site_width blocked
+  set master [$db findMaster $master_name]
+  set width [$master getWidth]
+  set aim_x [expr {round($x * $dbu - $width / 2.0)}]
+  set aim_y [expr {round($y * $dbu - $row_height / 2.0)}]
+  set best {}
+  foreach row_y [dict keys $rows_by_y] {
+    if {abs($row_y - $aim_y) > 20 * $row_height} continue
+    foreach row [dict get $rows_by_y $row_y] {
+      lassign $row left right orient
+      set site_x [expr {$left + round(($aim_x - $left) / double($site_width)) * $site_width}]
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16 24 -24 32 -32} {
+        set candidate [expr {$site_x + $step * $site_width}]
+        if {$candidate < $left || $candidate + $width > $right} continue
+        set cost [expr {abs($candidate - $aim_x) + abs($row_y - $aim_y)}]
+        if {[llength $best] && $cost >= [lindex $best 0]} continue
+        if {[site_is_free $candidate $row_y $width]} {
+          set best [list $cost $candidate $row_y $orient]
+        }
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "clock tree: no free site for $name near ($x, $y)"
+  }
+  lassign $best cost site_x site_y orient
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $site_x $site_y
+  $inst setPlacementStatus FIRM
+  lappend blocked [[$inst getBBox] getBox]
+  return $inst
+}
+
+
+proc new_clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc pin_centre {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# clock sinks
+# Every sink of clk leaves the port net. The slices go onto the trunk, the link registers
+# at each slice's inner edge onto that slice's branch, and the rest onto one tree.
+set clock_net [[$block findBTerm clk] getNet]
+set slices {}
+set link_registers {}
+set fenced {}
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      if {![[$inst getMaster] isSequential]} continue
+      dict lappend link_registers [string map {_links {}} [$region getName]] $inst
+      dict set fenced $inst 1
+    }
+  }
+}
+set rest_sinks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq $SLICE_MASTER} {
+    lappend slices $inst
+  } elseif {![dict exists $fenced $inst]} {
+    lappend rest_sinks $iterm
+  }
+  $iterm disconnect
+}
+if {[llength $slices] != $SLICES} {
+  error "clock tree: clk reaches [llength $slices] slices, not $SLICES"
+}
+
+# trunk geometry
+# Each column of two facing slices has its clock pins straight across the centre channel.
+set columns {}
+set channel_y 0.0
+foreach slice $slices {
+  lassign [pin_centre [$slice findITerm clk]] x y
+  dict lappend columns [format %.3f $x] $slice
+  set channel_y [expr {$channel_y + $y / [llength $slices]}]
+}
+set column_xs [lsort -real [dict keys $columns]]
+set root_x [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2}]
+lassign [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]] port_x port_y
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {[$port_box xMax] / double($dbu)}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+
+set trunk_cells {}
+set trunk_nets [list $clock_net]
+
+# Each level of the trunk runs along the channel in a lane of its own, so that the wires
+# of levels that pass the same stretch never meet: the run from the west strip to the root
+# south of the centre line, the halves from the root on it, and the quarters north of it.
+# A buffer stands in the lane of the wire that it drives.
+set LANE 2.16
+set lanes [list [expr {$channel_y - $LANE}] $channel_y [expr {$channel_y + $LANE}]]
+
+# Drives net from a new buffer at (x, y) whose input is on input_net.
+proc trunk_buffer {name master x y input_net output_net} {
+  global trunk_cells trunk_nets
+  set inst [place_clock_cell $name $master $x $y]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  lappend trunk_cells $inst
+  if {$output_net ni $trunk_nets} {
+    lappend trunk_nets $output_net
+  }
+  return $inst
+}
+
+# west strip and channel
+# From the port the trunk rises through the west strip to the channel and runs along it to
+# the root of the tree, with a repeater at least every TRUNK_REPEATER_SPAN.
+set net [new_clock_net clock_trunk_0]
+trunk_buffer clock_trunk_port $TRUNK_BUFFER [expr {$port_x + 1.0}] $port_y $clock_net $net
+set path [list [list $TRUNK_X $port_y] [list $TRUNK_X [lindex $lanes 0]] [list $root_x [lindex $lanes 0]]]
+set stops {}
+foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set pieces [expr {max(1, int(ceil($length / $TRUNK_REPEATER_SPAN)))}]
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    lappend stops [list [expr {$x0 + ($x1 - $x0) * $piece / $pieces}] [expr {$y0 + ($y1 - $y0) * $piece / $pieces}]]
+  }
+  if {$to ne [lindex $path end]} {
+    lappend stops $to
+  }
+}
+set index 1
+foreach stop $stops {
+  lassign $stop x y
+  set next [new_clock_net clock_trunk_$index]
+  trunk_buffer clock_trunk_$index $TRUNK_BUFFER $x $y $net $next
+  set net $next
+  incr index
+}
+set root_net $net
+
+
+# balanced tree
+# Each branch point halves the columns it serves. It has one buffer for each half, both on
+# the incoming net, and each drives a wire of the same length to the centre of its half.
+# The last wire reaches the column and splits there to its two facing slices' clock pins.
+set slice_branches {}
+set column_nets {}
+proc branch {name columns_here x input_net level} {
+  global TRUNK_BUFFER columns slice_branches column_nets lanes
+  if {[llength $columns_here] == 1} {
+    dict set column_nets $x $input_net
+    foreach slice [dict get $columns [lindex $columns_here 0]] {
+      [$slice findITerm clk] connect $input_net
+      dict set slice_branches [$slice getName] $input_net
+    }
+    return
+  }
+  set half [expr {[llength $columns_here] / 2}]
+  foreach part [list [lrange $columns_here 0 $half-1] [lrange $columns_here $half end]] side {west east} {
+    set child_x [expr {([lindex $part 0] + [lindex $part end]) / 2}]
+    set output [new_clock_net ${name}_$side]
+    set offset [expr {$side eq "west" ? -1 : 1}]
+    trunk_buffer ${name}_$side $TRUNK_BUFFER [expr {$x + $offset * 0.5}] [lindex $lanes $level] $input_net $output
+    branch ${name}_$side $part $child_x $output [expr {$level + 1}]
+  }
+}
+branch clock_tree $column_xs $root_x $root_net 1
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts [format "clock tree: trunk of %d buffers, root at (%.2f, %.2f)" [llength $trunk_cells] $root_x $channel_y]
+
+# taps
+# The link registers of each slice hang on that slice's branch, and the rest of the top, which
+# stands in clusters along the channel, on the columns. Every group has a tap buffer, under
+# which the tree builder builds its tree.
+set taps {}
+dict for {slice_name branch_net} $slice_branches {
+  set slice [$block findInst $slice_name]
+  lassign [pin_centre [$slice findITerm clk]] pin_x pin_y
+  set side [expr {$pin_y > $channel_y ? 1 : -1}]
+  set tap_net [new_clock_net ${slice_name}_links_clock]
+  set tap [place_clock_cell ${slice_name}_links_tap $TAP_BUFFER $pin_x [expr {$channel_y + $side * 4 * $ROW_HEIGHT}]]
+  [$tap findITerm A] connect $branch_net
+  [$tap findITerm Y] connect $tap_net
+  set registers {}
+  foreach register [dict get $link_registers $slice_name] {
+    [$register findITerm CLK] connect $tap_net
+    lappend registers [$register getName]
+  }
+  dict set taps $slice_name [list $tap $registers]
+}
+
+# A cluster ends where the next sink along the channel lies over CLUSTER_GAP further east.
+set CLUSTER_GAP 40.0
+set by_x {}
+foreach iterm $rest_sinks {
+  lappend by_x [list [lindex [pin_centre $iterm] 0] $iterm]
+}
+set clusters {}
+set cluster {}
+set last_x {}
+foreach entry [lsort -real -index 0 $by_x] {
+  lassign $entry x iterm
+  if {[llength $cluster] && $x - $last_x > $CLUSTER_GAP} {
+    lappend clusters $cluster
+    set cluster {}
+  }
+  lappend cluster $entry
+  set last_x $x
+}
+lappend clusters $cluster
+
+# A cluster of fewer than CLUSTER_MIN sinks joins its nearer neighbour.
+set CLUSTER_MIN 32
+set merged {}
+foreach cluster $clusters {
+  if {[llength $merged] && ([llength $cluster] < $CLUSTER_MIN || [llength [lindex $merged end]] < $CLUSTER_MIN)} {
+    lset merged end [concat [lindex $merged end] $cluster]
+  } else {
+    lappend merged $cluster
+  }
+}
+set clusters $merged
+
+# Each cluster hangs on the column net nearest to it, at the same depth of the trunk as the
+# slices. Its tree then stands beside the slices' own trees and tracks them over the
+# corners, where a tap further up would leave trunk wire, which the fast corner does not
+# speed up, on the slices' side alone.
+set index 0
+foreach cluster $clusters {
+  set centre_x [mean_of [lmap entry $cluster {lindex $entry 0}]]
+  set column_x [lindex $column_xs 0]
+  foreach x $column_xs {
+    if {abs($x - $centre_x) < abs($column_x - $centre_x)} {
+      set column_x $x
+    }
+  }
+  set trunk_net [dict get $column_nets $column_x]
+  set name top_clock_$index
+  set tap_net [new_clock_net $name]
+  set tap [place_clock_cell ${name}_tap $TAP_BUFFER $column_x [expr {[lindex $lanes 2] + ($index % 2 ? -2 : 2) * $ROW_HEIGHT}]]
+  [$tap findITerm A] connect $trunk_net
+  [$tap findITerm Y] connect $tap_net
+  foreach entry $cluster {
+    [lindex $entry 1] connect $tap_net
+  }
+  dict set taps $name [list $tap {}]
+  puts [format "clock tree: %s, %d sinks from x %.1f to %.1f um, on %s" $name [llength $cluster] \
+    [lindex $cluster 0 0] [lindex $cluster end 0] [$trunk_net getName]]
+  incr index
+}
+
+# Existing cells give way to the clock cells.
+detailed_placement
+
+# register trees
+# The tree builder takes each tap as the source of a clock of its own, so it builds under
+# the taps and leaves the trunk alone. The design's clocks come back with the constraints.
+foreach clock [all_clocks] {
+  delete_clock $clock
+}
+dict for {name entry} $taps {
+  lassign $entry tap
+  create_clock -name $name -period 1000 [get_pins [$tap getName]/Y]
+}
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $TAP_BUFFER -buf_list $CLOCK_BUFFERS {*}$::env(CTS_ARGS)
+
+foreach clock [all_clocks] {
+  delete_clock $clock
+}
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# balance
+balance_taps {estimate_parasitics -placement} 5
+
+# ref_clk
+# Its three registers stand by the corner. One buffer among them gives the clock a tree.
+set reference_net [[$block findBTerm ref_clk] getNet]
+set points [lmap iterm [$reference_net getITerms] {pin_centre $iterm}]
+set reference_buffer [insert_buffer -buffer_cell $REFERENCE_BUFFER -net ref_clk \
+  -location [list [mean_of [lmap point $points {lindex $point 0}]] [mean_of [lmap point $points {lindex $point 1}]]] \
+  -buffer_name ref_clk_buffer -net_name ref_clk_tree]
+detailed_placement
+
+# The trunk is kept as built, as are the taps and chains that the balance marked.
+foreach cell $trunk_cells {
+  set_dont_touch [$cell getName]
+}
+set_dont_touch [lmap net $trunk_nets {$net getName}]
+
+estimate_parasitics -placement
+foreach cell $trunk_cells {
+  puts [format "clock tree: %-24s drives at %6.1f ps" [$cell getName] [late_arrival [$cell getName]/Y]]
+}
+report_arrivals
+report_clock_latency
+report_clock_skew
+
+# timing repair
+estimate_parasitics -placement
+repair_timing -setup
+free_scan_enable
+repair_timing -hold -hold_margin 5
+hold_scan_enable
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+report_design_area
+report_arrivals
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+
+# cells by class
+set classes {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    set class slices
+  } elseif {[regexp {^(SDF|DFF)} $master]} {
+    set class registers
+  } elseif {[regexp {^ICG} $master]} {
+    set class "clock gates"
+  } elseif {[regexp {^clock_|_clock_buffer$|_tap$|_delay|^clkbuf|^ref_clk_buffer} $name]} {
+    set class "clock buffers"
+  } elseif {[regexp {^hold} $name]} {
+    set class "hold buffers"
+  } elseif {[regexp {^(input|output)} $name]} {
+    set class "port buffers"
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    set class "taps and fill"
+  } else {
+    set class logic
+  }
+  dict incr classes $class
+}
+dict for {class count} $classes {
+  puts [format "cells: %-14s %6d" $class $count]
+}
+
+save_checkpoint 8_cts

@@ -1,0 +1,56 @@
+# Clock balance and timing repair on the routed top, with extracted parasitics
+
+set ::clock_tree_built 1
+set checkpoint 9_route
+source $::env(LEVEL_DIR)/load_corners.tcl
+
+set_dont_use $DONT_USE_CELLS
+set_propagated_clock [all_clocks]
+source $::env(LEVEL_DIR)/clock_balance.tcl
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+  write_spef $::env(RESULTS)/$name.spef
+  read_spef -corner slow $::env(RESULTS)/$name.spef
+  read_spef -corner fast $::env(RESULTS)/$name.spef
+}
+
+# before
+extract 9_eco_before
+report_arrivals
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# edits
+# The estimates of the clock tree stage leave the register trees some 20 to 40 ps off the
+# extracted slices. The chains are set once more from the extraction, and setup and hold
+# are repaired on it.
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+source $::env(ROUTE_HOOK)
+global_route -start_incremental
+balance_taps {} 1
+repair_timing -setup
+free_scan_enable
+repair_timing -hold -hold_margin 2
+hold_scan_enable
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+  -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::DETAILED_ROUTE_ARGS
+global_connect
+save_checkpoint 9_eco
+
+# after
+extract 9_eco
+report_arrivals
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt

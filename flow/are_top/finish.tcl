@@ -1,0 +1,43 @@
+# Fill, supplies, the final database, netlist and parasitics
+
+set ::clock_tree_built 1
+set checkpoint $::env(ROUTED)
+source $::env(LEVEL_DIR)/load_corners.tcl
+
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+
+# fill
+# The top takes no SLVT cells, fill included, so the fillers and decaps come in RVT and LVT,
+# the larger first.
+set fillers {}
+foreach vt {R L} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${size}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# The router's patches are dropped by extraction, so the database is written first.
+save_checkpoint final
+write_verilog -remove_cells [concat $fillers $TAP_CELL_NAME] $::env(RESULTS)/final.v
+
+# parasitics and timing
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+write_spef $::env(RESULTS)/final.spef
+read_spef -corner slow $::env(RESULTS)/final.spef
+read_spef -corner fast $::env(RESULTS)/final.spef
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_latency
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
