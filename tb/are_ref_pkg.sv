@@ -331,6 +331,8 @@ package are_ref_pkg;
     are_nack buffered[$];
     int completions;
     longint last_rollback = -1000000;
+    are_retry written_retry;
+    longint written_time;
 
     // A rollback whose floor the slice may take either way waits for its NACK.
     bit floor_open;
@@ -400,7 +402,7 @@ package are_ref_pkg;
       jobs[job].initializing = 1;
     endfunction
 
-    function void job_write_done(int job);
+    function void job_write_done(int job, longint t = 0);
       are_job_state state = jobs[job];
       are_job_config old_config = state.config_now;
       are_job_config new_config = state.config_next.copy();
@@ -416,6 +418,10 @@ package are_ref_pkg;
         rank_x[r] = 0;
         rank_r[r] = 0;
         rank_p[r] = 0;
+      end
+      if (state.retries.size() > 0) begin
+        state.written_retry = state.retries[$];
+        state.written_time = t;
       end
       state.config_now = new_config;
       state.initializing = 0;
@@ -500,15 +506,15 @@ package are_ref_pkg;
         state.open_rank = rank;
         state.open_t = t;
         state.open_seq = order;
-        rollback_to(job, low, cause, rank, t, order, predict);
+        rollback_to(job, low, cause, rank, t, order, predict, g);
         state.expected[$].alt_psn = high;
       end else begin
-        rollback_to(job, low, cause, rank, t, order, predict);
+        rollback_to(job, low, cause, rank, t, order, predict, g);
       end
     endfunction
 
     function void rollback_to(int job, int new_floor, int cause, int rank, longint t, int order,
-                              bit predict);
+                              bit predict, int timed_out = -1);
       are_job_state state = jobs[job];
       are_job_config config_now = state.config_now;
       int window = config_now.window();
@@ -518,7 +524,9 @@ package are_ref_pkg;
       while (state.rollback_times.size() > 0 &&
              state.rollback_times[0] < t - WALK_PASS_CYCLES - 64)
         void'(state.rollback_times.pop_front());
-      if (state.rollback_times.size() >= ROLLBACK_BUDGET)
+      // A budget that may be spent would make a gap or busy raise no rollback.
+      // A timeout would only wait, which the model does not need to know.
+      if (predict && state.rollback_times.size() >= ROLLBACK_BUDGET)
         stimulus_error($sformatf("%s job %0d: rollback budget of %0d per walk pass reached at cycle %0d",
                                  name, job, ROLLBACK_BUDGET, t));
       state.rollback_times.push_back(t);
@@ -539,7 +547,7 @@ package are_ref_pkg;
       for (int q = new_floor; q <= last && q < new_floor + window; q++) begin
         int s = config_now.slot_base + (q & (window - 1));
         if (slot_valid[s]) begin
-          if (may_time_out(s, t + 8)) begin
+          if (may_time_out(s, t + 8) && !(cause == CAUSE_TIMEOUT && slot_psn[s] == timed_out)) begin
             are_ghost ghost = new();
             ghost.psn = slot_psn[s];
             ghost.expiry = t + latency_tolerance + 64;
@@ -798,7 +806,10 @@ package are_ref_pkg;
             restore(job, snap);
             rollback(job, candidates[i], CAUSE_TIMEOUT, 0, x.t_last, x.seq, 1);
             code = apply(x.c, x.t_last, x.seq);
-            if (code == seen_code) found = 1;
+            if (code == seen_code) begin
+              found = 1;
+              if (seen_code == DROP_STALE) other_timeout(job, snap, candidates, i, x);
+            end
           end
         end
         if (!found) begin
@@ -817,6 +828,39 @@ package are_ref_pkg;
         if (text != "") errors = {errors, (errors == "") ? "" : "; ", text};
       end
       return errors;
+    endfunction
+
+    // Another slot that had timed out as well may have been the one: its floor
+    // is kept as the alternative until the NACK shows which it was. The
+    // contribution is stale either way, so only the rollback is redone.
+    function void other_timeout(int job, are_job_snapshot snap, int candidates[$], int chosen,
+                                are_expect x);
+      are_job_state state = jobs[job];
+      int chosen_floor = state.floor;
+      int low;
+      int high;
+      if (state.floor_open) return;
+      foreach (candidates[i]) begin
+        if (i != chosen) begin
+          are_job_snapshot now = save(job);
+          restore(job, snap);
+          floor_options(job, candidates[i], x.t_last, low, high);
+          restore(job, now);
+          if (low != chosen_floor && state.expected.size() > 0) begin
+            state.open_snapshot = snap;
+            state.floor_open = 1;
+            state.open_g = low;
+            state.open_cause = CAUSE_TIMEOUT;
+            state.open_rank = 0;
+            state.open_t = x.t_last;
+            state.open_seq = x.seq;
+            foreach (state.expected[k])
+              if (state.expected[k].cause == CAUSE_TIMEOUT && state.expected[k].seq == x.seq)
+                state.expected[k].alt_psn = low;
+            return;
+          end
+        end
+      end
     endfunction
 
     // drop retry timers older than the one whose NACK was seen last
@@ -896,7 +940,7 @@ package are_ref_pkg;
           floor_options(nack.job, candidates[i], t, low, high);
           if ((nack.psn == low || nack.psn == high) &&
               ((state.epoch + 1) & 255) == nack.epoch) begin
-            rollback_to(nack.job, nack.psn, CAUSE_TIMEOUT, 0, t, -1, 0);
+            rollback_to(nack.job, nack.psn, CAUSE_TIMEOUT, 0, t, -1, 0, candidates[i]);
             return "";
           end
         end
@@ -922,6 +966,11 @@ package are_ref_pkg;
             timer = state.retries[i];
             timer_index = i;
           end
+        // a retry queued before a job write may leave after jt_done
+        if (timer == null && state.written_retry != null &&
+            state.written_retry.epoch == nack.epoch && state.written_retry.floor == nack.psn &&
+            t - state.written_time <= latency_tolerance + 16)
+          return "";
         if (timer == null)
           return $sformatf("%s retry NACK %s at cycle %0d with no rollback before it", name,
                            nack.show(), t);
@@ -947,8 +996,11 @@ package are_ref_pkg;
     endfunction
 
     // timeouts and retries that should have come by cycle t
+    // A timeout found while a rollback of any job is in flight is dropped for
+    // that pass, so the bound allows four passes: a drop needs a rollback at
+    // the very cycle of the re-check, which four passes running do not meet.
     function string check_overdue(longint t, bit strict);
-      int slack = 2 * timebase.period + SCRUB_CYCLES + latency_tolerance + 64;
+      int slack = 4 * (2 * timebase.period + SCRUB_CYCLES) + latency_tolerance + 64;
       if (!timebase.running) return "";
       foreach (jobs[j]) begin
         are_job_state state = jobs[j];
@@ -1251,9 +1303,14 @@ package are_ref_pkg;
         gap_left--;
         return;
       end
+      // a planned contribution waits while its job waits for a verdict or a NACK
       if (beat_data.size() == 0) begin
-        are_contribution c = (plan.size() > 0) ? plan.pop_front() :
-                             (random_traffic ? generate_random(t) : null);
+        are_contribution c = null;
+        if (plan.size() > 0 && !model.jobs[plan[0].job].unresolved &&
+            !model.jobs[plan[0].job].floor_open)
+          c = plan.pop_front();
+        else if (random_traffic)
+          c = generate_random(t);
         if (c != null) queue_beats(c);
       end
       if (beat_data.size() == 0) return;

@@ -348,7 +348,7 @@ module are_slice_tb;
         finish_run();
       end
     end
-    model.job_write_done(job);
+    model.job_write_done(job, cycle);
   endtask
 
   task automatic setup_job(int job, int fanin, int rank_base, int slot_base, int log2w,
@@ -710,15 +710,16 @@ module are_slice_tb;
     longint start = cycle;
     ticks_on(32);
     agent.filler_job = 0;
-    for (int j = 1; j < 16; j++) setup_job(j, 2, 2 * j, 4 * j, 2, timeout, 0);
+    for (int j = 1; j < 16; j++) setup_job(j, 2, 2 * j, 48 * j, 2, timeout, 0);
     agent.random_traffic = 1;
     agent.bubble_permille = 400;
     agent.bubble_max = 3;
 
-    // Rank a opens a slot; rank b closes it from the tick at which the slot
-    // reaches its timeout to 300 cycles later, where the scrubber finds it.
-    // A contribution from a rank outside the job goes just ahead of b's and
-    // must stay drop-error whatever the timeout does.
+    // The jobs' windows are spread over the scrubber's rows. Rank a opens a
+    // slot; rank b closes it from the tick at which the slot reaches its
+    // timeout to 300 cycles later, where the scrubber finds it. A contribution
+    // from a rank outside the job goes just ahead of b's and must stay
+    // drop-error whatever the timeout does.
     while (cycle - start < 24000) begin
       for (int j = 1; j < 16; j++) begin
         int a = 2 * j;
@@ -899,7 +900,7 @@ module are_slice_tb;
     while (jt_pending) step();
     if (cycle - jt_valid_cycle < 16)
       $display("note: jt_done came %0d cycles after the write", cycle - jt_valid_cycle);
-    model.job_write_done(15);
+    model.job_write_done(15, cycle);
     agent.start_job(15, 0);
     wait_idle();
     expect_model(agent.job_verdicts[15][DROP_ERROR] == 2, "contributions during initialization not dropped");
@@ -1122,6 +1123,163 @@ module are_slice_tb;
     wait_idle();
     agent.bubble_permille = 0;
     expect_model(agent.job_verdicts[6][DROP_ERROR] == 4, "field-check drops behind a rollback not seen");
+
+    // Counterexamples of the protocol models, tests/cases/model_*.txt. With a
+    // timeout of one tick every job whose floor is not resent retries each
+    // tick, so the tick is long enough for fifteen jobs' retries to fit the
+    // NACK link.
+    ticks_on(128);
+    agent.filler_job = 0;
+    case_floor_split();
+    case_floor_gap();
+    case_walk_interlock();
+    for (int kind = 0; kind < 4; kind++) race_sweep(kind);
+    case_silent_rank_epoch();
+  endtask
+
+  // model_floor_split: a rank not yet rebased keeps the floor, the clear and the NACK at 0
+  task automatic case_floor_split();
+    int a = 2;
+    int b = 3;
+    setup_job(1, 2, a, 4, 2, 1023, 0);
+    agent.send_epoch_of(1, 0, a, 1);
+    wait_nacks(1, agent.nacks_seen[1] + 1);
+    agent.send_epoch_of(1, 1, a, 0);
+    agent.send_epoch_of(1, 1, a, 1);
+    agent.send_epoch_of(1, 1, a, 3);
+    wait_nacks(1, agent.nacks_seen[1] + 1);
+    agent.send_epoch_of(1, agent.nack_epoch[1], b, 0);
+    agent.send_epoch_of(1, agent.nack_epoch[1], a, 0);
+    wait_idle();
+    setup_job(1, 2, a, 4, 2, 1023, 0, 0);
+  endtask
+
+  // model_floor_gap: after a timeout that only rank a hears, a's gap keeps the
+  // floor at 0, so b's held-back PSN 1 of epoch 0 is stale
+  task automatic case_floor_gap();
+    int a = 4;
+    int b = 5;
+    setup_job(2, 2, a, 8, 2, 1, 0);
+    agent.send_epoch_of(2, 0, b, 0);
+    wait_nacks(2, agent.nacks_seen[2] + 1, 3000);
+    agent.send_epoch_of(2, 1, a, 0);
+    agent.send_epoch_of(2, 1, a, 1);
+    agent.send_epoch_of(2, 1, a, 3);
+    while (model.jobs[2].epoch < 2) step();
+    wait_idle();
+    agent.send_epoch_of(2, 0, b, 1);
+    wait_idle();
+    setup_job(2, 2, a, 8, 2, 1, 0, 0);
+  endtask
+
+  // model_walk_interlock: rank b's first arrival after a rollback lands at
+  // sampled times over two walk periods; its repeat must stay a duplicate
+  task automatic case_walk_interlock();
+    longint due[16];
+    bit sent[16];
+    int seen[16];
+    for (int round = 0; round < 3; round++) begin
+      for (int j = 1; j < 16; j++) begin
+        setup_job(j, 2, 2 * j, 4 * j, 2, 1023, 0);
+        seen[j] = agent.nacks_seen[j];
+        agent.send_epoch_of(j, 0, 2 * j, 0);
+        agent.send_epoch_of(j, 0, 2 * j, 2);
+      end
+      for (int j = 1; j < 16; j++) wait_nacks(j, seen[j] + 1);
+      for (int j = 1; j < 16; j++) begin
+        due[j] = cycle + $urandom_range(0, 2047);
+        sent[j] = 0;
+      end
+      for (int pending = 15; pending > 0;) begin
+        for (int j = 1; j < 16; j++)
+          if (!sent[j] && cycle >= due[j]) begin
+            agent.send_epoch_of(j, 0, 2 * j + 1, 0);
+            agent.send_epoch_of(j, 1, 2 * j + 1, 0);
+            sent[j] = 1;
+            pending--;
+          end
+        step();
+      end
+      wait_idle();
+    end
+    for (int j = 1; j < 16; j++) setup_job(j, 2, 2 * j, 4 * j, 2, 1023, 0, 0);
+  endtask
+
+  // Timeout races of model_cancel_by_psn (kinds 0 and 1), model_timeout_completion
+  // (2) and model_timeout_recheck (3). Each round rewrites jobs 1 to 15, opens
+  // their slots, and sends the racing contribution at its own offset from the
+  // tick at which the slot reaches its timeout, from -20 to +294 cycles.
+  task automatic race_sweep(int kind);
+    int phase[16];
+    longint due[16];
+    for (int round = 0; round < 21; round++) begin
+      for (int j = 1; j < 16; j++) begin
+        int a = 2 * j;
+        int b = 2 * j + 1;
+        setup_job(j, 2, a, 4 * j, 2, 1, 0);
+        agent.send_epoch_of(j, 0, a, 0);
+        if (kind == 1) agent.send_epoch_of(j, 0, b, 0);
+        if (kind <= 1) agent.send_epoch_of(j, 0, a, 1);
+        phase[j] = 0;
+      end
+      for (int done = 0; done < 15;) begin
+        for (int j = 1; j < 16; j++) begin
+          int a = 2 * j;
+          int b = 2 * j + 1;
+          if (phase[j] == 0 && agent_job_quiet(j)) begin
+            int s = agent.slot_of(j, (kind == 1) ? 1 : 0);
+            due[j] = cycle;
+            if (model.slot_valid[s])
+              due[j] = tick_time(model.slot_start_low[s] + 1) - 20 + round * 15 + j - 1;
+            phase[j] = 1;
+          end else if (phase[j] == 1 && cycle >= due[j]) begin
+            case (kind)
+              0: agent.send_epoch_of(j, 0, a, 4);
+              1: agent.send_epoch_of(j, 0, a, 0);
+              2: agent.send_epoch_of(j, 0, b, 0);
+              default: agent.send_epoch_of(j, 0, a, 4);
+            endcase
+            phase[j] = 2;
+          end else if (phase[j] == 2 && agent_job_quiet(j) && model.jobs[j].valid_slots.size() == 0 &&
+                       !model.job_hazard(j, cycle)) begin
+            phase[j] = 3;
+            done++;
+          end
+        end
+        if (cycle > watchdog - 100) break;
+        step();
+      end
+    end
+    for (int j = 1; j < 16; j++) setup_job(j, 2, 2 * j, 4 * j, 2, 1, 0, 0);
+  endtask
+
+  // model_silent_rank_epoch: rank a hears none of 256 timeouts; after the walk
+  // it must still be rebased, so its PSN 1 in epoch 0 is a gap
+  task automatic case_silent_rank_epoch();
+    int a = 6;
+    int b = 7;
+    setup_job(3, 2, a, 12, 2, 1, 0);
+    agent.send_epoch_of(3, 0, a, 0);
+    for (int n = 1; n <= 256; n++) begin
+      longint start = cycle;
+      while (model.jobs[3].epoch < n) begin
+        step();
+        if (cycle - start > 3000) begin
+          fail($sformatf("silent-rank case: no timeout %0d within 3000 cycles", n));
+          finish_run();
+        end
+      end
+      if (n < 256) agent.send_epoch_of(3, n % 256, b, 0);
+    end
+    run(4096);
+    agent.send_epoch_of(3, 0, a, 1);
+    wait_nacks(3, agent.nacks_seen[3] + 1);
+    wait_idle();
+    agent.send_epoch_of(3, agent.nack_epoch[3], a, 0);
+    agent.send_epoch_of(3, agent.nack_epoch[3], b, 0);
+    wait_idle();
+    expect_model(model.jobs[3].oldest == 1, "silent-rank case did not complete PSN 0");
+    setup_job(3, 2, a, 12, 2, 1, 0, 0);
   endtask
 
   initial begin
@@ -1188,7 +1346,7 @@ module are_slice_tb;
         test_single();
       end
       "model": begin
-        watchdog = 10000;
+        watchdog = 250000;
         test_model();
       end
       default: fail($sformatf("unknown test %s", test_name));

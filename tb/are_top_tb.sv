@@ -380,7 +380,7 @@ module are_top_tb;
                      expected.opcode, expected.index, data[51:0], expected.value, expected.mask));
     if (expected.action == ACTION_JOB && expected.status == 0) begin
       for (int k = 0; k < SLICES; k++) begin
-        models[k].job_write_done(expected.index);
+        models[k].job_write_done(expected.index, cycle);
         agents[k].start_job(expected.index, expected.active);
       end
     end
