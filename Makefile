@@ -197,3 +197,6 @@ check-floorplan-top: build/are_top/7_place.odb
 	  case $$def in tests/*) test $$result -ne 0 || { echo "the bad input passed"; exit 1; } ;; \
 	  *) test $$result -eq 0 || exit 1 ;; esac; \
 	done
+
+# testbench runs outside sign-off
+include tools/bench.mk
