@@ -44,10 +44,13 @@ set PIN_LENGTH 0.5
 # takes 11.8 ohm for each M5-M6 cut, and an M5 strap meets an M6 strap with two cuts. With M6
 # straps 10.8 um apart the routed slice (80 mW) dropped 9.2 mV (1.31%) beside the staging
 # memories, where one crossing carried up to 1.5 mA. The M6 straps are therefore 5.4 um apart,
-# which doubles the crossings and halves the M5 runs.
+# which doubles the crossings and halves the M5 runs. The M5 straps start 4.8 um into the core,
+# which puts a pair just inside the rows that end at the halo of the east staging memories.
+# With the first pair at 0.3 um those rows ended 0.4 um short of a strap, and the strap
+# before it fed 7.7 um of rows, which dropped 7.5 mV there against 4 mV elsewhere.
 # Straps: width, spacing, pitch and offset from the core edge
 set PDN_PIN_LAYER M6
-set PDN_M5_STRAP {0.12 0.072 5.4 0.3}
+set PDN_M5_STRAP {0.12 0.072 5.4 4.8}
 set PDN_M6_STRAP {0.288 0.096 5.4 0.513}
 
 # placement
