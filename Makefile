@@ -185,7 +185,7 @@ ci-function-slice:
 	signoff run signoff/are_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_slice
 
 ci-function-top:
-	signoff run signoff/are_top.toml --only lock,design,bench -j 4 --out build/signoff/ci_top
+	signoff run signoff/are_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
 -include scripts/checks.mk
 
 # top floorplan check, on the floorplan and the placed top, and once on a bad input
