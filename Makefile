@@ -200,3 +200,33 @@ check-floorplan-top: build/are_top/7_place.odb
 
 # testbench runs outside sign-off
 include tools/bench.mk
+
+# hand-off views
+# The GDS, netlists, parasitics and constraints of both levels, the slice's LEF and Liberty
+# views, and the top's own LEF and Liberty views, gathered under build/handoff.
+HANDOFF := build/handoff
+handoff_view = VIEW=$(1) CORNER_LIBS="$(2)" CHECKPOINT=$(TOP)/final.odb VIEW_SDC=$(HANDOFF)/are_top.sdc \
+  VIEW_SPEF=$(TOP)/final.spef VIEW_FILE=$(HANDOFF)/$(3) MEMORY_LIBS="$(MEMORY_LIBS) $(SLICE_VIEWS)/are_slice_$(4).lib" \
+  MEMORY_LEFS="$(MEMORY_LEFS) $(SLICE_LEF)" $(PLACE_AND_ROUTE) flow/handoff_views.tcl > $(HANDOFF)/$(1).log 2>&1 \
+  || { tail -20 $(HANDOFF)/$(1).log; exit 1; }
+.PHONY: views signoff
+views: $(SLICE)/final.gds $(TOP)/final.gds $(SLICE_VIEW_FILES)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(HANDOFF)/ && \
+	  for file in final.gds final.v final.spef; do mv $(HANDOFF)/$$file $(HANDOFF)/are_slice.$${file#final.}; done
+	cp $(SLICE_VIEW_FILES) constraints/are_slice.*.sdc constraints/are_top.*.sdc $(HANDOFF)/
+	cp $(TOP)/final.gds $(HANDOFF)/are_top.gds
+	cp $(TOP)/final.v $(HANDOFF)/are_top.v
+	cp $(TOP)/final.spef $(HANDOFF)/are_top.spef
+	grep -v '^ *set_driving_cell' $(TOP_FUNC_SDC) > $(HANDOFF)/are_top.sdc
+	$(call handoff_view,lef,,are_top.lef,slow)
+	$(call handoff_view,slow,$(SS_LIBS),are_top_slow.lib,slow)
+	$(call handoff_view,fast,$(FF_LIBS),are_top_fast.lib,fast)
+	$(call handoff_view,typical,$(TT_LIBS),are_top_typical.lib,typical)
+	ls $(HANDOFF)
+
+# full sign-off of both levels from a clean checkout, then the project's own scripts
+signoff: gds-slice views-slice gds-top
+	signoff run signoff/are_slice.toml -j 8
+	signoff run signoff/are_top.toml -j 8
+	$(MAKE) --no-print-directory checks
