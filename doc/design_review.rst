@@ -3,7 +3,7 @@ Design review
 
 Before any design work the plan was reviewed against the requirements by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. Every fault was accepted, and the plan was then fixed. The first table lists those faults. A change to the architecture gets the same review, and its cases are added here.
 
-The last column says "planned" until the run that covers the case has been made and has passed.
+The last column gives the result of the run that covers the case, or says what is still open.
 
 .. list-table::
    :header-rows: 1
@@ -20,67 +20,67 @@ The last column says "planned" until the run that covers the case has been made 
      - high
      - ``out_ready`` drives the load enable of the egress register directly, the one slice pin without a flop. The bus ports have no register at the top.
      - slice bench ``backpressure``, top bench ``backpressure``
-     - planned
+     - passed: slice and top benches, back-pressure runs, seeds 1 to 5
    * - DR-2
      - The sender pauses after the header. The fixed schedule writes the slot and the rank and queues the verdict before ``in_last``, so a short or long contribution leaves a counted slot and an advanced rank behind a dropped payload.
      - high
      - Slot and rank writes, the verdict and any rollback request wait for the beat with ``in_last``, and egress reads start once all three payload beats are written. A wrong-length contribution writes nothing.
      - slice bench ``framing``
-     - planned
+     - passed: slice bench framing run
    * - DR-3
      - The scrubber reads slot g at its timeout a cycle after arrival X has read it. X completes and frees the slot, the timeout clear then rolls the job back to g, and PSN g completes twice.
      - high
-     - The cancel rule holds from the request to the clear. A timeout is checked again at the clear and dropped if an arrival has held or written the slot since the scrub read.
+     - The scrubber checks the slot again just before it raises a timeout and drops it for that pass if an arrival holds the slot or has read it since the scrub read. A raised timeout is never dropped, and the cancel rule covers arrivals from the request to the clear. (The plan's check at the clear was shown wrong by the pipeline model.)
      - pipeline model, slice bench ``scrub``
-     - planned
+     - passed: pipeline model (its variant without the check fails), slice bench scrub run
    * - DR-4
      - A split of 310 ps to the slice pins and 260 ps inside comes to 598 ps with the 5% late derate, over the 595 ps limit. A register in the west strip that faces a far slice has 340 ps or more of clock path that it does not share with it.
      - high
      - 300 ps to the slice pins and 250 ps inside, 578 ps derated. The top's registers that face a slice are clocked from that slice's branch.
      - flat clock report through the hierarchy at the slow corner, with derates
-     - planned
+     - open: the flat clock report runs in make checks once both levels have sign-off parasitics; the top's trunk alone reached the slice pins in 316 to 327 ps at its clock tree stage, over the 300 ps budget
    * - DR-5
      - The slot cluster draws about 4.2 W/mm2. A bump pitch sized on the die average of 2.5 W/mm2 drops about 3.4% over it, past the whole 3% limit.
      - high
      - Bump pitch and M8/M9 straps are sized from the cluster density.
      - IR runs of both levels with bump sources, and the sum of slice and top drop for each rail
-     - planned
+     - slice passed: 0.46% on both rails in its sign-off (limit 1%); top: its sign-off run with bump sources and the summed drop are open
    * - DR-6
      - A one-cycle synchronized reset resets the top's NACK FIFO two cycles before slice 3. The last flit of a NACK arrives after the top's reset, every later NACK is off by one flit, and ``s3_in_ready`` is high while slice 3 is still in reset.
      - high
      - The synchronized reset is stretched to at least 16 cycles, and the top's end of each link takes its reset from the same pipeline stage as its slice.
      - slice bench ``reset``, top bench ``reset_core``
-     - planned
+     - passed: slice bench reset run, top bench reset_core run
    * - DR-7
      - Hold buffers at the 1,684 SRAM inputs of a slice (55 ps each, about five buffers an input) add about 8,400 cells, and port buffers about 1,100 more. Neither is in the planned size or area.
      - medium
      - The SRAM clock pins hang on an early branch so that skew covers most of the hold. Port and hold buffers are counted in the planned size, which is checked again after the clock tree.
      - cell count by class after the clock tree
-     - planned
+     - run: the routed slice has 1,837 hold buffers, 1,132 port buffers and 254 clock buffers among 34,086 cells besides taps and fill (make checks, cell_classes)
    * - DR-8
      - The header is accepted at edge 0, the egress register is loaded at edge 6 and the first beat is accepted at edge 7. The latency is 7, not the planned 6, and the ALUs schedule on it.
      - medium
      - The documents state exactly 7 cycles.
      - slice bench ``window``, top bench ``latency``
-     - planned
+     - passed: exactly 7 cycles in every run with out_ready high
    * - DR-9
      - A 2:1 die with square slices needs west and east strips of 20 um, past the 12 um limit.
      - medium
      - Slices 1.5 um wider than tall, every channel and strip at most 12 um, a west strip of 12 um.
      - floorplan check script
-     - planned
+     - passed: slice and top floorplan checks, widest channel or strip 12.000 um
    * - DR-10
      - The divisor is written on ``clk`` and crosses into ``ref_clk`` without a synchronizer. A reset of ``ref_rst_n`` can flip the tick toggle and fire a timeout.
      - medium
      - The ``ref_clk`` domain holds a fixed divider only, the prescaler runs on ``clk``, and the synchronized ``ref_rst_n`` masks ticks.
      - top bench ``reset_ref``, clock-domain crossing check of sign-off
-     - planned
+     - passed: top bench reset_ref run; the crossings check of the routed top is part of its open sign-off
    * - DR-11
      - A rank that stays silent through 128 or 256 rollbacks keeps an 8-bit epoch that no longer reads as older. It is not rebased, and its retransmissions are dropped as duplicates.
      - medium
      - A background walk of the rank table rebases lagging ranks, and a job gets fewer rollbacks per pass of the walk than half the epoch range.
      - message model with a small epoch width, slice bench ``silent``
-     - planned
+     - passed: message model (its variant without the budget fails), slice bench silent run
 
 A second review of the plan, made in the same way, found the cases below. Their fixes are now rules of *Interface*, in the section named in each row.
 
@@ -99,36 +99,36 @@ A second review of the plan, made in the same way, found the cases below. Their 
      - high
      - The rebase-floor rule, under which the floor, the cleared range and the NACK all start at the same PSN ("Go-back-N rules").
      - message model, slice bench ``floor``
-     - planned
+     - passed: message model (the two other floor rules fail), slice bench floor run
    * - SR-2
      - The background walk reads a rank, an arrival then updates it, and the walk writes back its old copy. The arrival's update is lost, and the rank can accept the same PSN twice.
      - high
      - The walk discards its write and tries the rank again if an arrival has held or written it ("Requests that meet"). The walk is part of the pipeline model.
      - pipeline model, slice bench ``silent``
-     - planned
+     - passed: pipeline model (its variant without the interlock fails), slice bench silent run
    * - SR-3
      - A job table entry is written for a new job while the old job's epoch, floor, ranks and partly filled slots are still in place. The new job's first contributions are judged against the old state, so the entry cannot be reused.
      - high
      - Every job write reinitializes the job in each slice, which answers with ``jt_done``. The response is sent after all slices, and the job's contributions are dropped with drop-error meanwhile ("Configuration port (top)", "Requests that meet").
      - slice bench ``reuse``, top bench ``config``
-     - planned
+     - passed: slice bench reuse run
    * - SR-4
      - A NACK is lost on its way to the senders. The NACK-pending bit mutes further gap NACKs and no valid slot is left to time out, so the job stops.
      - high
      - A retry timer for each job sends the NACK again with cause retry until the floor PSN arrives in the new epoch ("Timeouts and retries").
      - slice bench ``retry``, message model
-     - planned
+     - passed: slice bench retry and scrub runs, after a fault in the retry timer was fixed
    * - SR-5
      - With a fan-in of one the first contribution is also the last. Accept-first does not release and accept-complete adds to an accumulator that was never loaded, so no verdict fits.
      - medium
      - The verdict accept-single, code 0x3 ("Egress (payload with verdict)").
      - slice bench ``single``
-     - planned
+     - passed: slice bench single run
    * - SR-6
      - The plan said that every contribution leaves on the egress with a verdict, and also that a wrong-length contribution is dropped as a framing error and writes nothing. A short contribution has no three payload beats to send, and the RTL and the bench could each follow a different reading.
      - medium
      - A wrong-length contribution gives no verdict and no egress beat ("Ingress (contributions)").
      - slice bench ``framing``
-     - planned
+     - passed: slice bench framing run
 
 Each counterexample of the protocol models also becomes a case of the slice bench run ``model``.
