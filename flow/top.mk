@@ -103,7 +103,7 @@ picture-top: $(TOP)/7_place.odb
 SLICE_FAST_LIB := $(SLICE_VIEWS)/are_slice_fast.lib
 top_corner_stage = DESIGN=are_top STAGE=$(2) RESULTS=$(TOP) SETTINGS=flow/settings/are_top.tcl LEVEL_DIR=flow/are_top \
   SDC=$(TOP_FUNC_SDC) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) CTS_ARGS="$(TOP_CTS_ARGS)" \
-  ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(PLACE_AND_ROUTE_STAGE) $(1) > $(TOP)/logs/$(2).log 2>&1 \
+  ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(PLACE_AND_ROUTE_STAGE) $(TOP_STAGE_ALLOW) $(1) > $(TOP)/logs/$(2).log 2>&1 \
   || { tail -20 $(TOP)/logs/$(2).log; exit 1; }
 
 .PHONY: cts-top route-top finish-top gds-top picture-routed-top
@@ -133,8 +133,10 @@ $(TOP)/final.odb: $(TOP)/final.sha $(TOP)/$(TOP_ROUTED).odb
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 # GDS: the kit's cells and the slice's own GDS merged into the routed top
+# The database is named too: the DEF has no recipe of its own, so make would not see that
+# it is new.
 gds-top: $(TOP)/final.gds
-$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/gds.py
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/final.odb $(SLICE)/final.gds flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(PLATFORM)/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF) \
 	  --gds $(wildcard $(PLATFORM)/asap7sc7p5t_28_*.gds) $(SLICE)/final.gds \

@@ -1,9 +1,11 @@
 Runs
 ====
 
-Each row is a run that decided something, with its record beside this file. Timing is at the
-slow corner for setup and the fast corner for hold, from sign-off where the run reached it and
-from the flow's own estimate otherwise. Area is the cell area without macros, taps and fill.
+Each row is a run that decided something, with its record beside this file. Setup is at the
+slow corner and hold at the fast one, from sign-off where the run reached it and from the
+flow's own estimate otherwise. Area is the cell area without macros, taps and fill, and cells
+count neither taps nor fill. Overflow is what global routing left beyond the tracks that it
+holds back for the detailed router.
 
 .. list-table::
    :header-rows: 1
@@ -24,37 +26,87 @@ from the flow's own estimate otherwise. Area is the cell area without macros, ta
      - +53.8 (ideal clock)
      - 0
      - +4.6 (ideal clock)
-     - none (scratch global route)
+     - none (trial route)
      -
      - 4,934
      - 32,273
-   * - ``are_slice_first_route`` (router stopped)
+   * - ``are_slice_first_route``: slot banks abutting
      - 2026-12-21
-     - detailed route
+     - detailed route, stopped
      - +25.2 (global route)
      - 0
      - +4.1 (global route)
      - none
      - 6 (router)
      -
-     -
-   * - ``are_slice_first_route`` (first sign-off)
+     - 33,783 after the tree
+   * - ``are_slice_first_route``: first sign-off
      - 2026-12-21
-     - GDS, sign-off
-     - not timed (SPEF unread)
+     - sign-off, timing unread
+     -
      -
      -
      - none
-     - 0 (router), 120 (deck)
+     - 120 (deck), 0 (router)
      - 5,146
-     - 36,096
-   * - ``are_slice_first_route`` (second sign-off)
+     - 33,783 after the tree
+   * - ``are_slice_grid_ir``: M6 straps 10.8 um apart
      - 2026-12-21
-     - GDS, sign-off
+     - sign-off, IR 1.31%
      - +44.5
      - 0
      - +7.9
      - none
      - 0
      - 5,146
-     - 36,096
+     - 33,783 after the tree
+   * - ``are_slice_grid_ir``: M6 straps 5.4 um apart
+     - 2026-12-21
+     - sign-off, IR 0.96%
+     - +33.1
+     - 0
+     - +7.6
+     - none
+     - 0 (router)
+     -
+     -
+   * - ``are_slice_grid_ir``: RTL 678cc89 and ECO
+     - 2026-12-21
+     - sign-off, IR 1.07%
+     - +59.9
+     - 0
+     - +4.3
+     - none
+     - 0
+     - 5,181
+     -
+   * - ``are_slice_grid_ir``: M5 straps moved
+     - 2026-12-21
+     - SIGNOFF PASS, IR 0.46%
+     - +54.5
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 5,185
+     - 34,786
+   * - ``are_top_first_route`` (router stopped)
+     - 2026-12-21
+     - detailed route
+     - -38.3 (global route)
+     -
+     - -1.9 (global route)
+     - none
+     - 4,963 (router)
+     -
+     -
+   * - ``are_top_first_route`` (first sign-off)
+     - 2026-12-21
+     - GDS, sign-off
+     - -54.5
+     - -115.9
+     - -0.4
+     - none
+     - 0 (router)
+     - 3,411
+     - 31,723

@@ -1,11 +1,15 @@
 # Balance of the top's register trees against the slices, shared by the clock tree and ECO stages
 
-# Every tree of the top's registers aims at the slices' latest registers: the arrival at the
-# slice's clock pin plus the insertion that the slice's view gives. Aimed at the slices' mean,
-# which lies 15 to 25 ps earlier, the port paths into the slices missed hold at the fast
-# corner, since port budgets count from the mean arrival of the top's own registers. A chain
-# of delay buffers ahead of each tap makes up the difference. Taps are the cells named
-# *_tap, and their chains the delay buffers in front of them.
+# Every tree of the top's registers aims at the mean arrival of the slices' registers: the
+# arrival at the slice's clock pin plus its latest register, from its view, less half of the
+# slice's 50 ps skew budget. The slices' out_ready ports bound that from above, since their
+# 400 ps budget counts from the mean arrival of the top's registers and the enable's own
+# tree inside the slice takes most of the rest; aimed at the slices' latest registers, all
+# eight missed setup by 9 to 25 ps. Hold at the ingress ports, which the fast corner
+# tightens, is left to hold buffers. A chain of delay buffers ahead of each tap makes up the
+# difference. Taps are the cells named *_tap, and their chains the delay buffers in front
+# of them.
+set SLICE_SKEW 50.0
 set DELAY_BUFFER BUFx2_ASAP7_75t_L
 set DELAY_STEP 20.0
 
@@ -51,11 +55,12 @@ proc slice_clock_pins {} {
 }
 
 proc balance_target {} {
+  global SLICE_SKEW
   set aims {}
   foreach pin_name [slice_clock_pins] {
     set pin [get_pins $pin_name]
     set slew [get_property $pin slew_max_rise]
-    lappend aims [expr {[get_property $pin arrival_max_rise] + [slice_insertion $::env(SLICE_SLOW_LIB) $slew]}]
+    lappend aims [expr {[get_property $pin arrival_max_rise] + [slice_insertion $::env(SLICE_SLOW_LIB) $slew] - $SLICE_SKEW / 2}]
   }
   mean_of $aims
 }
@@ -113,6 +118,21 @@ proc balance_taps {estimate rounds} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set taps [clock_taps]
+
+  # The taps, their chains and the trunk nets that feed them are kept from repair, and let
+  # go while the chains change.
+  set kept_nets {}
+  dict for {name entry} $taps {
+    set tap [lindex $entry 0]
+    set chain [tap_chain $tap]
+    set feed [expr {[llength $chain] ? [lindex $chain end] : $tap}]
+    lappend kept_nets [[[$feed findITerm A] getNet] getName]
+    foreach cell [concat [list $tap] $chain] {
+      unset_dont_touch [$cell getName]
+    }
+  }
+  unset_dont_touch $kept_nets
+
   for {set round 0} {$round < $rounds} {incr round} {
     {*}$estimate
     set target [balance_target]
@@ -128,7 +148,7 @@ proc balance_taps {estimate rounds} {
         set links [llength [tap_chain $tap]]
         set x [expr {($tap_x + ($links + 2) * [[$tap getMaster] getWidth]) / double($dbu)}]
         insert_buffer -buffer_cell $DELAY_BUFFER -load_pins [get_pins $tap_name/A] \
-          -location [list $x [expr {$tap_y / double($dbu)}]] -buffer_name ${name}_delay -net_name ${name}_delay
+          -location [list $x [expr {$tap_y / double($dbu)}]] -buffer_name ${name}_delay -net_name ${name}_delay_net
         set changed 1
       }
       for {} {$count < 0 && [llength [set chain [tap_chain $tap]]]} {incr count} {
@@ -148,6 +168,7 @@ proc balance_taps {estimate rounds} {
       set_dont_touch [$cell getName]
     }
   }
+  set_dont_touch $kept_nets
 }
 
 proc report_arrivals {} {

@@ -8,12 +8,14 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $DONT_USE_CELLS
 source $::env(LEVEL_DIR)/clock_balance.tcl
+
 # Estimates follow the extraction rules, so that the trunk is priced as it will be extracted.
 set_extraction_rules_file $::env(PLATFORM)/rcx_patterns.rules
 
-# The trunk routes on M6 and M7 at twice the spacing. It keeps the single width, because M6 and M7 take only the widths of
-# their width table (32, 160, 288 nm and up), and a 160 nm wire does not fit between the
-# via stacks that join each rail to the M7 straps in the channel.
+# The trunk routes on M6 and M7 at twice the spacing. It keeps the single width, because M6
+# and M7 take only the widths of their width table (32, 160, 288 nm and up), and a 160 nm
+# wire does not fit between the via stacks that join each rail to the M7 straps in the
+# channel.
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 create_ndr -name clock_trunk -width {M1:Pad *1} -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
 
@@ -147,7 +149,6 @@ foreach slice $slices {
 }
 set column_xs [lsort -real [dict keys $columns]]
 set root_x [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2}]
-lassign [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]] port_x port_y
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {[$port_box xMax] / double($dbu)}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
@@ -178,7 +179,7 @@ proc trunk_buffer {name master x y input_net output_net} {
 # west strip and channel
 # From the port the trunk rises through the west strip to the channel and runs along it to
 # the root of the tree, with a repeater at least every TRUNK_REPEATER_SPAN.
-set net [new_clock_net clock_trunk_0]
+set net [new_clock_net clock_trunk_0_net]
 trunk_buffer clock_trunk_port $TRUNK_BUFFER [expr {$port_x + 1.0}] $port_y $clock_net $net
 set path [list [list $TRUNK_X $port_y] [list $TRUNK_X [lindex $lanes 0]] [list $root_x [lindex $lanes 0]]]
 set stops {}
@@ -197,7 +198,7 @@ foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
 set index 1
 foreach stop $stops {
   lassign $stop x y
-  set next [new_clock_net clock_trunk_$index]
+  set next [new_clock_net clock_trunk_${index}_net]
   trunk_buffer clock_trunk_$index $TRUNK_BUFFER $x $y $net $next
   set net $next
   incr index
@@ -210,21 +211,23 @@ set root_net $net
 # the incoming net, and each drives a wire of the same length to the centre of its half.
 # The last wire reaches the column and splits there to its two facing slices' clock pins.
 set slice_branches {}
-set column_nets {}
+set node_nets {}
 proc branch {name columns_here x input_net level} {
-  global TRUNK_BUFFER columns slice_branches column_nets lanes
+  global TRUNK_BUFFER columns slice_branches node_nets lanes
   if {[llength $columns_here] == 1} {
-    dict set column_nets $x $input_net
     foreach slice [dict get $columns [lindex $columns_here 0]] {
       [$slice findITerm clk] connect $input_net
       dict set slice_branches [$slice getName] $input_net
     }
     return
   }
+  if {[llength $columns_here] == 2} {
+    dict set node_nets $x $input_net
+  }
   set half [expr {[llength $columns_here] / 2}]
   foreach part [list [lrange $columns_here 0 $half-1] [lrange $columns_here $half end]] side {west east} {
     set child_x [expr {([lindex $part 0] + [lindex $part end]) / 2}]
-    set output [new_clock_net ${name}_$side]
+    set output [new_clock_net ${name}_${side}_net]
     set offset [expr {$side eq "west" ? -1 : 1}]
     trunk_buffer ${name}_$side $TRUNK_BUFFER [expr {$x + $offset * 0.5}] [lindex $lanes $level] $input_net $output
     branch ${name}_$side $part $child_x $output [expr {$level + 1}]
@@ -238,8 +241,8 @@ puts [format "clock tree: trunk of %d buffers, root at (%.2f, %.2f)" [llength $t
 
 # taps
 # The link registers of each slice hang on that slice's branch, and the rest of the top, which
-# stands in clusters along the channel, on the columns. Every group has a tap buffer, under
-# which the tree builder builds its tree.
+# stands in clusters along the channel, on the branch points above the columns. Every group
+# has a tap buffer, under which the tree builder builds its tree.
 set taps {}
 dict for {slice_name branch_net} $slice_branches {
   set slice [$block findInst $slice_name]
@@ -289,23 +292,33 @@ foreach cluster $clusters {
 }
 set clusters $merged
 
-# Each cluster hangs on the column net nearest to it, at the same depth of the trunk as the
-# slices. Its tree then stands beside the slices' own trees and tracks them over the
-# corners, where a tap further up would leave trunk wire, which the fast corner does not
-# speed up, on the slices' side alone.
+# Each cluster hangs at the branch point above the two columns nearest to it, where a delay
+# chain can still bring its tree to the slices' registers. Hung on a column, the deep
+# trees of the NACK merge (1,600 registers behind 96 clock gates) came 20 to 30 ps late with
+# no chain at all, and their latest registers passed the 595 ps insertion limit once routed.
+# The clusters' taps do not load the trunk's own wire to that point, which would make those
+# slices later than the others: a buffer of their own beside the root's pair drives a wire
+# of the same length to the point.
+set top_branches {}
 set index 0
 foreach cluster $clusters {
   set centre_x [mean_of [lmap entry $cluster {lindex $entry 0}]]
-  set column_x [lindex $column_xs 0]
-  foreach x $column_xs {
-    if {abs($x - $centre_x) < abs($column_x - $centre_x)} {
-      set column_x $x
+  set node_x [lindex [dict keys $node_nets] 0]
+  foreach x [dict keys $node_nets] {
+    if {abs($x - $centre_x) < abs($node_x - $centre_x)} {
+      set node_x $x
     }
   }
-  set trunk_net [dict get $column_nets $column_x]
+  if {![dict exists $top_branches $node_x]} {
+    set branch_net [new_clock_net clock_tree_top_[dict size $top_branches]_net]
+    trunk_buffer clock_tree_top_[dict size $top_branches] $TRUNK_BUFFER $root_x [lindex $lanes 1] $root_net $branch_net
+    assign_ndr -ndr clock_trunk -net [$branch_net getName]
+    dict set top_branches $node_x $branch_net
+  }
+  set trunk_net [dict get $top_branches $node_x]
   set name top_clock_$index
   set tap_net [new_clock_net $name]
-  set tap [place_clock_cell ${name}_tap $TAP_BUFFER $column_x [expr {[lindex $lanes 2] + ($index % 2 ? -2 : 2) * $ROW_HEIGHT}]]
+  set tap [place_clock_cell ${name}_tap $TAP_BUFFER $node_x [expr {[lindex $lanes 2] + ($index % 2 ? -2 : 2) * $ROW_HEIGHT}]]
   [$tap findITerm A] connect $trunk_net
   [$tap findITerm Y] connect $tap_net
   foreach entry $cluster {

@@ -29,15 +29,15 @@ report_tns
 # extracted slices. The chains are set once more from the extraction, and setup and hold
 # are repaired on it.
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-source $::env(ROUTE_HOOK)
 global_route -start_incremental
 balance_taps {} 1
 repair_timing -setup
 free_scan_enable
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 2 -max_buffer_percent 40
 hold_scan_enable
 detailed_placement
 check_placement -verbose
+source $::env(ROUTE_HOOK)
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
   -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::DETAILED_ROUTE_ARGS

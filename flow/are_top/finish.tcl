@@ -8,10 +8,10 @@ set reports $::env(RESULTS)/reports
 file mkdir $reports
 
 # fill
-# The top takes no SLVT cells, fill included, so the fillers and decaps come in RVT and LVT,
-# the larger first.
+# Each gap takes fillers and decaps of the threshold voltage of the cells beside it, the
+# larger first. The few SLVT cells of the synthesized top need SLVT fill beside them.
 set fillers {}
-foreach vt {R L} {
+foreach vt {R L SL} {
   foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fillers ${size}_ASAP7_75t_$vt
   }

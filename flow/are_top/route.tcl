@@ -10,6 +10,87 @@ set_extraction_rules_file $::env(PLATFORM)/rcx_patterns.rules
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+
+# trunk wires
+# Every rail in the channel meets each M7 strap in a via stack, whose M6 pads leave few M6
+# tracks clear along the channel. The router, left alone, steps between tracks at every
+# strap. So each long run of the trunk is laid here on the clear track nearest its driver,
+# one track per run where runs share a stretch, and the router joins the pins to it.
+set TRUNK_SPACING 0.072
+set clear_of {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m6} continue
+      dict set clear_of [list [$box yMin] [$box yMax]] 1
+    }
+  }
+}
+set track_grid [$block findTrackGrid $m6]
+set tracks [$track_grid getGridY]
+set half_width [expr {[$m6 getWidth] / 2}]
+set keep [expr {round($TRUNK_SPACING * $dbu) + $half_width}]
+set clear_tracks {}
+foreach y $tracks {
+  set clear 1
+  foreach band [dict keys $clear_of] {
+    lassign $band low high
+    if {$y + $keep > $low && $y - $keep < $high} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    lappend clear_tracks $y
+  }
+}
+
+set laid {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
+  if {$east - $west < 20 * $dbu || $east - $west < [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} continue
+  set driver_y [lindex [lassign [[$net getFirstOutput] getAvgXY] found] 1]
+  set best {}
+  foreach y $clear_tracks {
+    set taken 0
+    foreach run $laid {
+      lassign $run run_west run_east run_y
+      if {$run_y == $y && $west < $run_east && $east > $run_west} {
+        set taken 1
+      }
+    }
+    if {!$taken && (![llength $best] || abs($y - $driver_y) < abs($best - $driver_y))} {
+      set best $y
+    }
+  }
+  if {![llength $best]} {
+    error "route: no clear M6 track for [$net getName]"
+  }
+  lappend laid [list $west $east $best]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath $m6 ROUTED [$rule getLayerRule $m6]
+  $encoder addPoint $west $best
+  $encoder addPoint $east $best
+  $encoder end
+  puts [format "route: %s laid on M6 at y %.3f from x %.2f to %.2f um" [$net getName] \
+    [expr {$best / double($dbu)}] [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
+}
+
 # global route
 # Signals and clocks use M2 to M7, and M8 and M9 carry the grid alone. The hook keeps the
 # trunk on M6 and M7 and routes it first.
@@ -18,8 +99,9 @@ source $::env(ROUTE_HOOK)
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # setup repair on the global routes
-# Hold waits for the extracted layout, in the ECO stage, since the estimates here leave the
-# slices' clock pins 10 to 30 ps off and hold at the ports turns on that.
+# The trunk's laid runs have no global route, so these estimates leave their wire out. Hold
+# waits for the extracted layout, in the ECO stage, since hold at the ports turns on the
+# slices' clock pins, which the estimates leave 10 to 30 ps off.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
