@@ -20,7 +20,7 @@ set memory_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend memory_pins [list $pin [$pin getNet]]
+    lappend memory_pins $pin
     $pin disconnect
   }
 }
@@ -68,8 +68,7 @@ foreach net [$block getNets] {
 }
 
 set buffer_master [[ord::get_db] findMaster $MEMORY_CLOCK_BUFFER]
-foreach entry $memory_pins {
-  lassign $entry pin old_net
+foreach pin $memory_pins {
   set memory [$pin getInst]
   lassign [$pin getAvgXY] found pin_x pin_y
   set name [string trim [regsub -all {[^A-Za-z0-9]+} [$memory getName] _] _]

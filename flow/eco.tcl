@@ -21,8 +21,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair
-# Sign-off's extraction has read hold up to 4 ps worse than ours on this slice, which the
-# margins cover.
+# Sign-off has read the ingress ports' hold up to 8 ps worse than this session does, since
+# each session takes another register as the mean clock arrival. The margins keep the usual
+# part of that in hand without padding every ingress bit again.
 set ECO_SETUP_MARGIN 5
 set ECO_HOLD_MARGIN 5
 global_route -start_incremental

@@ -48,7 +48,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    layout.write(args.out)
+    # No timestamps, so that the same database always gives the same file.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: {top.name}, {len(placed)} cells, black boxes: {', '.join(black_boxes) or 'none'}")
     return 0
 

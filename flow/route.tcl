@@ -10,9 +10,10 @@ set reports $::env(RESULTS)/reports
 file mkdir $reports
 
 # global route
-# A quarter of every layer is held back for the detailed router. At that share the slice
-# routes with no overflow and about a quarter of the tracks in use. M2 at 15% has room
-# for the pin access of the dense rows.
+# A quarter of every layer is held back for the detailed router. At that share about 27% of
+# the tracks are in use, and the few edges left one track over it, by the pins on the south
+# edge, still have free tracks that the detailed router takes. M2 at 17% leaves room for the
+# pin access of the dense rows.
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER 0.25
 global_route -congestion_report_file $reports/congestion.rpt -verbose

@@ -3,25 +3,26 @@ Slice, clock tree, first route and first sign-off
 
 We took the placed slice through the new stages (``make finish-slice gds-slice``, 8 threads):
 the clock tree with the memory branch and repair at the slow and fast corners, global and
-detailed routing on M2 to M6, fill, the final database and the GDS. From placement to GDS the
-flow takes about three and a half minutes: the clock tree 1.7, routing 1.0 (detailed routing
-10 to 20 s), finishing 0.2 and the GDS merge 0.2.
+detailed routing on M2 to M6, a timing ECO on the extracted routes, fill, the final database and
+the GDS. From placement to GDS the flow takes about three and a half minutes: the clock tree 2.0,
+routing 0.5 to 1.0 (detailed routing 10 to 20 s), the ECO 0.3, finishing 0.2 and the GDS merge
+0.2 to 0.7.
 
 Clock tree
 ----------
 
-The figures of this section are those of the final build (RTL of 678cc89 and the grid of
-``are_slice_grid_ir``). The first build had the same structure with 1,534 hold buffers.
+The figures of this section are those of the signed-off build (RTL of 678cc89, grid of
+``are_slice_grid_ir``). Earlier builds had the same structure and 1,393 to 1,620 hold buffers.
 
-The tree builder reached the 6,445 flops with 283 buffers at 206 to 220 ps (slow corner,
-placement estimate, skew 14 ps within the 40 ps bound). The 13 memory clock pins were taken off
+The tree builder reached the 6,445 flops with 306 buffers at 216 to 232 ps (slow corner,
+placement estimate, skew 16 ps within the 40 ps bound). The 13 memory clock pins were taken off
 before the tree and hung afterwards on buffers of their own, each on the tree net that brings it
-closest to 45 ps ahead of the mean register arrival (222 ps). All 13 arrive 35 to 55 ps
-early, twelve within 10 ps of the aim. A first try, which hung all of them at the root about 130 ps early, took
-1,539 hold buffers, against 1,439 with the 45 ps branch on the same placement.
+closest to 45 ps ahead of the mean register arrival (234 ps). They arrive 28 to 58 ps early,
+eleven within 10 ps of the aim. A first try, which hung all of them at the root about 130 ps
+early, took 1,539 hold buffers, against 1,439 with the 45 ps branch on the same placement.
 
-``scan_en`` reaches all 6,461 SE pins (the flops and the clock gates' test enables) through 387
-buffers and inverters, with a largest fanout of 47.
+``scan_en`` reaches all 6,461 SE pins (the flops and the clock gates' test enables) through 381
+buffers and inverters, with a largest fanout of 45.
 
 The cell count after the clock tree (stage log of ``8_cts``) is:
 
@@ -35,23 +36,25 @@ The cell count after the clock tree (stage log of ``8_cts``) is:
    * - clock gates
      - 16
    * - clock buffers (tree and memory branch)
-     - 296
+     - 319
    * - hold buffers
-     - 1,393
+     - 1,620
    * - port buffers
      - 1,136
    * - logic
-     - 24,914
+     - 24,774
    * - taps
      - 3,299
    * - memories
      - 13
 
-Of the 1,393 hold buffers, 1,203 sit between input ports and their pin flops, most of them on
+Of the 1,620 hold buffers, 1,305 sit between input ports and their pin flops, most of them on
 the ingress data (``in_data`` to ``u_parser.beat_data``), about two a bit. Those registers are
 clocked some 25 ps after the mean arrival from which the port budget counts, and the port buffer
-is their whole data path. Another 151 serve scan inputs and only 8 the memory inputs, where the
-plan had feared five an input, so the early branch paid the memories' 55 ps of hold.
+is their whole data path. Another 176 serve scan inputs, 80 the memory inputs and 59 other
+logic. At the memories the plan had feared about five an input (8,400 in all), so the early
+branch paid most of their 55 ps of hold. Without taps the slice holds 34,323 cells after the
+tree and 34,786 when routed, against the sign-off size of 48,000.
 
 First route
 -----------
