@@ -163,3 +163,19 @@ slice's own run had passed. At the time of writing, 22 minutes in, these checks 
 The drc, clocks, sdc, constrained, exceptions, mutants, levels, goals and record checks were
 still running. Each miss stands in the pending list with its figure and cause. Not run
 after the fixes: a new GDS, and the timing, structure, lvs and drc checks on it.
+
+Excerpt of the sign-off log:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 65 s
+   FAIL  electrical   11 of 13 items passed, 174 s
+           fail slew/func/SS: 4 pins over; worst rebuffer82/A 0.3216 ns (at most 0.32)
+   FAIL  slack        33 of 36 items passed, 176 s
+           fail setup/func/SS: -0.054524 ns (at least 0), s5_out_ready to u_slice5/out_ready; 5 of 10024 endpoints miss
+           fail hold/func/FF: -0.000413 ns (at least 0), s5_out_ready to u_slice5/out_ready; 1 of 10020 endpoints miss
+   FAIL  gatesim      0 of 12 items passed, 539 s
+           fail synth/test=workload: ... Assertion failed in are_top_tb.dut.u_u_slice2.u_rollback.u_nack_link.credit_overflow
+   PASS  routing      5 of 5 items passed, 783 s
+   FAIL  lvs          0 of 3 items passed, 925 s
+   PASS  ir           2 of 2 items passed, 1301 s
