@@ -18,7 +18,7 @@ slice_stage = DESIGN=are_slice STAGE=$(2) RESULTS=$(SLICE) SETTINGS=flow/setting
   || { tail -20 $(SLICE)/logs/$(2).log; exit 1; }
 
 .PHONY: all setup synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice finish-slice gds-slice \
-  picture-slice-routed check-floorplan check-shape eqcheck-slice early-slice picture-slice model tool-versions FORCE
+  picture-slice-routed check-floorplan check-shape equiv-slice early-slice picture-slice model tool-versions FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice
@@ -143,7 +143,7 @@ check-shape: $(SLICE)/1_synth.v $(SLICE)/7_place.odb
 	tclsh scripts/check_shape.tcl $(SLICE)/1_synth.v $(wildcard $(SLICE)/*.def)
 
 # equivalence of the placed, scan-stitched netlist
-eqcheck-slice: $(SLICE)/7_place.odb
+equiv-slice: $(SLICE)/7_place.odb
 	$(call equiv_slice,$(realpath $(SLICE))/equiv,$(SLICE)/7_place.odb,$(SLICE_RTL),$(SLICE)/synth/stages)
 
 # sign-off's early checks on the placed layout
@@ -169,7 +169,7 @@ FORCE:
 
 # landing checks
 # Each step runs even when an earlier one failed, and the summary line counts them.
-CI_STEPS := ci-function-slice ci-function-top place-slice check-floorplan check-shape eqcheck-slice early-slice early-top check-floorplan-top
+CI_STEPS := ci-function-slice ci-function-top place-slice check-floorplan check-shape equiv-slice early-slice early-top check-floorplan-top
 .PHONY: ci ci-function-slice ci-function-top $(CI_STEPS)
 ci:
 	@passed=0; failed=0; \
