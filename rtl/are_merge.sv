@@ -302,6 +302,23 @@ module are_merge
   assign retry_stop = writes_ok && result_accept && result_at_floor && !rolled_back;
   assign rollback_request = writes_ok && result_request;
 
-  end_without_merge : assert property (@(posedge clk) disable iff (reset !== 1'b0) end_now |-> !compare_now && !merge_now);
+  // The assertions hold once a reset has lasted four edges. From a random start, as in a
+  // gate-level run of the chip, whose reset pipeline starts random too, the reset register
+  // can stand for one edge before the top's logic is reset, and the state before a full
+  // reset means nothing. Nothing but the assertions reads these, so synthesis removes them.
+  logic [1:0] reset_edges;
+  logic reset_seen;
+  initial begin
+    reset_edges = 2'd0;
+    reset_seen = 1'b0;
+  end
+  always @(posedge clk) begin
+    reset_edges <= reset ? reset_edges + 2'(reset_edges != 2'd3) : 2'd0;
+    if (reset && reset_edges == 2'd3) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  end_without_merge : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) end_now |-> !compare_now && !merge_now);
 
 endmodule

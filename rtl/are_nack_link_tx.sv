@@ -60,6 +60,23 @@ module are_nack_link_tx
     end
   end
 
-  credit_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= 3'(CREDITS));
+  // The assertions hold once a reset has lasted four edges. From a random start, as in a
+  // gate-level run of the chip, whose reset pipeline starts random too, the reset register
+  // can stand for one edge before the top's logic is reset, and the state before a full
+  // reset means nothing. Nothing but the assertions reads these, so synthesis removes them.
+  logic [1:0] reset_edges;
+  logic reset_seen;
+  initial begin
+    reset_edges = 2'd0;
+    reset_seen = 1'b0;
+  end
+  always @(posedge clk) begin
+    reset_edges <= reset ? reset_edges + 2'(reset_edges != 2'd3) : 2'd0;
+    if (reset && reset_edges == 2'd3) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  credit_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) credits <= 3'(CREDITS));
 
 endmodule
