@@ -26,6 +26,8 @@ all: place-slice
 # content stamps
 # A stage's .sha holds the sums of its inputs and is rewritten only when they change,
 # so a stage is redone for new content, never for a new date.
+# The floorplan stamps the netlist itself, so an RTL edit that leaves the netlist as it was
+# (a comment, an assertion) redoes synthesis alone.
 define stamp
 	@mkdir -p $(dir $(1)) $(dir $(1))logs
 	@sha256sum $(2) | sha256sum > $(1).new
@@ -53,9 +55,9 @@ $(SLICE)/1_synth.v: $(SLICE)/1_synth.sha
 
 # floorplan with macros and pins
 floorplan-slice: $(SLICE)/2_floorplan.odb
-$(SLICE)/2_floorplan.sha: $(SLICE)/1_synth.sha FORCE
+$(SLICE)/2_floorplan.sha: $(SLICE)/1_synth.v FORCE
 	$(call stamp,$@,$< flow/floorplan.tcl flow/are_slice/macros.tcl flow/are_slice/pins.tcl $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
-$(SLICE)/2_floorplan.odb: $(SLICE)/2_floorplan.sha $(SLICE)/1_synth.v
+$(SLICE)/2_floorplan.odb: $(SLICE)/2_floorplan.sha | $(SLICE)/1_synth.v
 	$(call slice_stage,flow/floorplan.tcl,2_floorplan)
 
 # power grid

@@ -53,10 +53,10 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sha
 
 # floorplan with the slices and the pins
 floorplan-top: $(TOP)/2_floorplan.odb
-$(TOP)/2_floorplan.sha: $(TOP)/1_synth.sha $(SLICE_LEF) FORCE
+$(TOP)/2_floorplan.sha: $(TOP)/1_synth.v $(SLICE_LEF) FORCE
 	$(call stamp,$@,$< $(SLICE_LEF) flow/floorplan.tcl flow/are_top/macros.tcl flow/are_top/pins.tcl \
 	  $(TOP_SETTINGS) $(TOP_FUNC_SDC))
-$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha $(TOP)/1_synth.v
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha | $(TOP)/1_synth.v
 	$(call top_stage,flow/floorplan.tcl,2_floorplan)
 
 # power grid and bump sites
@@ -73,7 +73,7 @@ $(TOP)/4_scan_swap.odb: $(TOP)/4_scan_swap.sha $(TOP)/3_pdn.odb
 	$(call top_stage,flow/scan_swap.tcl,4_scan_swap)
 
 $(TOP)/5_global_place.sha: $(TOP)/4_scan_swap.sha FORCE
-	$(call stamp,$@,$< flow/are_top/global_place.tcl flow/are_top/link_registers.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC))
+	$(call stamp,$@,$< flow/are_top/global_place.tcl flow/are_top/link_registers.tcl flow/are_top/west_logic.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC))
 $(TOP)/5_global_place.odb: $(TOP)/5_global_place.sha $(TOP)/4_scan_swap.odb
 	$(call top_stage,flow/are_top/global_place.tcl,5_global_place)
 
