@@ -22,9 +22,13 @@ create_ndr -name clock_trunk -width {M1:Pad *1} -spacing {M1:M5 *1 M6:M7 *2 M8:P
 set TRUNK_BUFFER BUFx16f_ASAP7_75t_L
 set REFERENCE_BUFFER BUFx4_ASAP7_75t_L
 set TAP_BUFFER BUFx8_ASAP7_75t_L
+# The tree builder's own root buffer under each tap. With a BUFx8 there, the west strip's
+# roots drove 33 fF at a slew of 64 ps.
+set TREE_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set TRUNK_REPEATER_SPAN 180.0
 set TRUNK_X [expr {$WEST_STRIP / 2}]
+set WEST_TAP_X 2.4
 
 # sites
 # Clock cells stand on free sites near their aim, in the rows and clear of taps, slices,
@@ -116,6 +120,7 @@ set slices {}
 set link_registers {}
 set fenced {}
 foreach region [$block getRegions] {
+  if {![string match *_links [$region getName]]} continue
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
       if {![[$inst getMaster] isSequential]} continue
@@ -196,10 +201,17 @@ foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
   }
 }
 set index 1
+set corner [list $TRUNK_X [lindex $lanes 0]]
 foreach stop $stops {
   lassign $stop x y
   set next [new_clock_net clock_trunk_${index}_net]
   trunk_buffer clock_trunk_$index $TRUNK_BUFFER $x $y $net $next
+  if {$stop eq $corner} {
+    set corner_net $next
+  } elseif {[info exists corner_net] && ![info exists feed_net]} {
+    set feed_net $next
+    set feed_x $x
+  }
   set net $next
   incr index
 }
@@ -293,12 +305,26 @@ foreach cluster $clusters {
 set clusters $merged
 
 # Each cluster hangs at the branch point above the two columns nearest to it, where a delay
-# chain can still bring its tree to the slices' registers. Hung on a column, the deep
-# trees of the NACK merge (1,600 registers behind 96 clock gates) came 20 to 30 ps late with
-# no chain at all, and their latest registers passed the 595 ps insertion limit once routed.
+# chain can still bring its tree to the slices' registers. Hung on a column, the deep trees
+# of the NACK merge (1,600 registers behind 96 clock gates) came 20 to 30 ps late with no
+# chain at all, and their latest registers passed the 595 ps insertion limit once routed.
 # The clusters' taps do not load the trunk's own wire to that point, which would make those
 # slices later than the others: a buffer of their own beside the root's pair drives a wire
 # of the same length to the point.
+#
+# The cluster in the west strip, where the NACK merge stands, hangs by the trunk's corner
+# instead, with one tap for each half north and south of the channel, at the mean height of
+# its registers in the column that the merge's fence leaves free. A buffer of its own
+# beside the first trunk stop in the channel, on that stop's output, feeds both taps by a
+# wire back to the corner; it loads the trunk next to the driver, which leaves the slices'
+# arrivals as they were. Hung at the branch point 170 um east under one tap, the cluster's
+# registers came 110 ps after the slices'. Fed straight from the corner, or from that stop's
+# input, they needed chains of two to five delay buffers, whose delay shrinks with the
+# corner while the trunk's wires do not: the merge's registers, which set the mean arrival
+# that the ports count from, then came 37 ps before the slices' pins at the fast corner
+# against 4 ps at the slow one, every slice input took hold buffers, and those on out_ready
+# cost it 30 to 50 ps of setup. The wire keeps the merge's registers in step with the
+# slices' pins at both corners.
 set top_branches {}
 set index 0
 foreach cluster $clusters {
@@ -308,6 +334,33 @@ foreach cluster $clusters {
     if {abs($x - $centre_x) < abs($node_x - $centre_x)} {
       set node_x $x
     }
+  }
+  if {abs($TRUNK_X - $centre_x) < abs($node_x - $centre_x)} {
+    if {![info exists west_strip_net]} {
+      set west_strip_net [new_clock_net clock_tree_west_strip_net]
+      trunk_buffer clock_tree_west_strip $TRUNK_BUFFER [expr {$feed_x - 0.5}] [lindex $lanes 1] $feed_net $west_strip_net
+      assign_ndr -ndr clock_trunk -net [$west_strip_net getName]
+    }
+    set halves {}
+    foreach entry $cluster {
+      set y [lindex [pin_centre [lindex $entry 1]] 1]
+      dict lappend halves [expr {$y < $channel_y ? "south" : "north"}] [list $y {*}$entry]
+    }
+    dict for {side entries} $halves {
+      set name top_clock_$index
+      set tap_net [new_clock_net $name]
+      set tap [place_clock_cell ${name}_tap $TAP_BUFFER $WEST_TAP_X [mean_of [lmap entry $entries {lindex $entry 0}]]]
+      [$tap findITerm A] connect $west_strip_net
+      [$tap findITerm Y] connect $tap_net
+      foreach entry $entries {
+        [lindex $entry 2] connect $tap_net
+      }
+      dict set taps $name [list $tap {}]
+      puts [format "clock tree: %s, %d sinks of the west strip's %s half, on %s" $name [llength $entries] $side \
+        [$west_strip_net getName]]
+      incr index
+    }
+    continue
   }
   if {![dict exists $top_branches $node_x]} {
     set branch_net [new_clock_net clock_tree_top_[dict size $top_branches]_net]
@@ -344,15 +397,15 @@ dict for {name entry} $taps {
   create_clock -name $name -period 1000 [get_pins [$tap getName]/Y]
 }
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $TAP_BUFFER -buf_list $CLOCK_BUFFERS {*}$::env(CTS_ARGS)
+clock_tree_synthesis -root_buf $TREE_ROOT_BUFFER -buf_list $CLOCK_BUFFERS {*}$::env(CTS_ARGS)
 
 foreach clock [all_clocks] {
   delete_clock $clock
 }
 
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+read_constraints
 
 # balance
 balance_taps {estimate_parasitics -placement} 5
@@ -382,9 +435,12 @@ report_clock_skew
 
 # timing repair
 estimate_parasitics -placement
+read_constraints
+# Hold repair keeps 20 ps of setup slack, which the routed wires take back on the out_ready
+# ports, whose hold and setup windows at the slices' pins lie close together.
 repair_timing -setup
 free_scan_enable
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 20
 hold_scan_enable
 detailed_placement
 check_placement -verbose

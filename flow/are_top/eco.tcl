@@ -15,6 +15,7 @@ proc extract {name} {
   write_spef $::env(RESULTS)/$name.spef
   read_spef -corner slow $::env(RESULTS)/$name.spef
   read_spef -corner fast $::env(RESULTS)/$name.spef
+  read_constraints
 }
 
 # before
@@ -26,14 +27,17 @@ report_tns
 
 # edits
 # The estimates of the clock tree stage leave the register trees some 20 to 40 ps off the
-# extracted slices. The chains are set once more from the extraction, and setup and hold
-# are repaired on it.
+# extracted slices. The chains are set once more from the extraction, and slew, setup and
+# hold are repaired on it.
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 global_route -start_incremental
 balance_taps {} 1
+# Slew and load limits first, with a margin: a repair buffer that drove 20 loads along the
+# channel left its loads 1.6 ps over the 320 ps limit at sign-off.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup
 free_scan_enable
-repair_timing -hold -hold_margin 2 -max_buffer_percent 40
+repair_timing -hold -hold_margin 8 -setup_margin 15 -max_buffer_percent 80
 hold_scan_enable
 detailed_placement
 check_placement -verbose
@@ -42,6 +46,64 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
   -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::DETAILED_ROUTE_ARGS
 global_connect
+
+# out_ready
+# The slices' out_ready ports have hold and setup windows that lie close together, and the
+# router's extraction reads their hold 5 to 7 ps better and their setup 4 to 6 ps worse
+# than sign-off's. A port left under PORT_HOLD_MARGIN of hold on the extracted routes, with
+# more than PORT_SETUP_ROOM of setup, takes one small SLVT buffer at the slice's pin, and
+# the router joins it. In the run that set these figures, sign-off read -1.9 and -0.9 ps of
+# hold with +26.7 and +25.7 ps of setup on two such ports. An LVT buffer there cost them
+# 25 ps of setup on the router's extraction for 11 ps of hold; the SLVT one has the lowest
+# ratio of slow to fast delay of the kit's buffers.
+set PORT_HOLD_MARGIN 8.0
+set PORT_SETUP_ROOM 20.0
+set PORT_DELAY_BUFFER BUFx2_ASAP7_75t_SL
+extract 9_eco_routed
+# The top keeps SLVT cells out of its repairs; these few buffers are let in by name.
+unset_dont_use $PORT_DELAY_BUFFER
+set padded {}
+set slices {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $SLICE_MASTER} {
+    lappend slices [$inst getName]
+  }
+}
+foreach slice [lsort $slices] {
+  set pin [get_pins $slice/out_ready]
+  set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+  puts [format "out_ready: %s hold %.1f ps, setup %.1f ps" $slice $hold $setup]
+  if {$hold < $PORT_HOLD_MARGIN && $setup > $PORT_SETUP_ROOM} {
+    set net [[[[ord::get_db_block] findInst $slice] findITerm out_ready] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $PORT_DELAY_BUFFER -load_pins $pin -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]] -buffer_name ${slice}_out_ready_delay -net_name ${slice}_out_ready_delay_net
+    lappend padded $slice
+  }
+}
+set_dont_use $PORT_DELAY_BUFFER
+if {[llength $padded]} {
+  puts "out_ready: a delay buffer for [join $padded {, }]"
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  foreach slice $padded {
+    set net [[[[ord::get_db_block] findInst $slice] findITerm out_ready] getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    foreach net [list $net [[$buffer findITerm A] getNet]] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco_ports.rpt
+  detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+    -output_drc $reports/eco_ports_drc.rpt -verbose 1 {*}$::DETAILED_ROUTE_ARGS
+  global_connect
+}
 save_checkpoint 9_eco
 
 # after

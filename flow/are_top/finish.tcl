@@ -33,6 +33,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $::env(RESULTS)/final.spef
 read_spef -corner slow $::env(RESULTS)/final.spef
 read_spef -corner fast $::env(RESULTS)/final.spef
+read_constraints
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

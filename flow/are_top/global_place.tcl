@@ -7,6 +7,7 @@ set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 source $::env(LEVEL_DIR)/link_registers.tcl
+source $::env(LEVEL_DIR)/west_logic.tcl
 
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 

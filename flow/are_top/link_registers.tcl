@@ -21,8 +21,11 @@ proc flops_at {net direction} {
 
 # A slice's link registers are the flops at the pins that it alone has (the link ends, the
 # tick and the reset stage), wired directly or through one gate: the inverter behind a
-# flop's QN, or the reset gating ahead of its D. The shared job table bus, the clock and the
-# scan pins are left out. Returns the flops and the x of the pins that they serve.
+# flop's QN, or the reset gating ahead of its D. That gate joins its flops in the fence: the
+# inverter behind the slice's reset stage also drives the reset of that slice's NACK FIFO in
+# the west strip, and left to the placer it stood on the way there, 220 ps from the slice's
+# pin. The shared job table bus, the clock and the scan pins are left out. Returns the cells
+# and the x of the pins that they serve.
 proc link_registers {slice} {
   global dbu
   set found {}
@@ -44,7 +47,11 @@ proc link_registers {slice} {
         if {[$pin getNet] eq "NULL" || [$pin getNet] eq $net} continue
         if {($direction eq "driver" && [$pin isInputSignal] && [$other isOutputSignal]) ||
             ($direction eq "load" && [$pin isOutputSignal] && [$other isInputSignal])} {
-          lappend flops {*}[flops_at [$pin getNet] $direction]
+          set behind [flops_at [$pin getNet] $direction]
+          lappend flops {*}$behind
+          if {[llength $behind]} {
+            lappend flops $gate
+          }
         }
       }
     }
@@ -96,6 +103,6 @@ foreach slice [$block getInsts] {
   foreach inst $registers {
     $group addInst $inst
   }
-  puts [format "link registers: %s, %d flops in %.2f by %.2f um at (%.2f, %.2f)" \
+  puts [format "link registers: %s, %d cells in %.2f by %.2f um at (%.2f, %.2f)" \
     [$slice getName] [llength $registers] $width $LINK_FENCE_HEIGHT $left $bottom]
 }

@@ -16,7 +16,12 @@ foreach lib [concat $::env(FF_LIBS) $::env(SLICE_FAST_LIB)] {
 
 # Once the tree stands the port delays count from a register pin, and the timer then takes
 # an input with no load (the reserved configuration bits) for an untimed end. Such inputs
-# drop their delay.
+# drop their delay. The pin is the register nearest the mean clock arrival on the parasitics
+# loaded when the constraints are read, so each stage reads them again once its estimates
+# or extracted parasitics are in. Read before any, the ECO counted the ports from a register
+# 20 ps away from the mean at the fast corner and 27 ps at the slow one, padded out_ready
+# with a hold buffer that sign-off found 17 to 23 ps too much, and left its setup 25 to 39 ps
+# short.
 proc read_constraints {} {
   read_sdc $::env(SDC)
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} return

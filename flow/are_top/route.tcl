@@ -103,6 +103,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # waits for the extracted layout, in the ECO stage, since hold at the ports turns on the
 # slices' clock pins, which the estimates leave 10 to 30 ps off.
 estimate_parasitics -global_routing
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup
@@ -128,6 +129,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $::env(RESULTS)/9_route.spef
 read_spef -corner slow $::env(RESULTS)/9_route.spef
 read_spef -corner fast $::env(RESULTS)/9_route.spef
+read_constraints
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -103,6 +103,17 @@ set LINK_FENCE_HEIGHT 2.16
 set LINK_FENCE_DENSITY 0.5
 set LINK_FENCE_MIN_WIDTH 4.32
 
+# The NACK merge stands in a fence in the west strip, in two boxes north and south of the
+# channel's mouth, sized to hold its cells at the fence density and clear of the clock and
+# reset corner. The column between the fence and
+# the die edge takes the west ports' buffers and the clock and repair buffers that the
+# legalizer moves out of the fence, which join no group.
+set WEST_FENCE_CELLS u_nack_merge.*
+set WEST_FENCE_PORT_CLEARANCE 2.7
+set WEST_FENCE_CORNER_CLEARANCE 21.6
+set WEST_FENCE_MOUTH 10.8
+set WEST_FENCE_DENSITY 0.35
+
 # scan
 # Three chains, two on clk and one on ref_clk. The resets are the asynchronous inputs whose
 # first synchronizer stages may not end a chain.
