@@ -106,7 +106,7 @@ top_corner_stage = DESIGN=are_top STAGE=$(2) RESULTS=$(TOP) SETTINGS=flow/settin
   ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(PLACE_AND_ROUTE_STAGE) $(TOP_STAGE_ALLOW) $(1) > $(TOP)/logs/$(2).log 2>&1 \
   || { tail -20 $(TOP)/logs/$(2).log; exit 1; }
 
-.PHONY: cts-top route-top finish-top gds-top picture-routed-top
+.PHONY: cts-top route-top finish-top gds-top picture-routed-top picture-west-top
 
 cts-top: $(TOP)/8_cts.odb
 $(TOP)/8_cts.sha: $(TOP)/7_place.sha FORCE
@@ -141,6 +141,12 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP)/final.odb $(SLICE)/final.gds flow/gds.
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF) \
 	  --gds $(wildcard $(PLATFORM)/asap7sc7p5t_28_*.gds) $(SLICE)/final.gds \
 	  > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+
+# The west strip and the channel's mouth, where the NACK merge's fence stands.
+picture-west-top: $(TOP)/final.def
+	MEMORY_LEFS="$(SLICE_LEF)" PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/are_top_west.png \
+	  PICTURE_OPTIONS="{Nets/Power false} {Nets/Ground false}" PICTURE_RESOLUTION=0.2 PICTURE_AREA="0 40 120 310" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/picture.tcl
 
 picture-routed-top: $(TOP)/final.def
 	MEMORY_LEFS="$(SLICE_LEF)" PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/are_top_routed.png \

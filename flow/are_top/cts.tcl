@@ -320,11 +320,11 @@ set clusters $merged
 # arrivals as they were. Hung at the branch point 170 um east under one tap, the cluster's
 # registers came 110 ps after the slices'. Fed straight from the corner, or from that stop's
 # input, they needed chains of two to five delay buffers, whose delay shrinks with the
-# corner while the trunk's wires do not: the merge's registers, which set the mean arrival
-# that the ports count from, then came 37 ps before the slices' pins at the fast corner
-# against 4 ps at the slow one, every slice input took hold buffers, and those on out_ready
-# cost it 30 to 50 ps of setup. The wire keeps the merge's registers in step with the
-# slices' pins at both corners.
+# corner while the trunk's wires do not. The merge's registers set the mean arrival that the
+# ports count from, and at the fast corner it then came only 37 ps after the slices' clock
+# pins, against their inputs' hold time of 82 ps: every slice input took hold buffers, and
+# those on out_ready cost it 30 to 50 ps of setup. Fed by the wire, the mean arrival comes
+# 66 ps after the pins at the fast corner.
 set top_branches {}
 set index 0
 foreach cluster $clusters {
