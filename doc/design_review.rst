@@ -38,13 +38,13 @@ The last column gives the result of the run that covers the case, or says what i
      - high
      - 300 ps to the slice pins and 250 ps inside, 578 ps derated. The top's registers that face a slice are clocked from that slice's branch.
      - flat clock report through the hierarchy at the slow corner, with derates
-     - open: the flat clock report runs in make checks once both levels have sign-off parasitics; the top's trunk alone reached the slice pins in 316 to 327 ps at its clock tree stage, over the 300 ps budget
+     - failed: the flat clock report (make checks, flat_timing, on both levels' sign-off parasitics, run ``are_top_west_merge``) reads 634.8 ps of insertion with the derate at a NACK merge register in the west strip, over the 595 ps limit, and 131.2 ps of spread against 100; the trunk reaches the slice pins in 313.5 to 317.7 ps, over the 300 ps budget. The link registers on their slices' branches stay within the slices' arrivals
    * - DR-5
      - The slot cluster draws about 4.2 W/mm2. A bump pitch sized on the die average of 2.5 W/mm2 drops about 3.4% over it, past the whole 3% limit.
      - high
      - Bump pitch and M8/M9 straps are sized from the cluster density.
      - IR runs of both levels with bump sources, and the sum of slice and top drop for each rail
-     - slice passed: 0.46% on both rails in its sign-off (limit 1%); top: its sign-off run with bump sources and the summed drop are open
+     - failed at the top: the slice passed with 0.46% on both rails (limit 1%); the top's sign-off with its bump sites as sources and each slice at its own 80 mW reads 4.54% on VDD and 3.61% on VSS against its 2% share (run ``are_top_west_merge``), so the bump pitch and straps are not yet sized for the slices' load
    * - DR-6
      - A one-cycle synchronized reset resets the top's NACK FIFO two cycles before slice 3. The last flit of a NACK arrives after the top's reset, every later NACK is off by one flit, and ``s3_in_ready`` is high while slice 3 is still in reset.
      - high
@@ -56,7 +56,7 @@ The last column gives the result of the run that covers the case, or says what i
      - medium
      - The SRAM clock pins hang on an early branch so that skew covers most of the hold. Port and hold buffers are counted in the planned size, which is checked again after the clock tree.
      - cell count by class after the clock tree
-     - run: the routed slice has 1,837 hold buffers, 1,132 port buffers and 254 clock buffers among 34,086 cells besides taps and fill (make checks, cell_classes)
+     - run: the routed slice has 2,075 hold buffers, 1,130 port buffers and 306 clock buffers among 34,786 cells besides taps and fill, and the routed top 15,606 hold buffers, 8,220 port buffers and 687 clock buffers among 32,221 (make checks, cell_classes, run ``are_top_west_merge``)
    * - DR-8
      - The header is accepted at edge 0, the egress register is loaded at edge 6 and the first beat is accepted at edge 7. The latency is 7, not the planned 6, and the ALUs schedule on it.
      - medium
@@ -74,7 +74,7 @@ The last column gives the result of the run that covers the case, or says what i
      - medium
      - The ``ref_clk`` domain holds a fixed divider only, the prescaler runs on ``clk``, and the synchronized ``ref_rst_n`` masks ticks.
      - top bench ``reset_ref``, clock-domain crossing check of sign-off
-     - passed: top bench reset_ref run; the crossings check of the routed top is part of its open sign-off
+     - passed: top bench reset_ref run, and the crossings check of the routed top's second sign-off (run ``are_top_west_merge``)
    * - DR-11
      - A rank that stays silent through 128 or 256 rollbacks keeps an 8-bit epoch that no longer reads as older. It is not rebased, and its retransmissions are dropped as duplicates.
      - medium

@@ -110,3 +110,23 @@ holds back for the detailed router.
      - 0 (router)
      - 3,411
      - 31,723
+   * - ``are_slice_grid_ir``: RTL 813be60 (assertions wait for a reset)
+     - 813be60
+     - SIGNOFF PASS, IR 0.46%
+     - +54.5
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 5,185
+     - 34,786
+   * - ``are_top_west_merge``: merge fenced in the west strip, ECO
+     - e89b0f7
+     - GDS, sign-off timing checks
+     - +4.7
+     - 0
+     - +1.5
+     - none
+     - 0 (router)
+     -
+     -
