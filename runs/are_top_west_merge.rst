@@ -155,9 +155,9 @@ channel's mouth, with the merge's fence, ``make picture-west-top``).
 Sign-off
 --------
 
-We ran ``signoff run signoff/are_top.toml -j 8 --record`` on the database of commit e89b0f7
-(rebuilt from commit 235aacd to the same DEF), after the slice's own run on RTL 813be60 had
-passed. Excerpt of the sign-off log:
+We ran ``signoff run signoff/are_top.toml -j 8 --record`` on the database of commit e89b0f7,
+after the slice's own run on RTL 813be60 had passed. A clean clone of commit 235aacd later
+rebuilt the final DEF and GDS of both levels byte for byte. Excerpt of the sign-off log:
 
 .. code-block:: text
 
@@ -177,8 +177,39 @@ passed. Excerpt of the sign-off log:
    PASS  clocks       16 of 16 items passed, 2424 s
    PASS  sdc          21 of 21 items passed, 2468 s
    PASS  mutants      2 of 2 items passed, 2713 s
+   FAIL  drc          3 of 4 items passed, 5237 s
+           fail rule/M4.S.2: 94 of 'Min. horizontal spacing between M4 : 40nm' at (430.48, 160.79) in are_top, (430.51, 160.79) in are_top, (256.67, 188.05) in are_top and 91 more; stock blocks have none
+           note: the deck ran on 490 of the die's 2450 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL are_top (not signed off): 27 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, faults, record
 
-Static IR drop is the one sign-off miss so far. The first top sign-off passed it because
+The run took 88 minutes, 73 of them in the DRC deck.
+
+The DRC markers lie inside the slices' footprints, where the top routes nothing (the
+slice's abstract blocks every layer): pairs of facing M4 edges 12 nm long and 31 nm apart,
+in columns at one place of the slice's own layout, about 70.8 um from its west edge (x
+256.67 um in slice 5, 82.9 um in slice 0, 430.5 um in the mirrored slice 6). The slice's
+own sign-off ran the deck on 58 of its 289 windows and did not draw that place. Their cause
+in the slice's routing has not been traced.
+
+The mutant check passed at its bars, 26 of 30 in the whole draw and 14 of 20 in control
+logic. These ten survived, and no test has been added for them yet:
+
+.. code-block:: text
+
+   survivor 1 (all): are_slot_banks.sv:148: g_valid[151].in_range stuck at 1
+   survivor 17 (all): are_slice.sv:294: u_rollback.arrival_pending stuck at 0
+   survivor 23 (all): are_slot_banks.sv:146: 'at_high_upper && to_high_lower' stuck at 0 (g_valid[632].to_high)
+   survivor 26 (all): are_slot_banks.sv:145: from_low_lower[0] stuck at 1 (g_valid[384].from_low)
+   survivor 91 (control): are_merge.sv:88: constant bit inverted in 'active <= 1'b0'
+   survivor 92 (control): are_fifo.sv:23: u_verdict_queue.count[4] inverted
+   survivor 98 (control): are_rank_table.sv:232: constant bit inverted in 'walk_state == WALK_SELECT' (walk_offset)
+   survivor 99 (control): are_rollback.sv:357: 'selected && rollback_now' stuck at 1 (rollback_count)
+   survivor 106 (control): are_rank_table.sv:127: constant bit inverted in 'if (reset)' (job_init_active)
+   survivor 107 (control): are_rollback.sv:365: reset stuck at 1 in 'if (reset)' (retry_ticks)
+
+Static IR drop is the other sign-off miss. The first top sign-off passed it because
 sign-off then counted only what the slice's Liberty view states; version 1.6d counts each
 slice with the power of its own run, 80 mW, which the top's grid now has to bring in at
 each slice's M6 straps. The worst node is where the grid feeds slice 1 (4.54% on VDD), and
@@ -194,6 +225,7 @@ The project's own checks (``make checks``) on both levels' sign-off parasitics:
    reset_x_slice: PASS no control output X from cycle 2 to 616, reset released at 16
    flat_timing: FAIL setup 4.7 ps slow, 181.8 ps fast, hold 21.5 ps slow, 1.6 ps fast, clk insertion 634.8 ps, spread 131.2 ps
    slvt_share: PASS are_slice 1.2%, are_top 0.0%, chip 1.1% (limit 35%)
+   ir_sum: FAIL VDD 5.00%, VSS 4.07% (limit 3%)
    cell_classes_slice: PASS 34786 cells: 6445 registers, 306 clock, 16 gates, 2075 hold, 1130 port, 24814 logic, 3299 taps, 54317 fill
    cell_classes_top: PASS 32221 cells: 2660 registers, 687 clock, 112 gates, 15606 hold, 8220 port, 4936 logic, 10997 taps, 111336 fill
 

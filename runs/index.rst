@@ -130,3 +130,13 @@ holds back for the detailed router.
      - 0 (router)
      -
      -
+   * - ``are_top_west_merge``: second full sign-off
+     - e89b0f7
+     - SIGNOFF FAIL (IR 4.54%, 94 DRC markers inside the slices)
+     - +4.7
+     - 0
+     - +1.5
+     - none
+     - 94 (deck, 490 of 2,450 windows), 0 (router)
+     - 3,500
+     - 32,221
