@@ -189,9 +189,11 @@ The run took 88 minutes, 73 of them in the DRC deck.
 The DRC markers lie inside the slices' footprints, where the top routes nothing (the
 slice's abstract blocks every layer): pairs of facing M4 edges 12 nm long and 31 nm apart,
 in columns at one place of the slice's own layout, about 70.8 um from its west edge (x
-256.67 um in slice 5, 82.9 um in slice 0, 430.5 um in the mirrored slice 6). The slice's
-own sign-off ran the deck on 58 of its 289 windows and did not draw that place. Their cause
-in the slice's routing has not been traced.
+256.67 um in slice 5, 82.9 um in slice 0, 430.5 um in the mirrored slice 6). That is the
+pin edge (x 70.92 um in the slice) of the four slot-bank SRAMs that the slice places flipped
+(FN, at x 54.2 um, 16.72 um wide), where the router's wires meet their M4 pins. The slice's
+own sign-off ran the deck on 58 of its 289 windows and did not draw that place. Why the
+router leaves those gaps has not been traced.
 
 The mutant check passed at its bars, 26 of 30 in the whole draw and 14 of 20 in control
 logic. These ten survived, and no test has been added for them yet:
