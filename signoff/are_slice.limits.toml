@@ -36,3 +36,8 @@ max = 10
 figure = "sweep_over_bound_cycles"
 value = "bench_max_sweep_cycles - bench_slots / 4"
 max = 0
+
+# Outline at RTL freeze: 161.84 x 160.38 um, from the 54% start utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 25956

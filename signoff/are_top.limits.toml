@@ -69,3 +69,8 @@ max = 10
 figure = "sweep_over_bound_cycles"
 value = "bench_max_sweep_cycles - bench_slots / 4"
 max = 0
+
+# Outline at RTL freeze: 697.68 x 348.84 um, two rows of four slices with 12 um channels.
+[[goal]]
+figure = "die_area_um2"
+max = 243380
