@@ -17,6 +17,10 @@ buffer_ports -inputs -outputs
 repair_design
 
 detailed_placement
+
+# Legalisation and the port buffers cost paths up to 16 ps that global placement did not see.
+repair_timing -setup -setup_margin 5
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -91,6 +91,26 @@ foreach name $east y [list $upper $lower] {
   place_macro -macro_name $name -orientation R0 -location [list [expr {$core_right - $staging_width}] $y]
 }
 
+# A pin edge under an M5 strap pair moves off it, away from the pins' side, so that the
+# channel in front of the pins keeps its width. The pairs stand as the power grid stage lays
+# them: the first strap's centre PDN_M5_STRAP's offset into the core, then one pitch apart.
+proc clear_of_straps {edge away} {
+  global PDN_M5_STRAP PIN_EDGE_STRAP_CLEARANCE core_left
+  lassign $PDN_M5_STRAP width spacing pitch offset
+  set first [expr {$core_left + $offset - $width / 2}]
+  set span [expr {2 * $width + $spacing}]
+  set clearance $PIN_EDGE_STRAP_CLEARANCE
+  set pair [expr {floor(($edge - $first) / $pitch)}]
+  foreach step {-1 0 1} {
+    set left [expr {$first + ($pair + $step) * $pitch - $clearance}]
+    set right [expr {$left + $span + 2 * $clearance}]
+    if {$edge > $left + 1e-6 && $edge < $right - 1e-6} {
+      return [expr {$away < 0 ? $left : $right}]
+    }
+  }
+  return $edge
+}
+
 # slot-state banks
 # Two facing columns of four around the merge logic, which keeps the 8:1 read mux short.
 # The banks of a column stand MACRO_GRID_Y apart: a bank's lowest pin lies 48 nm above
@@ -101,8 +121,8 @@ if {[llength $slots] != 8} {
   error "macros: expected eight $SLOT_MEMORY, found [llength $slots]"
 }
 set bottom [on_grid [expr {$core_bottom + $SOUTH_STRIP}]]
-set west_column [expr {$middle - $MERGE_CHANNEL / 2 - $slot_width}]
-set east_column [expr {$middle + $MERGE_CHANNEL / 2}]
+set west_column [expr {[clear_of_straps [expr {$middle - $MERGE_CHANNEL / 2}] -1] - $slot_width}]
+set east_column [clear_of_straps [expr {$middle + $MERGE_CHANNEL / 2}] 1]
 foreach name [lrange $slots 0 3] level {0 1 2 3} {
   place_macro -macro_name $name -orientation MY \
     -location [list $west_column [expr {$bottom + $level * ($slot_height + $MACRO_GRID_Y)}]]
@@ -141,6 +161,10 @@ foreach inst [$block getInsts] {
   }
   if {[$inst getOrient] ni {R0 MY}} {
     error "macros: $name is not upright"
+  }
+  set pin_edge [expr {([$inst getOrient] eq "R0" ? [$box xMin] : [$box xMax]) / double($dbu)}]
+  if {[clear_of_straps $pin_edge -1] != $pin_edge} {
+    error "macros: the pin edge of $name lies within $PIN_EDGE_STRAP_CLEARANCE um of an M5 strap"
   }
   if {([$box yMin] - [$core yMin]) % round(0.27 * $dbu)} {
     error "macros: $name does not start on a row boundary"

@@ -25,6 +25,9 @@ set MACRO_GRID_Y 2.16
 set NORTH_STRIP 10.8
 set SOUTH_STRIP 5.4
 set MERGE_CHANNEL 20
+# A memory's pin edge keeps this far from the M5 supply straps. Under a strap pair, the grid's
+# vias onto the memory's M4 supply bars land 31 nm from the router's wires into the pins.
+set PIN_EDGE_STRAP_CLEARANCE 0.5
 
 # pins
 set PIN_LAYER M5
