@@ -28,10 +28,13 @@ all: place-slice
 # so a stage is redone for new content, never for a new date.
 # The floorplan stamps the netlist itself, so an RTL edit that leaves the netlist as it was
 # (a comment, an assertion) redoes synthesis alone.
+# The sums go to a file of this shell's own and are renamed into place, since the landing
+# checks run several makes that stamp the same stages at once.
 define stamp
 	@mkdir -p $(dir $(1)) $(dir $(1))logs
-	@sha256sum $(2) | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+	@sha256sum $(2) | sha256sum > $(1).$$$$.new; \
+	if cmp -s $(1).$$$$.new $(1); then rm $(1).$$$$.new; \
+	else mv $(1).$$$$.new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
 # platform
@@ -150,7 +153,7 @@ equiv-slice: $(SLICE)/7_place.odb
 
 # sign-off's early checks on the placed layout
 early-slice: $(SLICE)/7_place.odb
-	signoff run signoff/are_slice.toml --early $(SLICE)/7_place.def
+	signoff run signoff/are_slice.toml --early $(SLICE)/7_place.def -j $(THREADS)
 
 picture-slice-routed: $(SLICE)/final.odb
 	PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=runs/are_slice_routed.png PICTURE_OPTIONS="{Nets/Power false} {Nets/Ground false}" \
@@ -170,24 +173,76 @@ FORCE:
 -include flow/top.mk
 
 # landing checks
-# Each step runs even when an earlier one failed, and the summary line counts them.
+# The steps run side by side, each in a make of its own with its own thread count, and each
+# step runs even when another failed; the summary line counts them. A step waits for the
+# steps it needs (ci_needs) and fails at once if one of them failed. Some steps also wait for
+# a step they don't need, so that they run one after another in the same lane and the
+# threads of the lanes add up to 15 at most:
+#
+#   lane  steps, in order                                              threads
+#   1     ci-function-top                                              5
+#   2     ci-function-slice                                            3
+#   3     place-slice, early-top, check-floorplan-top                  5
+#   4     check-floorplan, check-shape, equiv-slice, early-slice       2
+#
+# Lanes 3 and 4 start once the slice is placed. early-top waits for check-shape, because it
+# routes the slice, and check-shape reads every DEF of the slice.
 CI_STEPS := ci-function-slice ci-function-top place-slice check-floorplan check-shape equiv-slice early-slice early-top check-floorplan-top
-.PHONY: ci ci-function-slice ci-function-top $(CI_STEPS)
+CI := build/ci
+CI_RESULTS := $(foreach step,$(CI_STEPS),$(CI)/$(step).result)
+
+ci_threads.ci-function-top := 5
+ci_threads.ci-function-slice := 3
+ci_threads.place-slice := 5
+ci_threads.early-top := 5
+ci_threads.check-floorplan-top := 5
+ci_threads.check-floorplan := 2
+ci_threads.check-shape := 2
+ci_threads.equiv-slice := 2
+ci_threads.early-slice := 2
+
+ci_needs.check-floorplan := place-slice
+ci_needs.check-shape := place-slice
+ci_needs.equiv-slice := place-slice
+ci_needs.early-slice := place-slice
+ci_needs.early-top := place-slice
+ci_needs.check-floorplan-top := place-slice
+
+$(CI)/check-floorplan.result: $(CI)/place-slice.result
+$(CI)/check-shape.result: $(CI)/check-floorplan.result
+$(CI)/equiv-slice.result: $(CI)/check-shape.result
+$(CI)/early-slice.result: $(CI)/equiv-slice.result
+$(CI)/early-top.result: $(CI)/check-shape.result
+$(CI)/check-floorplan-top.result: $(CI)/early-top.result
+
+.PHONY: ci ci-steps ci-function-slice ci-function-top $(CI_STEPS)
 ci:
+	@rm -rf $(CI) && mkdir -p $(CI)
+	@$(MAKE) --no-print-directory --output-sync=target -j $(words $(CI_STEPS)) ci-steps
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "--- $$step: ok"; \
+	  if grep -qx ok $(CI)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); echo "--- $$step: ok"; \
 	  else failed=$$((failed + 1)); echo "--- $$step: FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+ci-steps: $(CI_RESULTS)
+
+# Each step's make runs with -j1, so that it adds no jobs of its own to the lane.
+$(CI)/%.result:
+	@mkdir -p $(@D); echo "=== $* ($(ci_threads.$*) threads)"; start=$$(date +%s); \
+	missing=$$(for need in $(ci_needs.$*); do grep -qx ok $(CI)/$$need.result 2>/dev/null || echo $$need; done); \
+	if [ -n "$$missing" ]; then echo failed > $@; echo "--- $*: FAILED, not run because $$missing failed"; \
+	elif $(MAKE) --no-print-directory -j1 $* THREADS=$(ci_threads.$*); then \
+	  echo ok > $@; echo "--- $*: ok, $$(($$(date +%s) - start)) s"; \
+	else echo failed > $@; echo "--- $*: FAILED, $$(($$(date +%s) - start)) s"; fi
+
 ci-function-slice:
-	signoff run signoff/are_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_slice
+	signoff run signoff/are_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_slice
 
 ci-function-top:
-	signoff run signoff/are_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
+	signoff run signoff/are_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_top
 -include scripts/checks.mk
 
 # top floorplan check, on the floorplan and the placed top, and once on a bad input
@@ -204,28 +259,114 @@ check-floorplan-top: build/are_top/7_place.odb
 include tools/bench.mk
 
 # hand-off views
-# The GDS, netlists, parasitics and constraints of both levels, the slice's LEF and Liberty
-# views, and the top's own LEF and Liberty views, gathered under build/handoff.
+# Everything under build/handoff comes from the routed databases of both levels: GDS, netlist,
+# SPEF, LEF, a Liberty view for each corner and the SDC of each mode. The slice's LEF and
+# Liberty are its own views, which the top is built with. Each Liberty view and each clock
+# arrival is taken in a session that has only its own corner loaded.
 HANDOFF := build/handoff
-handoff_view = VIEW=$(1) CORNER_LIBS="$(2)" CHECKPOINT=$(TOP)/final.odb VIEW_SDC=$(HANDOFF)/are_top.sdc \
-  VIEW_SPEF=$(TOP)/final.spef VIEW_FILE=$(HANDOFF)/$(3) MEMORY_LIBS="$(MEMORY_LIBS) $(SLICE_VIEWS)/are_slice_$(4).lib" \
-  MEMORY_LEFS="$(MEMORY_LEFS) $(SLICE_LEF)" $(PLACE_AND_ROUTE) flow/handoff_views.tcl > $(HANDOFF)/$(1).log 2>&1 \
-  || { tail -20 $(HANDOFF)/$(1).log; exit 1; }
-.PHONY: views signoff
-views: $(SLICE)/final.gds $(TOP)/final.gds $(SLICE_VIEW_FILES)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(HANDOFF)/ && \
-	  for file in final.gds final.v final.spef; do mv $(HANDOFF)/$$file $(HANDOFF)/are_slice.$${file#final.}; done
-	cp $(SLICE_VIEW_FILES) constraints/are_slice.*.sdc constraints/are_top.*.sdc $(HANDOFF)/
-	cp $(TOP)/final.gds $(HANDOFF)/are_top.gds
-	cp $(TOP)/final.v $(HANDOFF)/are_top.v
-	cp $(TOP)/final.spef $(HANDOFF)/are_top.spef
-	grep -v '^ *set_driving_cell' $(TOP_FUNC_SDC) > $(HANDOFF)/are_top.sdc
-	$(call handoff_view,lef,,are_top.lef,slow)
-	$(call handoff_view,slow,$(SS_LIBS),are_top_slow.lib,slow)
-	$(call handoff_view,fast,$(FF_LIBS),are_top_fast.lib,fast)
-	$(call handoff_view,typical,$(TT_LIBS),are_top_typical.lib,typical)
-	ls $(HANDOFF)
+HANDOFF_LEVELS := are_slice are_top
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_MODES := func shift
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .v .spef .lef \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
+TOP_VIEWS := $(TOP)/views
+corner_libs = $(if $(filter slow,$(1)),$(SS_LIBS),$(if $(filter fast,$(1)),$(FF_LIBS),$(TT_LIBS)))
+
+# The run that the views come from: the commit by default, or a name given on the command line.
+HANDOFF_RUN ?= $(shell git describe --always --dirty 2>/dev/null || echo "of an unknown commit")
+
+.PHONY: views check-views
+views: $(HANDOFF_FILES) $(HANDOFF)/README
+	@ls $(HANDOFF)
+
+# copies
+$(HANDOFF)/%.gds: build/%/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/%.v: build/%/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/%.spef: build/%/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/are_slice.lef: $(SLICE_LEF)
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/are_slice_%.lib: $(SLICE_VIEWS)/are_slice_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the top's abstract and timing views
+# As for the slice, the views' SDC leaves out the ports' driving cells.
+$(TOP_VIEWS)/are_top.sdc: $(TOP_FUNC_SDC)
+	@mkdir -p $(@D)/logs
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(HANDOFF)/are_top.lef: $(TOP)/final.odb flow/handoff_views.tcl
+	@mkdir -p $(@D) $(TOP_VIEWS)/logs
+	VIEW=lef CHECKPOINT=$(TOP)/final.odb VIEW_FILE=$@ $(PLACE_AND_ROUTE) flow/handoff_views.tcl \
+	  > $(TOP_VIEWS)/logs/lef.log 2>&1 || { tail -20 $(TOP_VIEWS)/logs/lef.log; exit 1; }
+
+$(HANDOFF)/are_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(TOP_VIEWS)/are_top.sdc $(SLICE_VIEWS)/are_slice_%.lib \
+  flow/handoff_views.tcl
+	@mkdir -p $(@D)
+	VIEW=$* CORNER_LIBS="$(call corner_libs,$*)" MEMORY_LIBS="$(MEMORY_LIBS) $(SLICE_VIEWS)/are_slice_$*.lib" \
+	  CHECKPOINT=$(TOP)/final.odb VIEW_SDC=$(TOP_VIEWS)/are_top.sdc VIEW_SPEF=$(TOP)/final.spef VIEW_FILE=$@ \
+	  $(PLACE_AND_ROUTE) flow/handoff_views.tcl > $(TOP_VIEWS)/logs/$*.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/logs/$*.log; exit 1; }
+
+# clock arrivals and the delivered SDC
+# $(1): level, $(2): mode, $(3): corner
+define clock_arrival_rule
+build/$(1)/views/arrival.$(2).$(3).txt: build/$(1)/final.odb build/$(1)/final.spef constraints/$(1).$(2).sdc \
+  flow/clock_arrival.tcl $(if $(filter are_top,$(1)),$(SLICE_VIEWS)/are_slice_$(3).lib)
+	@mkdir -p $$(@D)/logs
+	CORNER_LIBS="$$(call corner_libs,$(3))" \
+	  MEMORY_LIBS="$$(MEMORY_LIBS) $(if $(filter are_top,$(1)),$$(SLICE_VIEWS)/are_slice_$(3).lib)" \
+	  CHECKPOINT=build/$(1)/final.odb ARRIVAL_SDC=constraints/$(1).$(2).sdc ARRIVAL_SPEF=build/$(1)/final.spef \
+	  ARRIVAL_FILE=$$@ $$(PLACE_AND_ROUTE) flow/clock_arrival.tcl > $$(@D)/logs/arrival.$(2).$(3).log 2>&1 \
+	  || { tail -20 $$(@D)/logs/arrival.$(2).$(3).log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call clock_arrival_rule,$(level),$(mode),$(corner))))))
+
+arrival_files = $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/arrival.$(2).$(corner).txt)
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(HANDOFF)/$(level).$(mode).sdc: constraints/$(level).$(mode).sdc flow/handoff_sdc.tcl \
+    $(call arrival_files,$(level),$(mode)))))
+$(HANDOFF)/%.sdc:
+	@mkdir -p $(@D)
+	tclsh flow/handoff_sdc.tcl constraints/$*.sdc "$(HANDOFF_RUN)" $@ $(filter %.txt,$^)
+
+# notes
+$(HANDOFF)/README: flow/handoff_readme.in flow/handoff_readme.tcl $(filter-out %.gds %.v %.spef,$(HANDOFF_FILES))
+	tclsh flow/handoff_readme.tcl flow/handoff_readme.in "$(HANDOFF_RUN)" $(HANDOFF) \
+	  $(SLICE_VIEWS)/logs $(TOP_VIEWS)/logs > $@
+
+# the top's views as integration reads them, at every corner, then once on a bad input
+# The budgets are the specification's, by interface.
+VIEW_BUDGETS := ingress 350 egress 400 configuration 550 nack 550
+VIEW_CHECK := $(TOP_VIEWS)/check
+view_check = VIEW_LEF=$(1)/are_top.lef VIEW_LIBERTY=$(1)/are_top_$(2).lib VIEW_SDC=$(1)/are_top.func.sdc \
+  VIEW_CORNER=$(2) VIEW_CELL_LIBS="$(call corner_libs,$(2))" VIEW_BUDGETS="$(VIEW_BUDGETS)" VIEW_WORK=$(3) \
+  openroad -exit -no_init scripts/check_views.tcl > $(3)/check.log 2>&1
+check-views: $(HANDOFF_FILES)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  mkdir -p $(VIEW_CHECK)/$$corner; \
+	  $(call view_check,$(HANDOFF),$$corner,$(VIEW_CHECK)/$$corner); result=$$?; \
+	  sed -n '/^check_views:/,$$p' $(VIEW_CHECK)/$$corner/check.log; \
+	  test $$result -eq 0 || exit 1; \
+	done
+	@mkdir -p $(VIEW_CHECK)/case
+	@$(call view_check,tests/cases/views_late_ingress,slow,$(VIEW_CHECK)/case); result=$$?; \
+	  grep '^FAIL\|^PASS' $(VIEW_CHECK)/case/check.log; \
+	  test $$result -ne 0 || { echo "check_views: the bad input passed"; exit 1; }
+
+# pin order of both levels from their final DEF, committed under doc/
+.PHONY: pin-order
+pin-order: $(SLICE)/final.def $(TOP)/final.def
+	python3 scripts/pin_order.py $(SLICE)/final.def --out doc/pin_order_are_slice.csv
+	python3 scripts/pin_order.py $(TOP)/final.def --out doc/pin_order_are_top.csv
 
 # full sign-off of both levels from a clean checkout, then the project's own scripts
 signoff: gds-slice views-slice gds-top

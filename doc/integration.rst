@@ -1,43 +1,101 @@
 Integration notes
 =================
 
-The engine is delivered as one hard block, ``are_top``, which holds the eight hardened slices (``are_slice``) and the shared top logic. It takes contributions from the switch's packet pipeline on eight ingress buses and hands each one to the reduction ALUs with its verdict on eight egress buses. It also has a configuration port and one merged NACK port. The ports and their rules are specified in *Interface*, and the design behind them in *Aggregation reliability engine: specification*.
+The engine is delivered as one hard block, ``are_top``, which holds eight hardened slices (``are_slice``) and the shared top logic. It takes contributions from the switch's packet pipeline on eight ingress buses and hands each one to the reduction ALUs with its verdict on eight egress buses. It also has a configuration port and one merged NACK port. The ports and their rules are specified in *Interface*, and the design behind them in *Aggregation reliability engine: specification*.
 
-Latency and throughput
-----------------------
+The block is not signed off yet. Each figure below names the run that measured it. The figures of the closing run will replace them, and the places where they go are marked (closing run).
 
-With ``out_ready`` high and the four beats of a contribution back to back, the first egress beat is accepted exactly 7 cycles after the header beat. *Interface*, "Egress (payload with verdict)", defines how the count is taken.
+Outline and slices
+------------------
 
-The ALUs can schedule on this figure because the slice pipeline runs on a fixed schedule. Both SRAM reads are addressed from the ingress register, the rank compare takes one cycle, and nothing in the path waits on another contribution or on the outcome of the checks. A drop takes the same path as an accept, and every good contribution leaves as three beats in ingress order, so the ALUs see one egress contribution for every ingress contribution. Back-to-back contributions keep the same latency, because the egress needs three cycles for a contribution and the ingress four. The latency grows only when the sender pauses inside a contribution, since nothing is committed before its last beat, or when the ALUs hold ``out_ready`` low. A contribution of the wrong length leaves nothing, so an ALU that counts contributions should count egress beats with ``out_first``, not headers.
+``are_top`` is a 2:1 rectangle of 697.68 by 348.84 um (0.243 mm2). Its eight slices, 161.84 by 160.38 um each, stand in two rows of four, with 12 um channels between them and strips of at most 12 um round them.
 
-Each slice accepts one beat every cycle for as long as ``out_ready`` and the NACK port keep up, which is 512 Gb/s a slice.
+.. list-table::
+   :header-rows: 1
 
-Verdict
--------
+   * - row
+     - slices, west to east
+     - lower edge (um)
+     - orientation
+     - bus pins on
+   * - north
+     - ``u_slice0`` to ``u_slice3``
+     - 180.36
+     - R0
+     - the north edge of the die
+   * - south
+     - ``u_slice4`` to ``u_slice7``
+     - 8.10
+     - MX
+     - the south edge of the die
 
-``s<k>_out_verdict`` carries the verdict code, the job and the slot from the header, and holds the same value on all three beats of a contribution. The ALU addresses its accumulator by job and slot, and takes from the code whether to load, add, release or discard. A job with a fan-in of one gets accept-single, which loads the payload and releases it at once. The field layout and the codes are in *Interface*, "Egress (payload with verdict)".
-
-Senders
--------
-
-The engine relies on the senders behaving as go-back-N senders. A sender uses an epoch only after a NACK that carries it has left the NACK port, resends from the PSN of a NACK with its epoch, and keeps a retransmission timer of its own that resends from its oldest PSN without a result. The engine's own retry timer covers a lost NACK, but the protocol model shows one case that only the sender's timer recovers: every rank loses the same PSN while the job has used its rollback budget for the current walk pass, so that no slot is valid and every rank's NACK-pending bit is set.
+The slices' lower-left corners are at x = 12.0, 185.81, 359.62 and 533.42 um in both rows. The top logic (configuration decoder, job table, timebase, NACK merge and reset logic) fills the 12 um west strip, and the link registers of each slice sit in the centre channel at the slice's inner edge. The top routes signals on M1 to M7 and keeps M8 and M9 for power. The slices' abstract blocks every routing layer over them, so nothing of the chip may route across the block on M1 to M7.
 
 Pin order
 ---------
 
-Each slice's buses leave the die on the long edge beside that slice, slices 0 to 3 on the north edge and slices 4 to 7 on the south edge, from west to east. Along the edge ``in_data[i]`` stands beside ``out_data[i]``, and both buses are centred on the slice's datapath spine, so the switch's ingress and the ALU's operand bus can run straight out of the edge. The valid, ready, first, last and verdict pins of that slice sit with its buses, and ``s<k>_scan_in`` and ``s<k>_scan_out`` sit beside the slice on the same edge.
+Each slice's buses leave the die on the long edge beside that slice, on M5. ``s<k>_in_data[i]`` stands beside ``s<k>_out_data[i]``, and both buses are centred on the slice's datapath spine, so the switch's ingress and the ALU's operand bus can run straight out of the edge. The valid, ready, first, last and verdict pins of a slice sit in the gap at the middle of its buses, and ``s<k>_scan_in`` and ``s<k>_scan_out`` sit at the two ends. The configuration and NACK ports, ``scan_en``, ``scan_in[2:0]`` and ``scan_out[2:0]`` are on the west edge on M4, and the clocks and resets at its south end.
 
-The configuration ports, the NACK ports, ``scan_en``, ``scan_in[2:0]`` and ``scan_out[2:0]`` are on the west edge. ``clk``, ``ref_clk``, ``rst_n`` and ``ref_rst_n`` enter at the southwest corner. The exact pin positions are in the LEF view.
+``doc/pin_order_are_top.csv`` gives every pin group of the top with its side, layer, place along the side, pitch and interface, and ``doc/pin_order_are_slice.csv`` does the same for the slice. ``make pin-order`` writes both from the final DEF. For example, the table's row for ``s0_in_data[0:511]`` gives the north edge, M5, 512 pins from x = 38.41 to 147.18 um at a 0.192 um pitch, with one 3.07 um gap at the spine. The exact shapes are in the LEF view.
 
-Clocks and resets
------------------
+Clocks
+------
 
-Both clocks come from the switch's clock spine into the southwest corner, and ``ref_clk`` needs no phase relation to ``clk``. The tree inside the engine has at most 595 ps of insertion delay from the ``clk`` port to any register, with at most 100 ps of skew, so that the packet pipeline and the ALUs can be balanced against it.
+Both clocks enter at the southwest corner on the west edge, ``clk`` at y = 2.03 um and ``ref_clk`` at y = 2.22 um. ``ref_clk`` needs no phase relation to ``clk``. The ``clk`` trunk runs up the west strip to the centre channel and along it to the eight slice clock pins, and each slice has its own tree below its pin. The specification allows at most 595 ps of insertion delay from the ``clk`` port to any register and 100 ps of skew over all registers, so that the packet pipeline and the ALUs can be balanced against the engine.
 
-``rst_n`` and ``ref_rst_n`` are asynchronous and active low, and either may be asserted at any time. The engine synchronizes both. The clocks must run while a reset is asserted, because every register behind the synchronizers resets synchronously. After ``rst_n`` is released, ``in_ready`` and ``cfg_ready`` stay low until every rank table has been initialized, so the switch should wait for ready rather than count cycles. ``scan_en`` must be held low in functional operation. What each reset does alone is in *Interface*, "Clocks and resets".
+.. list-table::
+   :header-rows: 1
 
-I/O budgets
------------
+   * - figure (slow corner)
+     - limit
+     - present, from run ``are_top_west_merge``
+     - closing run
+   * - ``clk`` port to the slice clock pins
+     - 300 ps (plan)
+     - 313.5 to 317.7 ps
+     - (closing run)
+   * - mean arrival at the top's registers
+     -
+     - 502.6 ps
+     - (closing run)
+   * - mean arrival at a slice's registers, from its pin
+     -
+     - 214 ps (run ``are_slice_grid_ir``)
+     - (closing run)
+   * - largest insertion through the hierarchy, with derate
+     - 595 ps
+     - 634.8 ps, at a NACK merge register
+     - (closing run)
+   * - spread over all registers
+     - 100 ps
+     - 131.2 ps, down to a slice's SRAM branch at 503.6 ps
+     - (closing run)
+
+The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them, which is 502.6 ps after the port at the slow corner in the present database. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
+
+Resets
+------
+
+``rst_n`` and ``ref_rst_n`` are asynchronous and active low, enter beside the clocks at the southwest corner, and may be asserted at any time. The engine synchronizes each into its own domain, and every register behind the synchronizers resets synchronously, so the clocks must run while a reset is asserted. ``scan_en`` must be held low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does alone
+   * - ``rst_n``
+     - Every register on ``clk`` is reset. The job table is emptied, the NACK FIFOs are emptied, and slot and rank state is lost. ``out_valid``, ``nack_valid`` and ``cfg_rsp_valid`` are low. ``in_ready`` and ``cfg_ready`` fall at most six cycles after ``rst_n`` is asserted and stay low until every rank table has been initialized, 256 cycles after the slices leave reset, and the configuration port stays off until 384 cycles after the stretched reset ends. A pulse must span two rising edges of ``clk`` to be seen. The ``ref_clk`` divider keeps running.
+   * - ``ref_rst_n``
+     - The ``ref_clk`` divider stops and ticks are masked, so no timeout and no NACK retry come from the reset. Contributions and configuration are served as usual, and the divisor keeps its value.
+
+The switch should wait for ``in_ready`` and ``cfg_ready`` after a reset rather than count cycles. A beat offered in the first cycle in which ``in_ready`` is high again is accepted. The full rules are in *Interface*, "Clocks and resets".
+
+Port budgets and timing
+-----------------------
+
+A budget is the external delay that the engine allows on an interface, on its inputs and its outputs alike, counted from the mean clock arrival at the engine's registers. For the ingress, for example, the switch may take up to 350 ps after that arrival to drive ``in_valid``, ``in_data`` and ``in_last``, and its path from ``in_ready`` to its own registers may take up to 350 ps as well. The bus ports have no register at the top, only a port buffer between the die edge and the slice pin. ``out_ready`` drives the load enable of the slice's egress register directly, so it should come from a register on the ALU's side.
+
+``make check-views`` reads the top's LEF and Liberty view into a plain timing session with the delivered SDC, sets each interface's budget from the mean arrival, and reports the time that the outside may take on the worst port of each interface. The table gives the setup margin over the budget at the slow corner and the hold margin at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -45,45 +103,191 @@ I/O budgets
    * - interface
      - ports
      - budget
-   * - ingress
-     - ``s<k>_in_valid``, ``s<k>_in_data``, ``s<k>_in_last``, ``s<k>_in_ready``
+     - outside may take, slow (setup margin)
+     - hold margin, fast
+     - closing run
+   * - ingress inputs
+     - ``s<k>_in_valid``, ``s<k>_in_data``, ``s<k>_in_last``
      - 350 ps
-   * - egress
-     - ``s<k>_out_*``
+     - 598.1 ps (+248.1)
+     - +50.3 ps
+     - (closing run)
+   * - ingress output
+     - ``s<k>_in_ready``
+     - 350 ps
+     - 712.2 ps (+362.2)
+     - +72.1 ps
+     - (closing run)
+   * - egress outputs
+     - ``s<k>_out_valid``, ``_data``, ``_first``, ``_last``, ``_verdict``
      - 400 ps
-   * - configuration
-     - ``cfg_*``
+     - 535.6 ps (+135.6)
+     - +58.7 ps
+     - (closing run)
+   * - egress input
+     - ``s<k>_out_ready``
+     - 400 ps
+     - 435.4 ps (+35.4)
+     - +32.2 ps
+     - (closing run)
+   * - configuration inputs
+     - ``cfg_valid``, ``cfg_data``, ``cfg_last``, ``cfg_rsp_ready``
      - 550 ps
-   * - NACK
+     - 583.8 ps (+33.8)
+     - +38.8 ps
+     - (closing run)
+   * - configuration outputs
+     - ``cfg_ready``, ``cfg_rsp_*``
+     - 550 ps
+     - 678.7 ps (+128.7)
+     - +37.5 ps
+     - (closing run)
+   * - NACK input
+     - ``nack_ready``
+     - 550 ps
+     - 601.1 ps (+51.1)
+     - +44.7 ps
+     - (closing run)
+   * - NACK outputs
      - ``nack_*``
      - 550 ps
+     - 639.4 ps (+89.4)
+     - +39.4 ps
+     - (closing run)
 
-A budget is the external delay that the engine allows on an interface, on its inputs and its outputs alike. It counts from the mean clock arrival at the engine's registers. For the ingress, for example, the switch may take up to 350 ps after that arrival to drive ``in_valid``, ``in_data`` and ``in_last``, and its path from ``in_ready`` to its own registers may take up to 350 ps as well. The bus ports have no register at the top, only a port buffer between the die edge and the slice pin. ``out_ready`` drives the load enable of the slice's egress register directly, so it should come from a register on the ALU's side.
+These margins come from the Liberty view of run ``are_top_west_merge``'s database, which is a model. The flat sign-off timing of the same database is tighter at ``out_ready``: +4.7 ps of setup on ``s7_out_ready`` at the slow corner and +1.5 ps of hold at the fast corner. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
+
+Scan
+----
+
+The chip has 67 scan chains, shifted with ``scan_en`` high and both clocks at 100 MHz (the ``shift`` mode). Each chain stays on one clock, and none ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - length (cells), from run ``are_top_west_merge``
+   * - 2 of the top
+     - ``scan_in[1:0]`` to ``scan_out[1:0]``, west edge
+     - ``clk``
+     - 1,329 and 1,328
+   * - 1 of the top
+     - ``scan_in[2]`` to ``scan_out[2]``, west edge
+     - ``ref_clk``
+     - 3
+   * - 8 in each slice, 64 in all
+     - ``s<k>_scan_in[7:0]`` to ``s<k>_scan_out[7:0]``, long edge beside the slice
+     - ``clk``
+     - 805 or 806
+
+The slice chains run from the chip's pins to the slice pins over unregistered top-level wires. In shift mode the tester may take 30% of the shift period at each chip scan pin. With ``scan_en`` low the scan outputs carry no function. The project's own scan check flushes every chain of the chip in simulation. The chain lengths of the closing run are (closing run).
+
+Power
+-----
+
+The supply is brought in through bump sites on the top's M9 mesh. The slices carry their own grid up to M6 straps (5.4 um apart for each net), which are their supply pins. The top crosses them with M7 straps of 0.544 um on a 5.4 um pitch, and its M8 and M9 meshes have straps of 1.6 um on a 10 um pitch for each net. The bump sites of each net stand on a square array at a quarter of the slice pitch (about 43 by 43 um), moved onto the nearest M9 strap of the net, with the other net's sites at the centres between them. That gives 132 sites a net, 1.6 um wide on M9, about 40 to 50 um apart along a row. ``build/are_top/power_sources.toml`` lists them with their coordinates.
+
+The specification's 3% static drop is shared out as 1% inside a slice and 2% in the top, because the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - present
+     - closing run
+   * - power of one slice (sign-off workload)
+     -
+     - 80 mW, 62 mW of it in the SRAMs (run ``are_slice_grid_ir``, estimate)
+     - (closing run)
+   * - current of one slice at its M6 straps
+     -
+     - 114 mA (run ``are_top_west_merge``, estimate)
+     - (closing run)
+   * - static drop inside a slice
+     - 1%
+     - 0.46% VDD, 0.46% VSS (run ``are_slice_grid_ir``)
+     - (closing run)
+   * - static drop in the top
+     - 2%
+     - 4.54% VDD at the feed of slice 1, 3.61% VSS at slice 4 (run ``are_top_west_merge``)
+     - (closing run)
+   * - static drop, slice and top together
+     - 3%
+     - 5.00% VDD, 4.07% VSS (run ``are_top_west_merge``)
+     - (closing run)
+
+The SRAM powers are the specification's figures (1.5 mW for each 128x64, 1.2 mW for each 256x34 and 3 mW for each 64x256), not a model's, so every power and drop figure is an estimate.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed databases of both levels.
+``make views`` builds the hand-off views of both levels under ``build/handoff`` from the routed databases, and from a clean checkout it first runs the flow of both levels to GDS. ``make check-views`` then checks the top's views as above at every corner and once on a bad input (``tests/cases/views_late_ingress``), and ``make pin-order`` writes the pin tables.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - contents
    * - GDS
-     - the layout of ``are_top`` with the slices merged in
+     - ``are_top.gds``, ``are_slice.gds``
+     - the layout of ``are_top`` with the slices merged in, and the slice's own
    * - LEF
-     - the abstract of ``are_top`` (outline, pins, obstructions and supply pins), and one for ``are_slice``
+     - ``are_top.lef``, ``are_slice.lef``
+     - outline, pins, blockages and supply pins
    * - Liberty
-     - a timing model of ``are_top`` for each corner
+     - ``are_top_<corner>.lib``, ``are_slice_<corner>.lib``
+     - a timing model for the slow, fast and typical corners, each written in a session with only its own corner loaded
    * - netlist
-     - the routed Verilog netlist of each level
+     - ``are_top.v``, ``are_slice.v``
+     - the routed Verilog netlist
    * - SPEF
-     - the extracted parasitics of each level for each corner
+     - ``are_top.spef``, ``are_slice.spef``
+     - the parasitics of the routed layout
    * - SDC
-     - the constraints of each mode (``func`` and ``shift``)
+     - ``are_top.func.sdc``, ``are_top.shift.sdc`` and the slice's two
+     - the constraints of each mode
+
+The project's constraints count every port from the register nearest the mean clock arrival, which a procedure of the sign-off command finds on the loaded layout. The delivered SDC reads without it. It states the mean arrival of each corner as a number, measured in its own session on the routed database and parasitics, with a comment that names the run, and adds it to the port delays. Set the Tcl variable ``sdc_corner`` to ``slow``, ``fast`` or ``typical`` before reading it (``slow`` by default). ``make views HANDOFF_RUN=NAME`` names the run in the SDC and in the notes, which takes the commit by default. ``build/handoff/README`` lists the files, the arrivals and the slack of the view sessions of the build it comes with.
 
 Estimates
 ---------
 
-The SRAM macros come with a typical timing view only. Their timing is used at every corner with a 10% derate, and their power is taken as 1.5 mW for each 128x64, 1.2 mW for each 256x34 and 3 mW for each 64x256 rather than from a model. Every figure that rests on them is therefore an estimate. That covers the slack of paths into and out of the SRAMs, the arcs in the Liberty views that pass through them, the power figures and the IR drop, and the figures in our reports are marked as estimates where it applies.
+The SRAM macros come with a typical timing view only, which is used at every corner with a 10% derate. Inside ``are_top`` the slices are timed by their Liberty views, not by their parasitics. Every figure that rests on either is an estimate. That covers the arcs of the slow and fast Liberty views that pass through an SRAM, every arc of the top's views that reaches into a slice (nearly every port of the table above), the power and IR drop figures, and the slack of paths into and out of the SRAMs.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - present figure and run
+     - closing run
+   * - static IR drop in the top
+     - 4.54% VDD and 3.61% VSS against 2% (run ``are_top_west_merge``). The top's grid is not sized for the 114 mA that each slice draws at its straps
+     - (closing run)
+   * - static IR drop of slice and top together
+     - 5.00% VDD and 4.07% VSS against 3% (run ``are_top_west_merge``)
+     - (closing run)
+   * - clock insertion through the hierarchy
+     - 634.8 ps against 595 ps, at the NACK merge's FIFO registers in the west strip (run ``are_top_west_merge``)
+     - (closing run)
+   * - clock spread over all registers
+     - 131.2 ps against 100 ps (run ``are_top_west_merge``)
+     - (closing run)
+   * - clock trunk to the slice pins
+     - 313.5 to 317.7 ps against the plan's 300 ps (run ``are_top_west_merge``)
+     - (closing run)
+   * - DRC inside the slices
+     - 94 markers of M4 horizontal spacing (31 nm against 40 nm) at the pin edge of the four flipped slot-bank SRAMs of every slice, on 490 of 2,450 windows of the top (run ``are_top_west_merge``)
+     - (closing run)
+   * - mutants of the top's bench
+     - 10 survivors, 4 of 30 in the whole draw and 6 of 20 in control logic, both at the bars (run ``are_top_west_merge``)
+     - (closing run)
+   * - rollback budget
+     - the protocol model's case of a loss while the rollback budget is spent is not run in a bench
+     - (closing run)

@@ -91,7 +91,7 @@ $(TOP)/7_place.odb: $(TOP)/7_place.sha $(TOP)/6_scan_stitch.odb
 
 # sign-off's early checks on the placed layout, with the slice's views
 early-top: $(TOP)/7_place.odb $(SLICE_VIEW_FILES)
-	signoff run signoff/are_top.toml --early $(TOP)/7_place.def
+	signoff run signoff/are_top.toml --early $(TOP)/7_place.def -j $(THREADS)
 
 picture-top: $(TOP)/7_place.odb
 	MEMORY_LEFS="$(MEMORY_LEFS) $(SLICE_LEF)" PICTURE_DEF=$(TOP)/7_place.def PICTURE_PNG=$(TOP)/are_top.png \
