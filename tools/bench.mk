@@ -2,7 +2,7 @@
 #
 #   make -f tools/bench.mk bench             both benches, every run, in Verilator
 #   make -f tools/bench.mk bench-slice-poppy every slice run in Poppy
-#   make -f tools/bench.mk bench-slice BENCH_RUNS="window floor"
+#   make -f tools/bench.mk bench-slice BENCH_RUNS="window floor,walk"
 
 BENCH_BUILD ?= build/bench
 BENCH_JOBS ?= 4
@@ -15,7 +15,8 @@ BENCH_CELLS := tb/are_cell_models.sv
 SLICE_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_slice_tb.sv
 TOP_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_top_tb.sv
 
-SLICE_RUNS := workload backpressure framing reset window scrub silent floor reuse retry single model
+SLICE_RUNS := workload backpressure framing reset window scrub,starve silent floor,walk reuse \
+  retry,stall single model
 TOP_RUNS := workload config reset_core reset_ref backpressure latency
 
 BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
