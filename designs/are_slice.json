@@ -32,11 +32,11 @@
       "+test=framing",
       "+test=reset",
       "+test=window",
-      "+test=scrub",
+      "+test=scrub,starve",
       "+test=silent",
-      "+test=floor",
+      "+test=floor,walk",
       "+test=reuse",
-      "+test=retry",
+      "+test=retry,stall",
       "+test=single",
       "+test=model"
     ]

@@ -128,6 +128,7 @@ package are_ref_pkg;
     int length = 4;
     bit [511:0] beats[];
     longint t_header = -1;
+    int expect_code = -1;
 
     function new(int job = 0, int epoch = 0, int rank = 0, int psn = 0, int slot = 0,
                  int length = 4);
@@ -334,6 +335,10 @@ package are_ref_pkg;
     are_retry written_retry;
     longint written_time;
 
+    // A directed job is checked by its test: verdicts come with the contribution
+    // and NACKs go to a queue that the test reads.
+    bit directed;
+
     // A rollback whose floor the slice may take either way waits for its NACK.
     bit floor_open;
     are_job_snapshot open_snapshot;
@@ -358,6 +363,7 @@ package are_ref_pkg;
     int seq;
     longint last_sweep;
     string stimulus_errors[$];
+    are_nack directed_nacks[$];
 
     are_job_state jobs[JOBS];
 
@@ -678,6 +684,13 @@ package are_ref_pkg;
       x.t_last = t_last;
       x.back_to_back = back_to_back;
       x.seq = seq++;
+      if (state.directed) begin
+        if (c.expect_code < 0)
+          stimulus_error($sformatf("%s job %0d: directed contribution %s without a verdict", name,
+                                   c.job, c.show()));
+        x.code = c.expect_code[3:0];
+        return x;
+      end
       if (fails_field_checks(c)) begin
         x.code = DROP_ERROR;
         return x;
@@ -878,6 +891,10 @@ package are_ref_pkg;
       nack.t_seen = t;
       last_sweep = -1;
       if (job < 0 || job >= JOBS) return $sformatf("%s NACK for job %0d", name, job);
+      if (jobs[job].directed) begin
+        directed_nacks.push_back(nack);
+        return "";
+      end
       if (jobs[job].unresolved) begin
         jobs[job].buffered.push_back(nack);
         return "";
@@ -1005,7 +1022,7 @@ package are_ref_pkg;
       foreach (jobs[j]) begin
         are_job_state state = jobs[j];
         are_job_config config_now = state.config_now;
-        if (!config_now.enable || state.initializing || state.unresolved) continue;
+        if (!config_now.enable || state.initializing || state.unresolved || state.directed) continue;
         if (state.rollback_times.size() > ROLLBACK_BUDGET / 2) continue;
         foreach (state.valid_slots[s]) begin
           longint due = timebase.time_of_count(slot_start_high[s] + config_now.timeout);
@@ -1084,6 +1101,8 @@ package are_ref_pkg;
     longint t_header;
     longint t_previous;
     bit back_to_back;
+    are_contribution hold_owner;
+    int hold_from = 1;
 
     // egress scoreboard
     are_expect expect_queue[$];
@@ -1314,6 +1333,7 @@ package are_ref_pkg;
         if (c != null) queue_beats(c);
       end
       if (beat_data.size() == 0) return;
+      if (hold_owner != null && beat_owner[0] == hold_owner && beat_index[0] >= hold_from) return;
       if (beat_gap[0] > 0) begin
         gap_left = beat_gap[0] - 1;
         beat_gap[0] = 0;

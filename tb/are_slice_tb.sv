@@ -1282,81 +1282,501 @@ module are_slice_tb;
     setup_job(3, 2, a, 12, 2, 1, 0, 0);
   endtask
 
-  initial begin
-    int seed;
-    string overdue;
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    else void'($urandom(1));
-    timebase = new();
-    model = new("slice", timebase);
-    agent = new("slice", model, timebase);
-    agent.trace = $test$plusargs("trace");
-    credits = 4;
-    rst_driven_before = 0;
-    $display("test %s seed %0d", test_name, seed);
+  // Directed jobs: each contribution carries its verdict by the rules, and the
+  // test reads the job's NACKs itself.
+  function automatic are_contribution directed(int job, int epoch, int rank, int psn, int code);
+    are_contribution c = agent.make(job, epoch, rank, psn);
+    c.expect_code = code;
+    agent.plan.push_back(c);
+    return c;
+  endfunction
 
-    bench_started = 1;
-    reset_slice(8);
+  task automatic wait_directed(longint limit = 2000);
+    longint start = cycle;
+    while (agent.plan.size() > 0 || agent.beat_data.size() > 0 || agent.current != null ||
+           agent.expect_queue.size() > 0) begin
+      step();
+      if (cycle - start > limit) begin
+        fail($sformatf("directed traffic not done within %0d cycles", limit));
+        finish_run();
+      end
+    end
+  endtask
 
-    case (test_name)
-      "workload": begin
-        watchdog = 40000;
-        test_workload();
+  // next NACK of a directed job other than a retry of its last rollback
+  int retry_epoch[16];
+  int retry_floor[16];
+
+  task automatic next_nack(int job, longint limit, output are_nack found);
+    longint start = cycle;
+    found = null;
+    while (found == null) begin
+      while (model.directed_nacks.size() > 0 && found == null) begin
+        are_nack nack = model.directed_nacks.pop_front();
+        if (nack.job != job)
+          fail($sformatf("unexpected NACK %s at cycle %0d", nack.show(), nack.t_seen));
+        else if (nack.cause == CAUSE_RETRY) begin
+          if (nack.epoch != retry_epoch[job] || nack.psn != retry_floor[job] || nack.rank != 0)
+            fail($sformatf("retry NACK %s at cycle %0d, expected epoch %0d psn %0d", nack.show(),
+                           nack.t_seen, retry_epoch[job], retry_floor[job]));
+        end else begin
+          found = nack;
+        end
       end
-      "backpressure": begin
-        watchdog = 30000;
-        test_backpressure();
+      if (found != null || cycle - start > limit) break;
+      step();
+    end
+    if (found != null) begin
+      retry_epoch[job] = found.epoch;
+      retry_floor[job] = found.psn;
+    end
+  endtask
+
+  task automatic expect_nack(int job, int cause, int epoch, int psn, int rank, longint limit);
+    are_nack nack;
+    next_nack(job, limit, nack);
+    if (nack == null)
+      fail($sformatf("job %0d: no NACK within %0d cycles, expected epoch %0d psn %0d cause %s", job,
+                     limit, epoch, psn, cause_name(cause)));
+    else if (nack.cause != cause || nack.epoch != epoch || nack.psn != psn || nack.rank != rank)
+      fail($sformatf("NACK %s at cycle %0d, expected epoch %0d psn %0d rank %0d cause %s",
+                     nack.show(), nack.t_seen, epoch, psn, rank, cause_name(cause)));
+  endtask
+
+  // no NACK but retries for some cycles
+  task automatic expect_quiet(int job, longint cycles);
+    are_nack nack;
+    next_nack(job, cycles, nack);
+    if (nack != null)
+      fail($sformatf("unexpected NACK %s at cycle %0d", nack.show(), nack.t_seen));
+  endtask
+
+  // A contribution stalls after its slot read while two timeouts roll its job
+  // back. Fan-in 3 with rank c silent: rank a opens PSNs 12 to 19 in one tick,
+  // rank b adds 12 to 14 and then holds its PSN 15 after the first payload beat.
+  // PSNs 16 to 19 sit in scrubber row 0 and 12 to 15 in row 1, so the scrubber
+  // usually finds 16 first (floor 16, PSN 15 not cancelled) and then 12
+  // (floor 12). PSN 15 must then be stale, and the resent PSN 15 starts an empty slot.
+  //
+  // With aliased set, a gap at PSN 20 first raises the floor above 15 and the held
+  // contribution carries epoch 3. It passes the rank compare as a current one
+  // (older epoch below the floor), and after the second timeout its epoch field
+  // equals the job's again. It was read before both rollbacks, so it stays stale.
+  task automatic stall_case(bit aliased);
+    int a = 0;
+    int b = 1;
+    int c = 2;
+    int doubles = 0;
+    int attempts = 0;
+    int base = aliased ? 1 : 0;
+    string label = aliased ? "stall with an aliased epoch" : "stall";
+    string figure = aliased ? "stall_alias" : "stall";
+    ticks_on(256);
+    agent.filler_job = 15;
+    while (doubles == 0 && attempts < 4) begin
+      are_contribution held;
+      are_nack first;
+      int epoch;
+      longint stall_start;
+      attempts++;
+      setup_job(0, 3, 0, 0, 4, 2, 0);
+      model.jobs[0].directed = 1;
+      for (int p = 0; p < 12; p++) begin
+        void'(directed(0, 0, a, p, ACCEPT_FIRST));
+        void'(directed(0, 0, b, p, ACCEPT_MERGE));
+        void'(directed(0, 0, c, p, ACCEPT_COMPLETE));
       end
-      "framing": begin
-        watchdog = 20000;
-        test_framing();
+      wait_directed();
+
+      // open the slots just after a tick
+      begin
+        int ticks = timebase.ticks.size();
+        while (timebase.ticks.size() == ticks) step();
       end
-      "reset": begin
-        watchdog = 20000;
-        test_reset();
+      for (int p = 12; p < 20; p++) void'(directed(0, 0, a, p, ACCEPT_FIRST));
+      for (int p = 12; p < 15; p++) void'(directed(0, 0, b, p, ACCEPT_MERGE));
+      if (aliased) begin
+        void'(directed(0, 0, a, 21, DROP_GAP));
+        expect_nack(0, CAUSE_GAP, 1, 20, a, 400);
       end
-      "window": begin
-        watchdog = 80000;
-        test_window();
+      held = directed(0, aliased ? 3 : 0, b, 15, DROP_STALE);
+      agent.hold_owner = held;
+      agent.hold_from = 2;
+      while (held.t_header < 0) step();
+      stall_start = cycle;
+      agent.out_ready_permille = 0;
+
+      next_nack(0, 4000, first);
+      if (first == null) begin
+        fail($sformatf("%s: no timeout NACK within 4000 cycles of the stall at cycle %0d", label,
+                       stall_start));
+        finish_run();
       end
-      "scrub": begin
-        watchdog = 30000;
-        test_scrub();
+      if (first.cause != CAUSE_TIMEOUT || first.epoch != base + 1 || first.rank != 0 ||
+          (first.psn != 16 && first.psn != 12))
+        fail($sformatf("%s: NACK %s at cycle %0d, expected a timeout at psn 16 or 12 in epoch %0d",
+                       label, first.show(), first.t_seen, base + 1));
+      epoch = base + 1;
+      if (first.psn == 16) begin
+        expect_nack(0, CAUSE_TIMEOUT, base + 2, 12, 0, 4000);
+        epoch = base + 2;
+        doubles++;
       end
-      "silent": begin
-        watchdog = 40000;
-        test_silent();
+      expect_quiet(0, 300);
+      $display("%s attempt %0d: header at cycle %0d, %0d timeout rollbacks, beats released at cycle %0d",
+               label, attempts, stall_start, epoch - base, cycle);
+
+      agent.hold_owner = null;
+      agent.out_ready_permille = 1000;
+      wait_directed();
+
+      // the senders resend from PSN 12
+      for (int p = 12; p < 20; p++) begin
+        void'(directed(0, epoch, a, p, ACCEPT_FIRST));
+        void'(directed(0, epoch, b, p, ACCEPT_MERGE));
+        void'(directed(0, epoch, c, p, ACCEPT_COMPLETE));
       end
-      "floor": begin
-        watchdog = 10000;
-        test_floor();
+      wait_directed();
+      expect_quiet(0, 1200);
+    end
+    expect_model(doubles > 0, $sformatf("%s: no stall met two timeouts in %0d attempts", label,
+                                        attempts));
+    $display("FIGURE %s_attempts %0d", figure, attempts);
+    setup_job(0, 3, 0, 0, 4, 2, 0, 0);
+  endtask
+
+  // One timeout meets a held contribution whose epoch field is the one that the
+  // timeout brings. Ranks a and b open PSN 8 and rank c stays behind at 8. Rank a
+  // sends 9 and leaves a gap at 10 (floor 10, epoch 1), and rank b sends PSN 9
+  // with epoch 2, which the rank compare takes as a current one. The held
+  // contribution keeps the scrubber off slot 9, so slot 8 times out alone and its
+  // rollback clears slot 9 as well.
+  task automatic stall_single_alias();
+    int a = 0;
+    int b = 1;
+    int c = 2;
+    are_contribution held;
+    longint stall_start;
+    ticks_on(256);
+    agent.filler_job = 15;
+    setup_job(0, 3, 0, 0, 4, 2, 0);
+    model.jobs[0].directed = 1;
+    for (int p = 0; p < 8; p++) begin
+      void'(directed(0, 0, a, p, ACCEPT_FIRST));
+      void'(directed(0, 0, b, p, ACCEPT_MERGE));
+      void'(directed(0, 0, c, p, ACCEPT_COMPLETE));
+    end
+    wait_directed();
+
+    begin
+      int ticks = timebase.ticks.size();
+      while (timebase.ticks.size() == ticks) step();
+    end
+    void'(directed(0, 0, a, 8, ACCEPT_FIRST));
+    void'(directed(0, 0, b, 8, ACCEPT_MERGE));
+    void'(directed(0, 0, a, 9, ACCEPT_FIRST));
+    void'(directed(0, 0, a, 11, DROP_GAP));
+    expect_nack(0, CAUSE_GAP, 1, 10, a, 400);
+    held = directed(0, 2, b, 9, DROP_STALE);
+    agent.hold_owner = held;
+    agent.hold_from = 2;
+    while (held.t_header < 0) step();
+    stall_start = cycle;
+    agent.out_ready_permille = 0;
+
+    expect_nack(0, CAUSE_TIMEOUT, 2, 8, 0, 4000);
+    expect_quiet(0, 300);
+    $display("stall with the next epoch: header at cycle %0d, beats released at cycle %0d",
+             stall_start, cycle);
+    agent.hold_owner = null;
+    agent.out_ready_permille = 1000;
+    wait_directed();
+
+    // the senders resend from PSN 8
+    for (int p = 8; p < 12; p++) begin
+      void'(directed(0, 2, a, p, ACCEPT_FIRST));
+      void'(directed(0, 2, b, p, ACCEPT_MERGE));
+      void'(directed(0, 2, c, p, ACCEPT_COMPLETE));
+    end
+    wait_directed();
+    expect_quiet(0, 1200);
+    setup_job(0, 3, 0, 0, 4, 2, 0, 0);
+  endtask
+
+  task automatic test_stall();
+    stall_case(0);
+    stall_single_alias();
+    stall_case(1);
+  endtask
+
+  // Rank d of job 0 lags after a gap rollback at PSN 4. Once the walk has had
+  // the time for two passes, d has been rebased and the next gap sets the floor
+  // at its own PSN 7. The traffic meanwhile:
+  //   drop-error traffic at line rate on other ranks,
+  //   stale and duplicate contributions on the lagging rank b of job 1,
+  //   drop-error contributions on d itself (slot field wrong),
+  //   duplicates on d,
+  //   one-beat contributions on d, one each cycle.
+  // The last three keep d held in every cycle, and none writes it.
+  typedef enum int {
+    WALK_FILLER,
+    WALK_OTHER_RANK,
+    WALK_ERROR,
+    WALK_DUPLICATE,
+    WALK_SHORT
+  } walk_traffic_t;
+
+  task automatic test_walk();
+    int a = 30;
+    int span = 4400;
+    ticks_off();
+    agent.filler_job = 15;
+    setup_job(2, 224, 32, 32, 4, 1023, 0);
+    setup_job(3, 20, 0, 48, 4, 1023, 0);
+    setup_job(4, 8, 22, 64, 4, 1023, 0);
+    walk_floor_probe(WALK_FILLER, span);
+
+    setup_job(1, 2, a, 16, 4, 1023, 0);
+    model.jobs[1].directed = 1;
+    walk_floor_probe(WALK_OTHER_RANK, span);
+    walk_floor_probe(WALK_ERROR, span);
+    walk_floor_probe(WALK_DUPLICATE, span);
+    walk_floor_probe(WALK_SHORT, span);
+    $display("FIGURE walk_probe_cycles %0d", span);
+  endtask
+
+  task automatic walk_floor_probe(walk_traffic_t kind, int span);
+    int c = 20;
+    int d = 21;
+    int a = 30;
+    int b = 31;
+    longint start;
+    are_nack nack;
+    string traffic;
+    setup_job(0, 2, c, 0, 4, 1023, 0);
+    model.jobs[0].directed = 1;
+    for (int p = 0; p < 4; p++) begin
+      void'(directed(0, 0, c, p, ACCEPT_FIRST));
+      void'(directed(0, 0, d, p, ACCEPT_COMPLETE));
+    end
+    void'(directed(0, 0, c, 5, DROP_GAP));
+    expect_nack(0, CAUSE_GAP, 1, 4, c, 400);
+    for (int p = 4; p < 7; p++) void'(directed(0, 1, c, p, ACCEPT_FIRST));
+    wait_directed();
+
+    if (kind == WALK_OTHER_RANK) begin
+      for (int p = 0; p < 4; p++) begin
+        void'(directed(1, 0, a, p, ACCEPT_FIRST));
+        void'(directed(1, 0, b, p, ACCEPT_COMPLETE));
       end
-      "reuse": begin
-        watchdog = 20000;
-        test_reuse();
+      void'(directed(1, 0, a, 5, DROP_GAP));
+      expect_nack(1, CAUSE_GAP, 1, 4, a, 400);
+    end
+
+    // traffic that commits nothing
+    start = cycle;
+    if (kind == WALK_FILLER) begin
+      agent.random_traffic = 1;
+      run(span);
+      agent.random_traffic = 0;
+    end else begin
+      for (int i = 0; cycle - start < span; ) begin
+        if (agent.plan.size() < 4) begin
+          case (kind)
+            WALK_OTHER_RANK:
+              if (i % 2 == 0) void'(directed(1, 0, b, 4 + (i / 2) % 4, DROP_STALE));
+              else void'(directed(1, 1, b, (i / 2) % 4, DROP_DUPLICATE));
+            WALK_ERROR: begin
+              are_contribution wrong = directed(0, 1, d, i % 4, DROP_ERROR);
+              wrong.slot = wrong.slot ^ 11'h400;
+              wrong.beats[0][74:64] = wrong.slot;
+            end
+            WALK_DUPLICATE: void'(directed(0, 1, d, i % 4, DROP_DUPLICATE));
+            default: agent.plan.push_back(agent.make(0, 1, d, i % 4, 1));
+          endcase
+          i++;
+        end
+        step();
       end
-      "retry": begin
-        watchdog = 20000;
-        test_retry();
-      end
-      "single": begin
-        watchdog = 10000;
-        test_single();
-      end
-      "model": begin
-        watchdog = 250000;
-        test_model();
-      end
-      default: fail($sformatf("unknown test %s", test_name));
+    end
+    wait_directed();
+    expect_quiet(0, 0);
+    case (kind)
+      WALK_FILLER: traffic = "drop-error traffic";
+      WALK_OTHER_RANK: traffic = "contributions that commit nothing to a lagging rank of another job";
+      WALK_ERROR: traffic = "drop-error contributions on the lagging rank";
+      WALK_DUPLICATE: traffic = "duplicates on the lagging rank";
+      default: traffic = "one-beat contributions on the lagging rank";
     endcase
 
-    drain();
-    overdue = model.check_overdue(cycle, 1);
-    if (overdue != "") fail(overdue);
-    if (agent.expect_queue.size() > 0)
-      fail($sformatf("%0d contributions gave no egress", agent.expect_queue.size()));
+    void'(directed(0, 1, c, 8, DROP_GAP));
+    next_nack(0, 400, nack);
+    if (nack == null)
+      fail("walk: no NACK for the gap at PSN 7");
+    else if (nack.cause != CAUSE_GAP || nack.epoch != 2 || nack.rank != c || nack.psn != 7)
+      fail($sformatf("walk: NACK %s at cycle %0d after %0d cycles of %s, expected floor 7: rank %0d not rebased since the rollback",
+                     nack.show(), nack.t_seen, cycle - start, traffic, d));
+    wait_directed();
+    $display("walk with %s: gap floor %0d after %0d cycles", traffic, (nack != null) ? nack.psn : -1,
+             cycle - start);
+  endtask
+
+  // A slot times out while one-beat contributions arrive in every cycle. They
+  // change nothing, and the scrubber must still find the slot within two ticks
+  // plus 512 cycles of the tick at which its age reaches the timeout. The NACK
+  // may take the clear-time bound of 192 cycles on top.
+  task automatic test_starve();
+    int a = 0;
+    int period = 256;
+    int span = 3000;
+    int ticks;
+    longint start;
+    longint due = -1;
+    longint bound = -1;
+    are_nack nack;
+    ticks_on(period);
+    agent.filler_job = 15;
+    setup_job(0, 2, 0, 0, 2, 1, 0);
+    model.jobs[0].directed = 1;
+
+    // open slot 0 just after a tick
+    ticks = timebase.ticks.size();
+    while (timebase.ticks.size() == ticks) step();
+    ticks = timebase.ticks.size();
+    void'(directed(0, 0, a, 0, ACCEPT_FIRST));
+    wait_directed();
+
+    // one-beat contributions of a disabled job, one each cycle
+    start = cycle;
+    while (cycle - start < span && nack == null) begin
+      while (agent.plan.size() < 4) agent.plan.push_back(agent.make(15, 0, 200, 0, 1));
+      step();
+      if (due < 0 && timebase.ticks.size() > ticks) begin
+        due = timebase.ticks[ticks];
+        bound = due + 2 * period + 512 + 192;
+      end
+      if (model.directed_nacks.size() > 0) nack = model.directed_nacks.pop_front();
+    end
+    agent.plan.delete();
+    wait_directed();
+
+    if (nack == null) begin
+      fail($sformatf("starve: no timeout NACK in %0d cycles of one-beat contributions from cycle %0d, slot 0 due at cycle %0d, bound cycle %0d",
+                     span, start, due, bound));
+      next_nack(0, 2000, nack);
+      if (nack != null)
+        $display("starve: timeout NACK at cycle %0d, %0d cycles after the one-beat contributions stopped",
+                 nack.t_seen, nack.t_seen - (start + span));
+    end else if (nack.cause != CAUSE_TIMEOUT || nack.epoch != 1 || nack.psn != 0 || nack.rank != 0) begin
+      fail($sformatf("starve: NACK %s at cycle %0d, expected a timeout at psn 0 in epoch 1",
+                     nack.show(), nack.t_seen));
+    end else if (nack.t_seen > bound) begin
+      fail($sformatf("starve: timeout NACK at cycle %0d, slot 0 due at cycle %0d, bound cycle %0d",
+                     nack.t_seen, due, bound));
+    end else begin
+      $display("starve: timeout NACK at cycle %0d, %0d cycles after the slot was due", nack.t_seen,
+               nack.t_seen - due);
+    end
+    setup_job(0, 2, 0, 0, 2, 1, 0, 0);
+  endtask
+
+  // A run takes one test or a list (+test=scrub,starve), each from its own reset.
+  string tests[$];
+
+  function automatic void split_tests(string list);
+    int from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from) tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // watchdog of each test in cycles
+  function automatic longint test_cycles(string name);
+    case (name)
+      "workload": return 40000;
+      "backpressure": return 30000;
+      "framing": return 20000;
+      "reset": return 20000;
+      "window": return 80000;
+      "scrub": return 30000;
+      "starve": return 20000;
+      "silent": return 40000;
+      "floor": return 10000;
+      "walk": return 60000;
+      "reuse": return 20000;
+      "retry": return 20000;
+      "stall": return 60000;
+      "single": return 10000;
+      "model": return 250000;
+      default: return 1000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "framing": test_framing();
+      "reset": test_reset();
+      "window": test_window();
+      "scrub": test_scrub();
+      "starve": test_starve();
+      "silent": test_silent();
+      "floor": test_floor();
+      "walk": test_walk();
+      "reuse": test_reuse();
+      "retry": test_retry();
+      "stall": test_stall();
+      "single": test_single();
+      "model": test_model();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  initial begin
+    int seed;
+    string list = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", list));
+    split_tests(list);
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    else void'($urandom(1));
+    if (tests.size() == 0) fail($sformatf("no test in +test=%s", list));
+
+    foreach (tests[i]) begin
+      string overdue;
+      test_name = tests[i];
+      timebase = new();
+      model = new("slice", timebase);
+      agent = new("slice", model, timebase);
+      agent.trace = $test$plusargs("trace");
+      ticks_off();
+      credit_delay_min = 1;
+      credit_delay_max = 3;
+      foreach (retry_epoch[j]) begin
+        retry_epoch[j] = 0;
+        retry_floor[j] = 0;
+      end
+      $display("test %s seed %0d", test_name, seed);
+
+      watchdog = cycle + test_cycles(test_name);
+      bench_started = 1;
+      reset_slice(8);
+      run_test(test_name);
+
+      drain();
+      overdue = model.check_overdue(cycle, 1);
+      if (overdue != "") fail(overdue);
+      if (agent.expect_queue.size() > 0)
+        fail($sformatf("%0d contributions gave no egress", agent.expect_queue.size()));
+      if (i + 1 < tests.size()) begin
+        collect();
+        $display("%s", agent.summary());
+      end
+    end
     finish_run();
   end
 
