@@ -17,7 +17,7 @@ TOP_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_top_tb.s
 
 SLICE_RUNS := workload backpressure framing reset window scrub,starve silent floor,walk reuse \
   retry,stall single model
-TOP_RUNS := workload config reset_core reset_ref backpressure latency
+TOP_RUNS := workload config reset_core reset_ref backpressure latency rollback
 
 BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique
