@@ -58,7 +58,8 @@
       "+test=reset_core",
       "+test=reset_ref",
       "+test=backpressure",
-      "+test=latency"
+      "+test=latency",
+      "+test=rollback"
     ]
   },
   "spec": "doc/interface.rst",

@@ -204,6 +204,7 @@ module are_top_tb;
   bit cfg_ready_seen;
   longint cfg_ready_cycle;
   bit measuring_reset;
+  bit ready_held;
 
   bit out_ready_before [SLICES];
 
@@ -527,6 +528,11 @@ module are_top_tb;
     if (nack_valid === 1'b1 && $isunknown(nack_fields())) fail("NACK fields unknown with nack_valid high");
     if (cfg_rsp_valid === 1'b1 && $isunknown({cfg_rsp_data, cfg_rsp_last}))
       fail("response unknown with cfg_rsp_valid high");
+
+    // with out_ready high and no NACK waiting, nothing may hold back the ingress
+    if (ready_held)
+      for (int k = 0; k < SLICES; k++)
+        if (in_ready[k] !== 1'b1) fail($sformatf("slice %0d: in_ready low with out_ready high and no NACK waiting", k));
 
     if (!measuring_reset) return;
     // an in_ready that dips and rises again before the reset acts is traffic
@@ -986,12 +992,126 @@ module are_top_tb;
   // exactly 7 cycles from header to first egress beat on every slice
   task automatic test_latency();
     divisor_write(64);
+    ready_held = 1;
     setup_mixed_jobs(20, 40);
     traffic(0, 10, 5, 0, 0);
     for (int k = 0; k < SLICES; k++) agents[k].latency_exact = 1;
     run(2000);
     drain();
+    ready_held = 0;
     print_figures(0);
+  endtask
+
+  // Rollback rules on directed jobs, the same on every slice: which slots a
+  // clear leaves valid, the floor and rebase after a quiet walk pass, the retry
+  // timer, and a full rollback budget taken in one burst.
+  localparam int BURST_SPACING = 700;
+
+  function automatic void expect_count(int job, bit [3:0] code, int count);
+    for (int k = 0; k < SLICES; k++)
+      if (agents[k].job_verdicts[job][code] != count)
+        fail($sformatf("slice %0d job %0d: %0d verdicts %s, expected %0d", k, job,
+                       agents[k].job_verdicts[job][code], verdict_name(code), count));
+  endfunction
+
+  task automatic test_rollback();
+    divisor_write(16);
+    job_write(1, 2, 0, 150, 1, 1023, 0);
+    job_write(2, 2, 2, 384, 3, 1023, 0);
+    job_write(3, 2, 4, 632, 3, 1023, 0);
+    job_write(5, 2, 6, 16, 3, 1023, 0);
+    job_write(4, 240, 8, 0, 0, 1023, 0);
+    job_write(0, 2, 252, 72, 2, 3, 0);
+    job_write(15, 2, 250, 64, 2, 3, 0);
+
+    // Slots of PSNs from the oldest up to the new floor keep their state, and
+    // the slots from the floor to the end of the window are cleared.
+    for (int k = 0; k < SLICES; k++) begin
+      agents[k].send_epoch_of(1, 0, 0, 0);
+      agents[k].send_epoch_of(1, 0, 1, 0);
+      agents[k].send_epoch_of(1, 0, 0, 1);
+      agents[k].send_epoch_of(1, 0, 0, 3);
+      agents[k].send_epoch_of(2, 0, 2, 0);
+      agents[k].send_epoch_of(2, 0, 2, 2);
+      agents[k].send_epoch_of(3, 0, 4, 0);
+      agents[k].send_epoch_of(3, 0, 5, 1);
+    end
+    for (int j = 1; j <= 3; j++) wait_settled(j);
+    for (int k = 0; k < SLICES; k++) begin
+      agents[k].send_epoch_of(1, 0, 1, 1);
+      agents[k].send_epoch_of(2, 0, 3, 0);
+      agents[k].send_epoch_of(3, 1, 4, 0);
+    end
+    for (int j = 1; j <= 3; j++) wait_settled(j);
+    expect_count(1, ACCEPT_COMPLETE, 2);
+    expect_count(2, ACCEPT_COMPLETE, 1);
+    expect_count(3, ACCEPT_FIRST, 2);
+
+    // A gap whose floor PSN never comes: the retry timer sends the NACK again
+    // after every timeout, and restarts each time.
+    for (int k = 0; k < SLICES; k++) begin
+      agents[k].react[0] = 0;
+      agents[k].react[15] = 0;
+      agents[k].send_epoch_of(0, 0, 252, 1);
+      agents[k].send_epoch_of(15, 0, 250, 1);
+    end
+    wait_settled(0);
+    wait_settled(15);
+
+    // Rank 7, the job's last, falls behind at the first rollback and stays
+    // silent. After two walk passes every rank of the job has been rebased, so
+    // the second rollback takes its own PSN as the floor, and rank 7 is then
+    // expected at the first floor.
+    for (int k = 0; k < SLICES; k++) begin
+      for (int p = 0; p < 3; p++) agents[k].send_epoch_of(5, 0, 7, p);
+      agents[k].send_epoch_of(5, 0, 6, 0);
+      agents[k].send_epoch_of(5, 0, 6, 2);
+    end
+    wait_settled(5);
+    run(2 * WALK_PASS_CYCLES + 64);
+    for (int k = 0; k < SLICES; k++) begin
+      agents[k].send_epoch_of(5, 1, 6, 1);
+      agents[k].send_epoch_of(5, 1, 6, 2);
+      agents[k].send_epoch_of(5, 1, 6, 4);
+    end
+    wait_settled(5);
+    for (int k = 0; k < SLICES; k++)
+      if (models[k].jobs[5].floor != 3)
+        fail($sformatf("slice %0d: second rollback of job 5 set floor %0d, expected 3 after a quiet walk pass",
+                       k, models[k].jobs[5].floor));
+    for (int k = 0; k < SLICES; k++) begin
+      agents[k].send_epoch_of(5, 2, 7, 1);
+      agents[k].send_epoch_of(5, 2, 7, 2);
+    end
+    wait_settled(5);
+    expect_count(5, ACCEPT_COMPLETE, 3);
+
+    for (int k = 0; k < SLICES; k++)
+      if (agents[k].causes_seen[CAUSE_RETRY] < 8)
+        fail($sformatf("slice %0d: only %0d retry NACKs while jobs 0 and 15 waited for their floor PSN",
+                       k, agents[k].causes_seen[CAUSE_RETRY]));
+
+    // The slot of PSN 0 stays busy, so each resend of PSN 1 in the newest epoch
+    // is a busy rollback. A burst of exactly the budget, one slice after the
+    // other, must raise every rollback. One idle cycle before each header
+    // spreads the rollbacks over every phase of the walk.
+    for (int k = 0; k < SLICES; k++) agents[k].send_epoch_of(4, 0, 8, 0);
+    wait_settled(4);
+    for (int k = 0; k < SLICES; k++) begin
+      agents[k].idle_permille = 1000;
+      agents[k].bubble_max = 1;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      for (int e = 0; e < ROLLBACK_BUDGET; e++) agents[k].send_epoch_of(4, e, 8, 1);
+      run(BURST_SPACING);
+    end
+    wait_settled(4);
+    expect_count(4, DROP_BUSY, ROLLBACK_BUDGET);
+    for (int k = 0; k < SLICES; k++)
+      if (agents[k].nacks_seen[4] != ROLLBACK_BUDGET)
+        fail($sformatf("slice %0d: %0d NACKs for a burst of %0d busy rollbacks", k,
+                       agents[k].nacks_seen[4], ROLLBACK_BUDGET));
+    drain();
   endtask
 
   initial begin
@@ -1041,6 +1161,10 @@ module are_top_tb;
       "latency": begin
         watchdog = 10000;
         test_latency();
+      end
+      "rollback": begin
+        watchdog = 30000;
+        test_rollback();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
