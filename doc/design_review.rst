@@ -103,7 +103,7 @@ A second review of the plan, made in the same way, found the cases below. Their 
    * - SR-2
      - The background walk reads a rank, an arrival then updates it, and the walk writes back its old copy. The arrival's update is lost, and the rank can accept the same PSN twice.
      - high
-     - The walk discards its write and tries the rank again if an arrival has held or written it ("Requests that meet"). The walk is part of the pipeline model.
+     - The walk discards its write if an arrival has written the rank since the walk read it ("Requests that meet"). The walk is part of the pipeline model.
      - pipeline model, slice bench ``silent``
      - passed: pipeline model (its variant without the interlock fails), slice bench silent run
    * - SR-3

@@ -170,7 +170,7 @@ After every rollback the job's retry timer runs. When it has run for the job's t
 
 The NACK of a rollback is sent only after the rollback's slots are invalid. The time from the acceptance of the last beat of the contribution that causes a rollback to the first flit of its NACK on the slice link therefore bounds the clear time. That bound must stay within ``SLOTS``/4 cycles (192 at 768 slots) for a rollback over a full window (W = 512) while arrivals continue at one beat a cycle.
 
-A rollback cancels every contribution of its job whose rank compare came before the clear and which, judged against the new E and F, carries an older epoch and a PSN at or above the new floor. Its writes are suppressed and its verdict is drop-stale, exactly as the rules give. Under the sender rule above only a timeout can meet a contribution between its read and its write, because a gap or busy rollback takes effect before the next contribution's compare.
+A rollback cancels every contribution of its job whose rank compare came before the clear and which, judged against the new E and F, carries an older epoch and a PSN at or above the new floor. A contribution that was already past its rank compare when the rollback was raised counts as older whatever the value of its epoch field, because its header came before the NACK with the new epoch could leave. Its writes are suppressed and its verdict is drop-stale, exactly as the rules give. A further rollback before its last beat leaves it cancelled. Under the sender rule above only a timeout can meet a contribution between its read and its write, because a gap or busy rollback takes effect before the next contribution's compare.
 
 Requests that meet
 ------------------
@@ -187,7 +187,7 @@ Requests that meet
    * - arrival against a timeout rollback
      - a raised timeout takes effect between two contributions. An arrival that holds the slot, or has read it since the scrub read, keeps the timeout from being raised in that pass
    * - rank walk against an arrival on the same rank
-     - the arrival wins. The walk discards its write and retries that rank
+     - an arrival that writes the rank between the walk's read and write wins, and the walk discards its write and moves on. An arrival that writes nothing does not delay the walk
    * - scrubber against an arrival on the same bank
      - the arrival has the bank. The scrubber reads in free cycles only
    * - job table write against traffic of that job

@@ -90,12 +90,13 @@ module are_merge
     end
   end
 
-  // The stale rule under the new epoch and floor, worked out as the rollback updates
-  // them. The new floor is the request's PSN or the old floor, so both compares run
-  // ahead of that choice and the commit only reads a register.
+  // The stale rule under the new floor, worked out as the rollback updates it. The
+  // header came before the NACK of the new epoch could leave, so its epoch is older
+  // whatever its value, and comparing it with the new epoch would alias. The new floor
+  // is the request's PSN or the old floor, so both compares run ahead of that choice
+  // and the commit only reads a register.
   assign update_hits = active && update_valid && update_job == parsed_job;
-  assign cancel_on_update = (parsed_epoch != current_epoch + 1'b1)
-                            && (update_floor_is_psn ? parsed_psn >= update_psn : parsed_psn >= current_floor);
+  assign cancel_on_update = update_floor_is_psn ? parsed_psn >= update_psn : parsed_psn >= current_floor;
 
   // epoch and floor follow every rollback of the job
   always_ff @(posedge clk) begin
@@ -116,7 +117,8 @@ module are_merge
         current_epoch <= update_epoch;
         current_floor <= update_floor;
         rolled_back <= 1'b1;
-        cancelled <= cancel_on_update;
+        // a cancel stays through later rollbacks, whatever their floor
+        cancelled <= cancelled || cancel_on_update;
       end
       if (jt_load && jt_load_index == parsed_job) begin
         job_rewritten <= 1'b1;

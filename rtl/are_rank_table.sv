@@ -1,8 +1,9 @@
 // Rank table: one 256x34 SRAM with the arrival's read and write and a background walk.
-// Arrivals own the port at the edge after a header is captured and at their commit,
-// and every other edge is free for the walk. After reset the walk clears all rows, after
-// a job table write it initializes the job's ranks, and otherwise it rebases every rank
-// whose epoch lags its job's, which bounds how far a silent rank can fall behind.
+// Arrivals own the port at the edge after the header of a contribution longer than one
+// beat is captured and at their commit, and every other edge is free for the walk. After
+// reset the walk clears all rows, after a job table write it initializes the job's ranks,
+// and otherwise it rebases every rank whose epoch lags its job's, which bounds how far a
+// silent rank can fall behind.
 module are_rank_table
   import are_pkg::*;
 (
@@ -10,10 +11,9 @@ module are_rank_table
   input logic reset,
 
   // arrival
-  input logic header_now,
+  input logic start_now,
   input logic [RANK_W-1:0] header_rank,
   input logic end_now,
-  input logic active,
   input logic [RANK_W-1:0] active_rank,
   input logic rank_write,
   input rank_word_t rank_write_word,
@@ -55,18 +55,17 @@ module are_rank_table
   logic [RANK_W-1:0] walk_offset;
   logic [RANK_W-1:0] walk_rank;
   rank_word_t walk_write_word;
-  logic walk_conflict;
   logic walk_covered;
   logic walk_read;
   logic walk_write;
   logic job_init_write;
   logic clear_write;
 
-  assign port_free = !header_now && !end_now;
+  assign port_free = !start_now && !end_now;
   assign clear_write = !table_ready;
   assign job_init_write = table_ready && job_init_active && port_free;
   assign walk_read = table_ready && !job_init_active && port_free && walk_state == WALK_READ;
-  assign walk_write = table_ready && !job_init_active && port_free && walk_state == WALK_WRITE && !walk_conflict;
+  assign walk_write = table_ready && !job_init_active && port_free && walk_state == WALK_WRITE && !walk_covered;
 
   // port
   logic sram_enable;
@@ -79,7 +78,7 @@ module are_rank_table
     sram_write = 1'b1;
     sram_address = walk_rank;
     sram_write_word = walk_write_word;
-    if (header_now) begin
+    if (start_now) begin
       sram_write = 1'b0;
       sram_address = header_rank;
     end else if (rank_write) begin
@@ -154,7 +153,6 @@ module are_rank_table
   // rebase walk
   logic walk_job_usable;
   logic walk_last_rank;
-  logic walk_holds;
   logic walk_abort;
   logic walk_need;
   logic walk_advance;
@@ -163,7 +161,6 @@ module are_rank_table
 
   assign walk_job_usable = job_table[walk_job].enable && !job_busy[walk_job];
   assign walk_last_rank = ({1'b0, walk_offset} + 1'b1 >= {1'b0, job_table[walk_job].fan_in});
-  assign walk_holds = (header_now && header_rank == walk_rank) || (active && active_rank == walk_rank);
   assign walk_abort = jt_load && jt_load_index == walk_job;
   assign walk_epoch = job_epoch[walk_job];
   assign walk_floor = job_floor[walk_job];
@@ -176,7 +173,7 @@ module are_rank_table
     if (walk_state == WALK_DECIDE) begin
       walk_advance = !walk_need;
     end else if (walk_state == WALK_WRITE) begin
-      walk_advance = walk_conflict ? (!walk_holds && walk_covered) : walk_write;
+      walk_advance = walk_covered || walk_write;
     end
   end
 
@@ -214,7 +211,7 @@ module are_rank_table
             walk_state <= walk_need ? WALK_WRITE : WALK_READ;
           end
           WALK_WRITE: begin
-            if (walk_advance || (walk_conflict && !walk_holds && !walk_covered)) begin
+            if (walk_advance) begin
               walk_state <= WALK_READ;
             end
           end
@@ -226,8 +223,11 @@ module are_rank_table
     end
   end
 
-  // An arrival on the walked rank wins: the walk drops its write and reads the rank
-  // again, unless the arrival wrote the rank itself, which rebases it as well.
+  // An arrival that writes the walked rank between the walk's read and write wins, and
+  // its write rebases the rank, so the walk drops its own and moves on. An arrival that
+  // only holds the rank does not stop the walk: its own write, if any, comes later and
+  // rebases the rank from the same word, and a stream of arrivals that write nothing
+  // would otherwise keep the walk off the rank for good.
   always_ff @(posedge clk) begin
     if (walk_state == WALK_SELECT) begin
       walk_offset <= '0;
@@ -237,10 +237,8 @@ module are_rank_table
       walk_rank <= walk_rank + 1'b1;
     end
     if (walk_read) begin
-      walk_conflict <= walk_holds;
       walk_covered <= 1'b0;
     end else begin
-      walk_conflict <= walk_conflict || walk_holds;
       walk_covered <= walk_covered || (rank_write && active_rank == walk_rank);
     end
     if (walk_state == WALK_DECIDE) begin

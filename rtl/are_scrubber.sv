@@ -27,7 +27,7 @@ module are_scrubber
   input logic [JOBS-1:0] budget_left,
 
   // arrivals holding a slot
-  input logic header_now,
+  input logic start_now,
   input logic [SLOT_INDEX_W-1:0] header_slot,
   input logic active,
   input logic [SLOT_INDEX_W-1:0] arrival_slot,
@@ -77,7 +77,7 @@ module are_scrubber
   always_ff @(posedge clk) begin
     scrub_row <= scrub_read_row;
     scrub_slot_valid <= scrub_read_valid;
-    held_after_read <= held_in_row(scrub_read_row, header_now, header_slot, active, arrival_slot);
+    held_after_read <= held_in_row(scrub_read_row, start_now, header_slot, active, arrival_slot);
     tainted_after_read <= rollback_activity;
     for (int bank = 0; bank < BANKS; bank++) begin
       scrub_job[bank] <= bank_read[bank].job;
@@ -99,7 +99,7 @@ module are_scrubber
   logic [SLOT_INDEX_W-1:0] candidate_slot;
   logic take;
 
-  assign held = held_after_read | held_in_row(scrub_row, header_now, header_slot, active, arrival_slot);
+  assign held = held_after_read | held_in_row(scrub_row, start_now, header_slot, active, arrival_slot);
   assign tainted = tainted_after_read || rollback_activity;
 
   always_comb begin
@@ -128,7 +128,7 @@ module are_scrubber
   logic candidate_drop;
 
   assign candidate_drop = rollback_activity
-                          || (header_now && header_slot == candidate_slot)
+                          || (start_now && header_slot == candidate_slot)
                           || (active && arrival_slot == candidate_slot);
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 // Slot-state banks: eight 128x64 SRAMs, slot s in bank s[2:0] at row s >> 3.
-// An arrival reads its bank at the edge after its header is captured and writes it at
-// its commit, and every other edge lets the scrubber read one row of all eight banks.
+// An arrival longer than one beat reads its bank at the edge after its header is captured
+// and writes it at its commit, and every other edge lets the scrubber read one row of all
+// eight banks.
 // The valid bits are flops, so a rollback clears its range in one cycle from the bounds
 // that the rollback unit registers, without any SRAM write.
 module are_slot_banks
@@ -12,7 +13,7 @@ module are_slot_banks
   input logic reset,
 
   // arrival
-  input logic header_now,
+  input logic start_now,
   input logic [SLOT_INDEX_W-1:0] header_slot,
   input logic end_now,
   input logic [SLOT_INDEX_W-1:0] arrival_slot,
@@ -46,7 +47,7 @@ module are_slot_banks
   logic scrub_go;
   logic [BANK_ROW_W-1:0] scrub_pointer;
 
-  assign scrub_go = scrub_allowed && !header_now && !end_now;
+  assign scrub_go = scrub_allowed && !start_now && !end_now;
 
   // banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -55,11 +56,11 @@ module are_slot_banks
     logic [BANK_ROW_W-1:0] address;
     logic [SLOT_WORD_W-1:0] read_data;
 
-    assign bank_read_now = header_now && header_slot[2:0] == 3'(bank);
+    assign bank_read_now = start_now && header_slot[2:0] == 3'(bank);
     assign bank_write_now = slot_write && arrival_slot[2:0] == 3'(bank);
 
     always_comb begin
-      if (header_now) begin
+      if (start_now) begin
         address = header_slot[SLOT_INDEX_W-1:3];
       end else if (end_now) begin
         address = arrival_slot[SLOT_INDEX_W-1:3];
@@ -85,7 +86,7 @@ module are_slot_banks
   logic [2:0] arrival_bank;
 
   always_ff @(posedge clk) begin
-    if (header_now) begin
+    if (start_now) begin
       arrival_bank <= header_slot[2:0];
     end
     slot_read <= bank_read[arrival_bank];
@@ -157,7 +158,7 @@ module are_slot_banks
   logic [BANK_ROW_W-1:0] row_select;
   logic [BANKS-1:0] row_bits;
 
-  assign row_select = header_now ? header_slot[SLOT_INDEX_W-1:3] : scrub_pointer;
+  assign row_select = start_now ? header_slot[SLOT_INDEX_W-1:3] : scrub_pointer;
 
   always_comb begin
     row_bits = '0;
@@ -169,7 +170,7 @@ module are_slot_banks
   end
 
   always_ff @(posedge clk) begin
-    if (header_now) begin
+    if (start_now) begin
       slot_valid_read <= row_bits[header_slot[2:0]];
     end
   end
@@ -211,6 +212,6 @@ module are_slot_banks
     end
   end
 
-  reads_apart : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(header_now && slot_write));
+  reads_apart : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(start_now && slot_write));
 
 endmodule
