@@ -369,7 +369,11 @@ pin-order: $(SLICE)/final.def $(TOP)/final.def
 	python3 scripts/pin_order.py $(TOP)/final.def --out doc/pin_order_are_top.csv
 
 # full sign-off of both levels from a clean checkout, then the project's own scripts
+SIGNOFF_JOBS ?= 8
+# Each level's sign-off and the own checks run even when an earlier one failed.
 signoff: gds-slice views-slice gds-top
-	signoff run signoff/are_slice.toml -j 8
-	signoff run signoff/are_top.toml -j 8
-	$(MAKE) --no-print-directory checks
+	@status=0; \
+	signoff run signoff/are_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/are_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
