@@ -131,7 +131,7 @@ $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
 
 # GDS: the kit's cells merged into the routed layout, memories as black boxes
 gds-slice: $(SLICE)/final.gds
-$(SLICE)/final.gds: $(SLICE)/final.def flow/gds.py
+$(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(PLATFORM)/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) --gds $(wildcard $(PLATFORM)/asap7sc7p5t_28_*.gds) \
 	  > $(SLICE)/logs/gds.log 2>&1 || { tail -20 $(SLICE)/logs/gds.log; exit 1; }
