@@ -42,9 +42,9 @@ The last column gives the result of the run that covers the case, or says what i
    * - DR-5
      - The slot cluster draws about 4.2 W/mm2. A bump pitch sized on the die average of 2.5 W/mm2 drops about 3.4% over it, past the whole 3% limit.
      - high
-     - Bump pitch and M8/M9 straps are sized from the cluster density.
+     - Bump pitch and M8/M9 straps are sized from the path of each slice's current: M8 and M9 straps of 2.0 um on a 6 um pitch, and 16 um bump pads beside every slice's middle.
      - IR runs of both levels with bump sources, and the sum of slice and top drop for each rail
-     - failed at the top: the slice passed with 0.46% on both rails (limit 1%); the top's sign-off with its bump sites as sources and each slice at its own 80 mW reads 4.54% on VDD and 3.61% on VSS against its 2% share (run ``are_top_west_merge``), so the bump pitch and straps are not yet sized for the slices' load
+     - passed: the slice 0.46% on both rails (limit 1%), the top 1.77% on VDD and 1.65% on VSS (limit 2%), and our own sum 2.23% and 2.11% (limit 3%), run ``are_top_grid_ir``
    * - DR-6
      - A one-cycle synchronized reset resets the top's NACK FIFO two cycles before slice 3. The last flit of a NACK arrives after the top's reset, every later NACK is off by one flit, and ``s3_in_ready`` is high while slice 3 is still in reset.
      - high

@@ -263,18 +263,31 @@ Power
 
 A slice routes signals on M1 to M6 and carries its grid up to M6 straps, which are its supply pins. The top routes signals on M1 to M7, and its M8 and M9 mesh drops onto the slice straps through M7. The drops of the two levels add, so the 3% static limit is shared out as 1% inside a slice and 2% in the top, and our own script adds the worst slice drop to the top's drop at that slice for each rail. The SRAM powers are 1.5 mW for each 128x64, 1.2 mW for the 256x34 and 3 mW for each 64x256.
 
-The mesh is fed from bump sites on a square array, and we size the array from the densest load rather than from the die average. Each 128x64 macro draws 1.5 mW on 361 um2, which is 4.2 W/mm2 over the slot cluster, against an estimated 2.5 W/mm2 averaged over the die. The drop between the feeds of a mesh grows with the load density D and with the square of the feed pitch p, roughly as
+The mesh is fed from bumps, and we size it along the path that the current takes into a slice. Sign-off joins a slice's supply at one node in the slice's middle, so each slice's 114 mA (80 mW at 0.7 V) enters its 30 M6 pin straps at the middle column and comes down through the M7 straps next to that column. Sign-off also takes 0.4 ohm per square on M7, M8 and M9, so the upper layers are no better conductors than M7.
 
-.. math::
+M8 and M9 carry straps 2.0 um wide, the widest that the kit allows, at its wide-metal spacing of 1.0 um. That is a 6 um pitch for each net and 1.2 ohm per square. M7 keeps 0.544 um straps on a 5.4 um pitch for each net, so the channels keep their signal tracks. Each net's bumps stand on a quarter of the slice pitch (43.4 by 43.1 um), with the other net at the centres between them, so neighbouring bumps are 30.6 um apart. We assume micro-bumps on 16 um square pads, and each pad feeds every crossing of its net's M9 and M8 straps under it. The arrays are aligned so that a column of each net stands 10.9 um either side of every slice's middle.
 
-   \frac{\Delta V}{V} \approx \frac{D \, p^2 R_s \ln(p/f)}{2 \pi V^2}
+For one net of one slice, with 3.8 mA into each M6 pin strap, the drop divides roughly as follows.
 
-for a mesh of sheet resistance Rs fed at spots of width f. The mesh has straps 1.6 um wide on a 10 um pitch for each net on both M8 and M9. Taking the 0.4 ohm per square of M7 for those layers as well, that is Rs = 2.5 ohm per square for each net. With f = p/10 and V = 0.7 V the top's 2% is reached at these pitches:
+.. list-table::
+   :header-rows: 1
 
-- p = 50 um over the cluster (4.2 W/mm2)
-- p = 65 um over the average (2.5 W/mm2), a pitch that would give 3.4% over the cluster
+   * - part of the path
+     - drop
+   * - M6 pin strap from the nearest M7 strap (1 to 2.7 um away) to the middle node
+     - 3 to 5 mV
+   * - V6 arrays of 4 by 7 cuts at 8.2 ohm each
+     - 0.8 mV
+   * - M7 from an M8 crossing to an M6 crossing (up to 3 um)
+     - 1 to 2 mV
+   * - V7 and V8 arrays (182 and 306 cuts)
+     - 0.2 mV
+   * - M8 across to the middle column, from a pad edge 2.9 um away
+     - 2.5 mV
+   * - M9 between the rows of pads, up to 13.5 um from a pad's edge
+     - 2.5 mV
 
-We use a quarter of the slice pitch, 41.7 by 41.3 um for each net, which puts the same feed pattern over every slice and about four feeds of each net over every cluster. The estimate over the cluster is then 1.4%, which leaves the rest of the 2% for M7 and the vias down to the slice straps. The IR runs of both levels with these bump sites as sources give the measured drop.
+That is about 12 mV, or 1.7% against the top's 2%. Denser M7 straps over the slices would halve the first three rows, but they change the placement and the clock tree of the top.
 
 Scan
 ----

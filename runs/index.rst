@@ -140,3 +140,13 @@ holds back for the detailed router.
      - 94 (deck, 490 of 2,450 windows), 0 (router)
      - 3,500
      - 32,221
+   * - ``are_top_grid_ir``: M8 and M9 at 2.0 um on 6 um, 16 um bump pads
+     - 2026-12-21
+     - GDS, sign-off ir and timing checks (IR 1.77%)
+     - -12.7
+     - -67.5
+     - +1.7
+     - none
+     - 0 (router)
+     -
+     -

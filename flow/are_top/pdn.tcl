@@ -37,10 +37,12 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $PDN_M6_M7_CUT_PITCH
 pdngen
 
 # bump sites
-# Each net's bumps stand on a square array at a quarter of the slice pitch, starting from
-# the slices' own corner, and the other net's bumps at the centres between them. Each site
-# moves to the middle of the nearest M9 strap of its net, where the sign-off drop analysis
-# feeds the mesh.
+# Each net's bumps stand on a rectangular array at a quarter of the slice pitch, with the
+# other net's bumps at the centres between them. The array is aligned so that a column of
+# each net stands a quarter pitch either side of every slice's middle, and its rows lie
+# evenly about the middle of the die. Only bumps whose pad lies wholly on the core are
+# kept. A pad covers the M9 straps of its net under it, so the sign-off drop analysis is
+# fed wherever those straps cross an M8 strap of the same net inside the pad.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -50,51 +52,74 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set pitch_x [expr {$SLICE_PITCH_X / $BUMP_DIVISION}]
 set pitch_y [expr {($SLICE_HEIGHT + $CHANNEL_Y) / $BUMP_DIVISION}]
-set origin_x [expr {[lindex $SLICE_COLUMNS 0] + $pitch_x / 4}]
-set origin_y [expr {[lindex $SLICE_ROWS 1] + $pitch_y / 4}]
+set half_pad [expr {$BUMP_PAD / 2.0}]
 
-proc strap_centres {net_name layer_name} {
+set slice_middles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $SLICE_MASTER} {
+    set box [$inst getBBox]
+    lappend slice_middles [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+set origin_x [expr {[tcl::mathfunc::min {*}$slice_middles] - $pitch_x / 4}]
+set origin_y [expr {($core_bottom + $core_top) / 2 - $pitch_y / 4}]
+set reach_x [expr {int(($core_right - $core_left) / $pitch_x) + 2}]
+set reach_y [expr {int(($core_top - $core_bottom) / $pitch_y) + 2}]
+
+# Middles of one net's straps on a layer, across the strap direction.
+proc strap_middles {net_name layer_name} {
   set net [[ord::get_db_block] findNet $net_name]
-  set centres {}
+  set middles {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
       if {[$box getDY] > [$box getDX]} {
-        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend middles [expr {([$box xMin] + [$box xMax]) / 2}]
+      } else {
+        lappend middles [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
   }
-  lsort -integer -unique $centres
+  lsort -integer -unique $middles
+}
+
+proc within {values low high} {
+  lmap value $values {expr {$value >= $low && $value <= $high ? $value : [continue]}}
 }
 
 set sources [open $::env(RESULTS)/power_sources.toml w]
 puts $sources "# Bump sites of the top's M8 and M9 mesh, for the sign-off configuration"
 puts $sources "\[power\]"
 foreach net {VDD VSS} shift {0.0 0.5} {
-  set straps [strap_centres $net $PDN_PIN_LAYER]
-  if {![llength $straps]} {
-    error "pdn: $net has no strap on $PDN_PIN_LAYER"
+  set columns [strap_middles $net M9]
+  set rows [strap_middles $net M8]
+  if {![llength $columns] || ![llength $rows]} {
+    error "pdn: $net has no straps on M8 or M9"
   }
   set sites {}
-  for {set row -1} {1} {incr row} {
+  set bumps 0
+  for {set row -$reach_y} {$row <= $reach_y} {incr row} {
     set y [expr {$origin_y + ($row + $shift) * $pitch_y}]
-    if {$y > $core_top} break
-    if {$y < $core_bottom} continue
-    for {set column -1} {1} {incr column} {
+    if {$y - $half_pad < $core_bottom || $y + $half_pad > $core_top} continue
+    for {set column -$reach_x} {$column <= $reach_x} {incr column} {
       set x [expr {$origin_x + ($column + $shift) * $pitch_x}]
-      if {$x > $core_right} break
-      if {$x < $core_left} continue
-      set nearest [lindex $straps 0]
-      foreach strap $straps {
-        if {abs($strap - $x * $dbu) < abs($nearest - $x * $dbu)} {
-          set nearest $strap
+      if {$x - $half_pad < $core_left || $x + $half_pad > $core_right} continue
+      set points 0
+      foreach strap_x [within $columns [expr {($x - $half_pad) * $dbu}] [expr {($x + $half_pad) * $dbu}]] {
+        foreach strap_y [within $rows [expr {($y - $half_pad) * $dbu}] [expr {($y + $half_pad) * $dbu}]] {
+          lappend sites [format {["%s", %.3f, %.3f]} $PDN_PIN_LAYER [expr {$strap_x / double($dbu)}] \
+            [expr {$strap_y / double($dbu)}]]
+          incr points
         }
       }
-      lappend sites [format {["%s", %.3f, %.3f]} $PDN_PIN_LAYER [expr {$nearest / double($dbu)}] $y]
+      if {!$points} {
+        error [format "pdn: the %s bump at (%.2f, %.2f) covers no crossing of its straps" $net $x $y]
+      }
+      incr bumps
     }
   }
   puts $sources "sources.$net = \[\n  [join $sites ",\n  "],\n\]"
-  puts "pdn: [llength $sites] bump sites for $net, pitch [format {%.2f by %.2f} $pitch_x $pitch_y] um"
+  puts "pdn: $bumps bumps for $net with [llength $sites] feed points, pitch [format {%.2f by %.2f} $pitch_x $pitch_y] um"
 }
 close $sources
 

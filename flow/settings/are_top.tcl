@@ -69,12 +69,14 @@ set CORNER_PIN_START 2.0
 
 # power grid
 # Rails on M1 and M2 under the rows, M7 straps across the die that also pick up the slices'
-# M6 straps, and the M8 and M9 mesh of the specification (1.6 um straps on a 10 um pitch for
-# each net) under the bumps. Straps: width, spacing, pitch and offset from the core edge.
+# M6 straps, and the M8 and M9 mesh under the bumps. M8 and M9 take the widest strap that
+# the kit allows (2.0 um) at its wide-metal spacing (1.0 um), since M9 is thin and the
+# slices' whole current crosses both layers. Straps: width, spacing, pitch and offset from
+# the core edge.
 set PDN_RAIL_WIDTH 0.018
 set PDN_M7_STRAP {0.544 2.156 5.4 1.0}
-set PDN_M8_STRAP {1.6 3.4 10.0 2.0}
-set PDN_M9_STRAP {1.6 3.4 10.0 2.0}
+set PDN_M8_STRAP {2.0 1.0 6.0 2.0}
+set PDN_M9_STRAP {2.0 1.0 6.0 2.0}
 set PDN_PIN_LAYER M9
 # M8 and M9 have no resistance in the platform's RC values, which stops the drop analysis,
 # so they take the figures of the kit's extraction rules.
@@ -84,9 +86,11 @@ set PDN_M6_M7_CUT_PITCH 0.078
 set PDN_M8_M9_CUT_PITCH 0.114
 set PDN_STACK_COLUMNS 2
 
-# Bumps of each net on a square array at a quarter of the slice pitch, the same pattern over
-# every slice, with the other net's bumps at the centres between them.
+# Bumps of each net on a rectangular array at a quarter of the slice pitch, the same pattern
+# over every slice, with the other net's bumps at the centres between them. Each bump lands
+# on a square pad of BUMP_PAD um.
 set BUMP_DIVISION 4
+set BUMP_PAD 16.0
 
 # placement
 # Port buffers and repairs take no SLVT cells. The top's 8,600 port buffers would otherwise
