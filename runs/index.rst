@@ -150,3 +150,23 @@ holds back for the detailed router.
      - 0 (router)
      -
      -
+   * - ``are_slice_pin_edges``: west slot column clear of the M5 straps
+     - 359057d
+     - GDS, sign-off drc at three draws
+     - +42.4 (flow)
+     - 0
+     - +11.7 (flow)
+     - none
+     - 0 (deck, 3 x 58 of 289 windows), 0 (router)
+     -
+     -
+   * - ``function_misses``: slice RTL f7d3842, full sign-off
+     - f7d3842
+     - SIGNOFF PASS, IR 0.51%
+     - +32.7
+     - 0
+     - +7.8
+     - none
+     - 0 (deck, 58 of 289 windows), 0 (router)
+     - 5,220
+     - 35,192
