@@ -112,8 +112,10 @@ proc tap_chain {tap} {
 }
 
 # Adds or removes delay buffers ahead of each tap, in rounds, until every tree lies within
-# half a step of the target. The parasitics are refreshed by the given command.
-proc balance_taps {estimate rounds} {
+# half a step of the target. The parasitics are refreshed by the given command. A chain
+# keeps at least `keep` of its buffers, so that on a routed database the wire that feeds
+# it is left as routed.
+proc balance_taps {estimate rounds {keep 0}} {
   global DELAY_BUFFER DELAY_STEP
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -151,7 +153,7 @@ proc balance_taps {estimate rounds} {
           -location [list $x [expr {$tap_y / double($dbu)}]] -buffer_name ${name}_delay -net_name ${name}_delay_net
         set changed 1
       }
-      for {} {$count < 0 && [llength [set chain [tap_chain $tap]]]} {incr count} {
+      for {} {$count < 0 && [llength [set chain [tap_chain $tap]]] > $keep} {incr count} {
         set buffer [lindex $chain 0]
         set output [[$buffer findITerm Y] getNet]
         [$tap findITerm A] connect [[$buffer findITerm A] getNet]

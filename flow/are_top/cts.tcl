@@ -19,13 +19,20 @@ set_extraction_rules_file $::env(PLATFORM)/rcx_patterns.rules
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 create_ndr -name clock_trunk -width {M1:Pad *1} -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
 
-set TRUNK_BUFFER BUFx16f_ASAP7_75t_L
+# The trunk and the register trees are built of SLVT buffers, some 360 cells, while the
+# top's repairs keep to the other thresholds. With the trunk in LVT the slices' clock pins
+# came at 312 to 314 ps against the plan's 300. The trees are SLVT because the out_ready
+# ports count from the mean arrival of the top's registers and are captured at the slices'
+# clock pins: the trunk's wires scale little from the slow corner to the fast one, the
+# trees' cells much more, so that the registers came 235 ps after the slices' pins at the
+# slow corner and only 58 ps after them at the fast one, which left those ports no window.
+set TRUNK_BUFFER BUFx16f_ASAP7_75t_SL
 set REFERENCE_BUFFER BUFx4_ASAP7_75t_L
-set TAP_BUFFER BUFx8_ASAP7_75t_L
+set TAP_BUFFER BUFx8_ASAP7_75t_SL
 # The tree builder's own root buffer under each tap. With a BUFx8 there, the west strip's
 # roots drove 33 fF at a slew of 64 ps.
-set TREE_ROOT_BUFFER BUFx16f_ASAP7_75t_L
-set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set TREE_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+set CLOCK_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set TRUNK_REPEATER_SPAN 180.0
 set TRUNK_X [expr {$WEST_STRIP / 2}]
 set WEST_TAP_X 2.4
@@ -314,7 +321,11 @@ set clusters $merged
 #
 # The cluster in the west strip, where the NACK merge stands, hangs by the trunk's corner
 # instead, with one tap for each half north and south of the channel, at the mean height of
-# its registers in the column that the merge's fence leaves free. A buffer of its own
+# its registers in the column that the merge's fence leaves free, and one for the job table
+# in the channel's mouth, among its registers. With the job table under the south tap, that
+# tree spanned 140 by 60 um and its registers came 35 ps late once routed, so that the ECO
+# took out its whole delay chain and rerouted the feed wire through the crowded mouth,
+# where the detailed router did not close. A buffer of its own
 # beside the first trunk stop in the channel, on that stop's output, feeds both taps by a
 # wire back to the corner; it loads the trunk next to the driver, which leaves the slices'
 # arrivals as they were. Hung at the branch point 170 um east under one tap, the cluster's
@@ -341,22 +352,27 @@ foreach cluster $clusters {
       trunk_buffer clock_tree_west_strip $TRUNK_BUFFER [expr {$feed_x - 0.5}] [lindex $lanes 1] $feed_net $west_strip_net
       assign_ndr -ndr clock_trunk -net [$west_strip_net getName]
     }
+    set channel_bottom [expr {$SOUTH_STRIP + $SLICE_HEIGHT}]
+    set channel_top [expr {$channel_bottom + $CHANNEL_Y}]
     set halves {}
     foreach entry $cluster {
       set y [lindex [pin_centre [lindex $entry 1]] 1]
-      dict lappend halves [expr {$y < $channel_y ? "south" : "north"}] [list $y {*}$entry]
+      set side [expr {$y < $channel_bottom ? "south" : ($y > $channel_top ? "north" : "mouth")}]
+      dict lappend halves $side [list $y {*}$entry]
     }
     dict for {side entries} $halves {
       set name top_clock_$index
       set tap_net [new_clock_net $name]
-      set tap [place_clock_cell ${name}_tap $TAP_BUFFER $WEST_TAP_X [mean_of [lmap entry $entries {lindex $entry 0}]]]
+      set tap_y [mean_of [lmap entry $entries {lindex $entry 0}]]
+      set tap_x [expr {$side eq "mouth" ? [mean_of [lmap entry $entries {lindex $entry 1}]] : $WEST_TAP_X}]
+      set tap [place_clock_cell ${name}_tap $TAP_BUFFER $tap_x $tap_y]
       [$tap findITerm A] connect $west_strip_net
       [$tap findITerm Y] connect $tap_net
       foreach entry $entries {
         [lindex $entry 2] connect $tap_net
       }
       dict set taps $name [list $tap {}]
-      puts [format "clock tree: %s, %d sinks of the west strip's %s half, on %s" $name [llength $entries] $side \
+      puts [format "clock tree: %s, %d sinks of the west strip's %s part, on %s" $name [llength $entries] $side \
         [$west_strip_net getName]]
       incr index
     }
@@ -397,7 +413,9 @@ dict for {name entry} $taps {
   create_clock -name $name -period 1000 [get_pins [$tap getName]/Y]
 }
 estimate_parasitics -placement
+unset_dont_use [concat $TREE_ROOT_BUFFER $CLOCK_BUFFERS]
 clock_tree_synthesis -root_buf $TREE_ROOT_BUFFER -buf_list $CLOCK_BUFFERS {*}$::env(CTS_ARGS)
+set_dont_use [concat $TREE_ROOT_BUFFER $CLOCK_BUFFERS]
 
 foreach clock [all_clocks] {
   delete_clock $clock
@@ -440,7 +458,7 @@ read_constraints
 # ports, whose hold and setup windows at the slices' pins lie close together.
 repair_timing -setup
 free_scan_enable
-repair_timing -hold -hold_margin 5 -setup_margin 20
+repair_hold $HOLD_DELAY_CELLS -hold_margin 5 -setup_margin 20
 hold_scan_enable
 detailed_placement
 check_placement -verbose

@@ -97,6 +97,10 @@ set BUMP_PAD 16.0
 # all be SLVT, and the chip keeps its SLVT share (35% at most) for the slices' logic.
 set PORT_BUFFER_CELL BUFx4_ASAP7_75t_R
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR* DFFL* DHL* DLL* *_ASAP7_75t_SL}
+# Hold repair at the clock tree also takes the kit's delay cells, which the list above bars
+# with the other small cells. One of them does the work of two or three BUFx2 on each
+# ingress input.
+set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set PLACE_DENSITY 0.60
@@ -117,6 +121,12 @@ set WEST_FENCE_PORT_CLEARANCE 2.7
 set WEST_FENCE_CORNER_CLEARANCE 21.6
 set WEST_FENCE_MOUTH 10.8
 set WEST_FENCE_DENSITY 0.35
+
+# extraction
+# Resistance of one cut of each via layer, in ohms, as sign-off extracts it. The kit's
+# technology LEF gives the cut layers none, so the router's extraction took every via for a
+# short and read the trunk's via stacks faster than the delay chains' cells.
+set VIA_RESISTANCE {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # scan
 # Three chains, two on clk and one on ref_clk. The resets are the asynchronous inputs whose
