@@ -91,6 +91,23 @@ foreach net [$block getNets] {
     [expr {$best / double($dbu)}] [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
 }
 
+# slice sides
+# The slices have no pins on their west and east sides, and their abstract blocks every
+# layer up to its edge. A via on the last track beside that edge put its M6 pad 53 nm from
+# the block, closer than M6 spacing allows, which the detailed router could not mend. A thin
+# obstruction along those sides keeps the last track free.
+set SLICE_SIDE_KEEP 0.1
+set keep_width [expr {round($SLICE_SIDE_KEEP * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $SLICE_MASTER} continue
+  set box [$inst getBBox]
+  foreach layer_name {M2 M3 M4 M5 M6 M7} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [expr {[$box xMin] - $keep_width}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $keep_width}] [$box yMax]
+  }
+}
+
 # global route
 # Signals and clocks use M2 to M7, and M8 and M9 carry the grid alone. The hook keeps the
 # trunk on M6 and M7 and routes it first.
