@@ -56,7 +56,7 @@ The last column gives the result of the run that covers the case, or says what i
      - medium
      - The SRAM clock pins hang on an early branch so that skew covers most of the hold. Port and hold buffers are counted in the planned size, which is checked again after the clock tree.
      - cell count by class after the clock tree
-     - run: the routed slice has 2,075 hold buffers, 1,130 port buffers and 306 clock buffers among 34,786 cells besides taps and fill, and the routed top 15,606 hold buffers, 8,220 port buffers and 687 clock buffers among 32,221 (make checks, cell_classes, run ``are_top_west_merge``)
+     - run: the routed slice has 2,444 hold buffers, 1,125 port buffers and 296 clock buffers among 35,192 cells besides taps and fill (run ``function_misses``), and the routed top 6,855 hold buffers, 8,691 port buffers and 388 clock buffers among 23,363, against 15,606 hold buffers before hold repair took the kit's delay cells (make checks, cell_classes, run ``are_top_clock_tree``)
    * - DR-8
      - The header is accepted at edge 0, the egress register is loaded at edge 6 and the first beat is accepted at edge 7. The latency is 7, not the planned 6, and the ALUs schedule on it.
      - medium
