@@ -3,7 +3,7 @@ Integration notes
 
 The engine is delivered as one hard block, ``are_top``, which holds eight hardened slices (``are_slice``) and the shared top logic. It takes contributions from the switch's packet pipeline on eight ingress buses and hands each one to the reduction ALUs with its verdict on eight egress buses. It also has a configuration port and one merged NACK port. The ports and their rules are specified in *Interface*, and the design behind them in *Aggregation reliability engine: specification*.
 
-The block is not signed off yet. Each figure below names the run that measured it. The figures of the closing run will replace them, and the places where they go are marked (closing run).
+The block is not signed off: the slice passes its sign-off, and the top misses setup by 5.7 ps on its eight ``out_ready`` ports (see Open items). The figures below come from the closing run, ``are_top_clock_tree`` for the top and ``function_misses`` for the slice, on the databases of commit fda8600, unless a row names another run.
 
 Outline and slices
 ------------------
@@ -48,30 +48,24 @@ Both clocks enter at the southwest corner on the west edge, ``clk`` at y = 2.03 
 
    * - figure (slow corner)
      - limit
-     - present, from run ``are_top_west_merge``
-     - closing run
+     - measured
    * - ``clk`` port to the slice clock pins
      - 300 ps (plan)
-     - 313.5 to 317.7 ps
-     - (closing run)
+     - 275.4 to 278.0 ps (the flow's extraction)
    * - mean arrival at the top's registers
      -
-     - 502.6 ps
-     - (closing run)
+     - 461.2 ps
    * - mean arrival at a slice's registers, from its pin
      -
-     - 214 ps (run ``are_slice_grid_ir``)
-     - (closing run)
+     - 206.1 ps
    * - largest insertion through the hierarchy, with derate
      - 595 ps
-     - 634.8 ps, at a NACK merge register
-     - (closing run)
+     - 530.1 ps, at a slice's stage buffer register
    * - spread over all registers
      - 100 ps
-     - 131.2 ps, down to a slice's SRAM branch at 503.6 ps
-     - (closing run)
+     - 59.1 ps over 54,313 registers
 
-The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them, which is 502.6 ps after the port at the slow corner in the present database. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
+The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them, which is 461.2 ps after the port at the slow corner (320.5 ps at the fast corner). The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
 
 Resets
 ------
@@ -105,57 +99,48 @@ A budget is the external delay that the engine allows on an interface, on its in
      - budget
      - outside may take, slow (setup margin)
      - hold margin, fast
-     - closing run
    * - ingress inputs
      - ``s<k>_in_valid``, ``s<k>_in_data``, ``s<k>_in_last``
      - 350 ps
-     - 598.1 ps (+248.1)
-     - +50.3 ps
-     - (closing run)
+     - 596.5 ps (+246.5)
+     - +41.3 ps
    * - ingress output
      - ``s<k>_in_ready``
      - 350 ps
-     - 712.2 ps (+362.2)
-     - +72.1 ps
-     - (closing run)
+     - 697.7 ps (+347.7)
+     - +84.2 ps
    * - egress outputs
      - ``s<k>_out_valid``, ``_data``, ``_first``, ``_last``, ``_verdict``
      - 400 ps
-     - 535.6 ps (+135.6)
-     - +58.7 ps
-     - (closing run)
+     - 516.2 ps (+116.2)
+     - +78.4 ps
    * - egress input
      - ``s<k>_out_ready``
      - 400 ps
-     - 435.4 ps (+35.4)
-     - +32.2 ps
-     - (closing run)
+     - 424.1 ps (+24.1)
+     - +26.6 ps
    * - configuration inputs
      - ``cfg_valid``, ``cfg_data``, ``cfg_last``, ``cfg_rsp_ready``
      - 550 ps
-     - 583.8 ps (+33.8)
-     - +38.8 ps
-     - (closing run)
+     - 597.3 ps (+47.3)
+     - +53.4 ps
    * - configuration outputs
      - ``cfg_ready``, ``cfg_rsp_*``
      - 550 ps
-     - 678.7 ps (+128.7)
-     - +37.5 ps
-     - (closing run)
+     - 661.2 ps (+111.2)
+     - +35.9 ps
    * - NACK input
      - ``nack_ready``
      - 550 ps
-     - 601.1 ps (+51.1)
-     - +44.7 ps
-     - (closing run)
+     - 595.2 ps (+45.2)
+     - +37.2 ps
    * - NACK outputs
      - ``nack_*``
      - 550 ps
-     - 639.4 ps (+89.4)
-     - +39.4 ps
-     - (closing run)
+     - 677.5 ps (+127.5)
+     - +42.2 ps
 
-These margins come from the Liberty view of run ``are_top_west_merge``'s database, which is a model. The flat sign-off timing of the same database is tighter at ``out_ready``: +4.7 ps of setup on ``s7_out_ready`` at the slow corner and +1.5 ps of hold at the fast corner. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
+These margins come from the Liberty views of the closing run's database (``make check-views``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, is tighter at ``out_ready``: -5.7 ps of setup on ``s3_out_ready`` at the slow corner and +3.0 ps of hold at the fast corner, so ``out_ready`` has no margin left for the ALU side beyond its 400 ps budget and misses it by 5.7 ps. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
 
 Scan
 ----
@@ -168,7 +153,7 @@ The chip has 67 scan chains, shifted with ``scan_en`` high and both clocks at 10
    * - chains
      - ports
      - clock
-     - length (cells), from run ``are_top_west_merge``
+     - length (cells)
    * - 2 of the top
      - ``scan_in[1:0]`` to ``scan_out[1:0]``, west edge
      - ``clk``
@@ -182,12 +167,12 @@ The chip has 67 scan chains, shifted with ``scan_en`` high and both clocks at 10
      - ``clk``
      - 805 or 806
 
-The slice chains run from the chip's pins to the slice pins over unregistered top-level wires. In shift mode the tester may take 30% of the shift period at each chip scan pin. With ``scan_en`` low the scan outputs carry no function. The project's own scan check flushes every chain of the chip in simulation. The chain lengths of the closing run are (closing run).
+The slice chains run from the chip's pins to the slice pins over unregistered top-level wires. In shift mode the tester may take 30% of the shift period at each chip scan pin. With ``scan_en`` low the scan outputs carry no function. The project's own scan check flushes every chain of the chip in simulation.
 
 Power
 -----
 
-The supply is brought in through bump sites on the top's M9 mesh. The slices carry their own grid up to M6 straps (5.4 um apart for each net), which are their supply pins. The top crosses them with M7 straps of 0.544 um on a 5.4 um pitch, and its M8 and M9 meshes have straps of 1.6 um on a 10 um pitch for each net. The bump sites of each net stand on a square array at a quarter of the slice pitch (about 43 by 43 um), moved onto the nearest M9 strap of the net, with the other net's sites at the centres between them. That gives 132 sites a net, 1.6 um wide on M9, about 40 to 50 um apart along a row. ``build/are_top/power_sources.toml`` lists them with their coordinates.
+The supply is brought in through bumps on the top's M9 mesh. The slices carry their own grid up to M6 straps (5.4 um apart for each net), which are their supply pins, all 30 of each net offered in the slice's LEF. The top crosses them with M7 straps of 0.544 um on a 5.4 um pitch, and its M8 and M9 meshes have straps of 2.0 um on a 6 um pitch for each net, the widest that the kit allows. Each bump is taken as a 16 um square pad on the M9 mesh, feeding every strap crossing of its net under it. The bumps of each net stand on an array of 43.4 by 43.1 um, with the other net's at the centres between them, so neighbouring bumps are 30.6 um apart, and a column of each net stands 10.9 um either side of every slice's middle: 120 VDD bumps (836 feed points) and 128 VSS bumps (968). The pad size and pitch are this project's assumption for a micro-bump array, not a figure of the kit, and the pads are not drawn in the GDS. ``build/are_top/power_sources.toml`` lists the feed points.
 
 The specification's 3% static drop is shared out as 1% inside a slice and 2% in the top, because the drops of the two levels add.
 
@@ -196,28 +181,25 @@ The specification's 3% static drop is shared out as 1% inside a slice and 2% in 
 
    * - figure
      - limit
-     - present
-     - closing run
+     - measured
    * - power of one slice (sign-off workload)
      -
-     - 80 mW, 62 mW of it in the SRAMs (run ``are_slice_grid_ir``, estimate)
-     - (closing run)
+     - 80.1 mW, 62.5 mW of it in the SRAMs
    * - current of one slice at its M6 straps
      -
-     - 114 mA (run ``are_top_west_merge``, estimate)
-     - (closing run)
+     - 114 mA
+   * - power of the chip
+     -
+     - 647.3 mW
    * - static drop inside a slice
      - 1%
-     - 0.46% VDD, 0.46% VSS (run ``are_slice_grid_ir``)
-     - (closing run)
+     - 0.51% VDD, 0.48% VSS
    * - static drop in the top
      - 2%
-     - 4.54% VDD at the feed of slice 1, 3.61% VSS at slice 4 (run ``are_top_west_merge``)
-     - (closing run)
+     - 1.77% VDD, 1.65% VSS
    * - static drop, slice and top together
      - 3%
-     - 5.00% VDD, 4.07% VSS (run ``are_top_west_merge``)
-     - (closing run)
+     - 2.28% VDD, 2.13% VSS (own check ``ir_sum``)
 
 The SRAM powers are the specification's figures (1.5 mW for each 128x64, 1.2 mW for each 256x34 and 3 mW for each 64x256), not a model's, so every power and drop figure is an estimate.
 
@@ -265,29 +247,14 @@ Open items
    :header-rows: 1
 
    * - item
-     - present figure and run
-     - closing run
-   * - static IR drop in the top
-     - 4.54% VDD and 3.61% VSS against 2% (run ``are_top_west_merge``). The top's grid is not sized for the 114 mA that each slice draws at its straps
-     - (closing run)
-   * - static IR drop of slice and top together
-     - 5.00% VDD and 4.07% VSS against 3% (run ``are_top_west_merge``)
-     - (closing run)
-   * - clock insertion through the hierarchy
-     - 634.8 ps against 595 ps, at the NACK merge's FIFO registers in the west strip (run ``are_top_west_merge``)
-     - (closing run)
-   * - clock spread over all registers
-     - 131.2 ps against 100 ps (run ``are_top_west_merge``)
-     - (closing run)
-   * - clock trunk to the slice pins
-     - 313.5 to 317.7 ps against the plan's 300 ps (run ``are_top_west_merge``)
-     - (closing run)
-   * - DRC inside the slices
-     - 94 markers of M4 horizontal spacing (31 nm against 40 nm) at the pin edge of the four flipped slot-bank SRAMs of every slice, on 490 of 2,450 windows of the top (run ``are_top_west_merge``)
-     - (closing run)
-   * - mutants of the top's bench
-     - 10 survivors, 4 of 30 in the whole draw and 6 of 20 in control logic, both at the bars (run ``are_top_west_merge``)
-     - (closing run)
+     - figure and cause
+   * - setup of the top at ``out_ready``
+     - -5.7 ps at the slow corner on all eight ports, with +3.0 ps of hold at the fast corner. The slice's view asks about 287 ps of setup and 70 ps of hold there, which leaves a window of a few picoseconds, and every pad of the kit's cells costs about 2 ps of setup for each 1 ps of hold. A wider window needs the slice to register ``out_ready`` first
+   * - flat timing through the hierarchy
+     - -20.3 ps of setup on ``out_ready`` into the slices' stage buffer and on two configuration and NACK input paths, and -3.0 ps of hold on ``cfg_rsp_data``, with the ports counted from the mean arrival over every register of the chip, about 40 ps later than the mean over the top's own registers
+   * - DRC coverage
+     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289; no run found a marker beyond the stock rules after the slice's memory pin edges were moved
    * - rollback budget
-     - the protocol model's case of a loss while the rollback budget is spent is not run in a bench
-     - (closing run)
+     - the protocol model's case of a loss while the rollback budget is spent is not run in a bench, since no port shows when a walk pass starts (*Protocol models*)
+   * - surviving mutants
+     - three in the top's draw and eight in the slice's, all above the bars, without a test

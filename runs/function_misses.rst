@@ -140,11 +140,22 @@ survivors. A new top run, ``rollback``, and a check in ``latency`` catch eight o
      - the second retry NACK comes at once
      - ``rollback``, jobs 0 and 15
 
-Two survive. Mutant 17 (``u_rollback.arrival_pending`` stuck at 0) leaves the arrival in
-flight out of the NACK queue's room count: the queue then fills to 7 of 8 entries at worst and
-cannot overflow, and ``in_ready`` and a timeout's grant come one NACK later, which
-*Interface* leaves open. A stress run of 8,000 cycles with 20% loss and the NACK port stopped
-three quarters of the time passed with and without it. Mutant 106 (the reset value of
-``job_init_active`` inverted) runs a spurious rank initialization after reset that writes the
-same words as a job write would, and shows only if the first job write lands on the cycle
-where it ends, about 770 cycles after reset, which no port states. Neither has a test.
+Two survived on the RTL before the fix. On the fixed RTL, the top's closing sign-off drew
+the same mutants and caught 29 of 30 and 18 of 20: mutant 91 survives again, because the
+fixed walk no longer waits for the merge's ``active`` to fall, so an ``active`` that never
+falls now shows at no port within the bench's runs.
+
+Mutant 17 (``u_rollback.arrival_pending`` stuck at 0) leaves the arrival in flight out of
+the NACK queue's room count: the queue then fills to 7 of 8 entries at worst and cannot
+overflow, and ``in_ready`` and a timeout's grant come one NACK later, which *Interface*
+leaves open. A stress run of 8,000 cycles with 20% loss and the NACK port stopped three
+quarters of the time passed with and without it. Mutant 106 (the reset value of
+``job_init_active`` inverted) runs a spurious rank initialization after reset that writes
+the same words as a job write would, and shows only if the first job write lands on the
+cycle where it ends, about 770 cycles after reset, which no port states. None of the three
+has a test.
+
+The slice's own draw on the fixed RTL caught 26 of 30 and 16 of 20, with survivors in the
+scrubber's held check, the NACK queue's count, the rollback's stage reset and floor
+initialization, the rank table's pass start, the NACK link's last flit and the merge's epoch
+update; they are listed in the slice's sign-off report and have no better test yet.
