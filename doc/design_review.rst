@@ -38,13 +38,13 @@ The last column gives the result of the run that covers the case, or says what i
      - high
      - 300 ps to the slice pins and 250 ps inside, 578 ps derated. The top's registers that face a slice are clocked from that slice's branch.
      - flat clock report through the hierarchy at the slow corner, with derates
-     - failed: the flat clock report (make checks, flat_timing, on both levels' sign-off parasitics, run ``are_top_west_merge``) reads 634.8 ps of insertion with the derate at a NACK merge register in the west strip, over the 595 ps limit, and 131.2 ps of spread against 100; the trunk reaches the slice pins in 313.5 to 317.7 ps, over the 300 ps budget. The link registers on their slices' branches stay within the slices' arrivals
+     - passed for the clock: the flat clock report (make checks, flat_timing, on both levels' sign-off parasitics, run ``are_top_clock_tree``) reads 530.1 ps of insertion with the derate and 59.1 ps of spread, and the trunk reaches the slice pins in 275.4 to 278.0 ps; the flat check's setup and hold fail on port paths (see the run record)
    * - DR-5
      - The slot cluster draws about 4.2 W/mm2. A bump pitch sized on the die average of 2.5 W/mm2 drops about 3.4% over it, past the whole 3% limit.
      - high
      - Bump pitch and M8/M9 straps are sized from the path of each slice's current: M8 and M9 straps of 2.0 um on a 6 um pitch, and 16 um bump pads beside every slice's middle.
      - IR runs of both levels with bump sources, and the sum of slice and top drop for each rail
-     - passed: the slice 0.46% on both rails (limit 1%), the top 1.77% on VDD and 1.65% on VSS (limit 2%), and our own sum 2.23% and 2.11% (limit 3%), run ``are_top_grid_ir``
+     - passed: the slice 0.51% and 0.48% (limit 1%), the top 1.77% on VDD and 1.65% on VSS (limit 2%), and our own sum 2.28% and 2.13% (limit 3%), runs ``are_top_grid_ir`` and ``are_top_clock_tree``
    * - DR-6
      - A one-cycle synchronized reset resets the top's NACK FIFO two cycles before slice 3. The last flit of a NACK arrives after the top's reset, every later NACK is off by one flit, and ``s3_in_ready`` is high while slice 3 is still in reset.
      - high
@@ -74,7 +74,7 @@ The last column gives the result of the run that covers the case, or says what i
      - medium
      - The ``ref_clk`` domain holds a fixed divider only, the prescaler runs on ``clk``, and the synchronized ``ref_rst_n`` masks ticks.
      - top bench ``reset_ref``, clock-domain crossing check of sign-off
-     - passed: top bench reset_ref run, and the crossings check of the routed top's second sign-off (run ``are_top_west_merge``)
+     - passed: top bench reset_ref run, and the crossings check of the routed top's closing sign-off (run ``are_top_clock_tree``)
    * - DR-11
      - A rank that stays silent through 128 or 256 rollbacks keeps an 8-bit epoch that no longer reads as older. It is not rebased, and its retransmissions are dropped as duplicates.
      - medium

@@ -85,8 +85,8 @@ Runs
      - 0
    * - the same with the new power grid (commit fda8600, closing run)
      - 275.4 to 278.0 ps
-     - see below
-     - see below
+     - -5.7 / +3.0 ps (``out_ready``)
+     - insertion 530.1, spread 59.1 ps; setup -20.3, hold -3.0 ps
      - 6,855
      - 0
 
@@ -119,3 +119,40 @@ through the stage buffer's flow control, so its setup at the pin takes most of t
 the port budget leaves. A wider window needs the slice to take ``out_ready`` into a register
 first, or a shallower enable tree, which changes the slice's RTL and its timing views; it is
 left open.
+
+Closing run
+-----------
+
+The top's full sign-off of commit fda8600 (``signoff run signoff/are_top.toml -j 10
+--record``, 57 minutes) gave::
+
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.005695 ns (at least 0), s3_out_ready to u_slice3/out_ready
+   PASS  ir           2 of 2 items passed      (1.77% VDD, 1.65% VSS)
+   PASS  clocks       16 of 16 items passed    (skew 26.7 ps, port skew 16.0 ps)
+   PASS  mutants      2 of 2 items passed      (29 of 30, 18 of 20)
+   FAIL  drc          3 of 4 items passed
+         fail pending/rule/M4.S.2: nothing fails under the pending row are_top:drc:rule/M4.S.2: remove the row
+   SIGNOFF FAIL are_top (not signed off): 27 passed; failed: drc; open: slack
+
+The DRC draw (490 of 2,450 windows) found no marker beyond the stock rules; it failed on the
+pending row that the slice's pin-edge fix had made stale, and the row was removed afterwards
+without a new DRC run. The own checks on both levels' sign-off folders (``make checks``)::
+
+   scan_flush_slice: PASS 8 chains flushed, 805 to 806 cells
+   scan_flush_chip: PASS 67 chains flushed, 3 to 1329 cells
+   reset_x_top: PASS no control output X from cycle 5 to 1032, reset released at 32
+   reset_x_slice: PASS no control output X from cycle 2 to 616, reset released at 16
+   flat_timing: FAIL setup -20.3 ps slow, 172.7 ps fast, hold 33.6 ps slow, -3.0 ps fast, clk insertion 530.1 ps, spread 59.1 ps
+   slvt_share: PASS are_slice 1.8%, are_top 1.5%, chip 1.8% (limit 35%)
+   ir_sum: PASS VDD 2.28%, VSS 2.13% (limit 3%)
+   cell_classes_slice: PASS 35192 cells: 6444 registers, 296 clock, 16 gates, 2444 hold, 1125 port, 24867 logic, 3299 taps, 54945 fill
+   cell_classes_top: PASS 23363 cells: 2660 registers, 388 clock, 112 gates, 6855 hold, 8691 port, 4657 logic, 10997 taps, 112318 fill
+
+(``ir_sum`` was run again once the top's report was written; the first ``make checks`` ran
+before it and failed for want of it.) The flat check's worst paths, from a copy of its
+script that also printed them: ``s<k>_out_ready`` into ``u_stage_buffer.available[5]`` of
+every slice (-17.9 to -20.3 ps), a NACK FIFO's ``read_pointer[1]`` (-4.7 ps) and
+``u_cfg.state[1]`` (-3.9 ps) at the slow corner, and ``cfg_rsp_data`` outputs (-3.0 ps) at
+the fast corner. A clean clone of commit fda8600 rebuilt the final DEF and GDS of both
+levels byte for byte.

@@ -157,3 +157,9 @@ the M8 and M9 straps sit exactly at the 1.0 um wide-metal spacing. The IR pictur
 ``are_top_ir_after.png``, VDD above and VSS below, 0 to 35 mV from blue to red, each slice
 drawn with the drop at its supply node) come from ``scripts/ir_map.py`` on sign-off's
 ``ir`` folder.
+
+The grid then went into the closing run with the clock tree of ``are_top_clock_tree`` and the
+slice of commit f7d3842 (commit fda8600). Its full sign-off read the same drop, 1.77% on VDD
+and 1.65% on VSS, ``ir_sum`` read 2.28% and 2.13% with the new slice's 0.51% and 0.48%, and
+its DRC draw of 490 windows found no marker beyond the stock rules, so the grid's vias break
+no rule there.

@@ -170,3 +170,13 @@ holds back for the detailed router.
      - 0 (deck, 58 of 289 windows), 0 (router)
      - 5,220
      - 35,192
+   * - ``are_top_clock_tree``: per-link merge fences, SLVT trunk, vias with resistance, new grid; closing sign-off
+     - fda8600
+     - SIGNOFF FAIL (setup open at out_ready; DRC failed only on a stale pending row)
+     - -5.7
+     - -35.6
+     - +3.0
+     - none
+     - 0 (deck, 490 of 2,450 windows), 0 (router)
+     - 2,765
+     - 23,363
