@@ -235,7 +235,8 @@ foreach net [$block getNets] {
 # Each chain runs from scan_in[i] through scan flops on clk to scan_out[i], every scan flop
 # is on exactly one chain, the chains differ in length by one at most, and they follow the
 # flops' bands from west to east.
-# The scan inputs behind a net, through buffers, and whether it reaches the port.
+# The scan inputs behind a net, through buffers and the inverter pairs that timing repair
+# lays, and whether it reaches the port.
 proc scan_loads {net port} {
   set flops {}
   set reaches [expr {$port in [$net getBTerms]}]
@@ -244,7 +245,7 @@ proc scan_loads {net port} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend flops $inst
-    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       lassign [scan_loads [[$inst findITerm Y] getNet] $port] more behind
       lappend flops {*}$more
       set reaches [expr {$reaches || $behind}]
