@@ -180,3 +180,13 @@ holds back for the detailed router.
      - 0 (deck, 490 of 2,450 windows), 0 (router)
      - 2,765
      - 23,363
+   * - ``ci_lanes``: landing checks in four lanes, clean clone
+     - 6f7af55
+     - ``make ci``, 9 passed in 794 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
