@@ -1,5 +1,7 @@
 # Schwerin-ARE: aggregation reliability engine, ASAP7
 
+VERSION := 1.0
+
 THREADS ?= 8
 KIT ?= $(FLOW_HOME)/platforms/asap7
 PLATFORM := build/platform
