@@ -1,5 +1,5 @@
 Slice, static IR drop and the sign-off pass
-==========================================
+===========================================
 
 Once timing, DRC and LVS passed, the full sign-off run failed on the static drop alone:
 
