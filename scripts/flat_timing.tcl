@@ -122,6 +122,59 @@ foreach {corner name} $corners {
   }
 }
 
+# worst paths
+foreach {corner name} $corners {
+  foreach side {max min} {
+    puts "flat_timing: worst [expr {$side eq {max} ? {setup} : {hold}}] endpoints at the $corner corner"
+    report_checks -path_delay $side -scenes $corner -group_path_count 10 -format end
+    report_checks -path_delay $side -scenes $corner -format full_clock_expanded -fields {fanout} -digits 1
+  }
+}
+
+# mean arrival of the top's registers and the slices'
+# Port budgets count from a mean clock arrival, midway between early and late at each
+# corner. Sign-off takes the top's own registers, this check every register of the chip, so
+# the two means are printed side by side, with the derates and without them.
+proc arrival_means {corner slices} {
+  set sums {top 0.0 slices 0.0}
+  set counts {top 0 slices 0}
+  set head "(clk ^) r "
+  foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} continue
+    set part [expr {[lindex [split [get_full_name $pin] /] 0] in $slices ? "slices" : "top"}]
+    dict set sums $part [expr {[dict get $sums $part] + ($early + $late) / 2}]
+    dict incr counts $part
+  }
+  set means {}
+  foreach part {top slices} {
+    if {![dict get $counts $part]} {
+      return ""
+    }
+    lappend means [expr {[dict get $sums $part] / [dict get $counts $part]}] [dict get $counts $part]
+  }
+  set total [expr {[dict get $counts top] + [dict get $counts slices]}]
+  lappend means [expr {([dict get $sums top] + [dict get $sums slices]) / $total}]
+  return $means
+}
+
+proc report_means {label slices} {
+  global corners failures
+  foreach {corner name} $corners {
+    set means [arrival_means $corner $slices]
+    if {$means eq ""} {
+      lappend failures "no mean arrival at the $corner corner $label"
+      continue
+    }
+    lassign $means top top_count slice slice_count chip
+    puts [format "flat_timing: mean arrival %s at the %s corner: top %.1f ps (%d registers), slices %.1f ps (%d), chip %.1f ps, top less chip %+.1f ps" \
+      $label $corner $top $top_count $slice $slice_count $chip [expr {$top - $chip}]]
+  }
+}
+
 # clock arrival
 # Insertion is the late arrival at the slow corner from the clock port to each register's
 # clock pin. Macros are left out, since the SRAM clock pins sit on an early branch on purpose.
@@ -165,6 +218,10 @@ foreach clock [all_clocks] {
     lappend failures [format "%s spread %.1f ps over %.0f" $name $spread $spread_limit]
   }
 }
+
+report_means "with derate" $slices
+unset_timing_derate
+report_means "without derate" $slices
 
 # result
 set words {}
