@@ -35,9 +35,9 @@
       "+test=scrub,starve",
       "+test=silent",
       "+test=floor,walk",
-      "+test=reuse",
+      "+test=reuse,egress_toggle,egress_hold",
       "+test=retry,stall",
-      "+test=single",
+      "+test=single,egress_land,egress_skid,egress_edges",
       "+test=model"
     ]
   },

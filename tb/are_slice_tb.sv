@@ -1680,6 +1680,270 @@ module are_slice_tb;
     setup_job(0, 2, 0, 0, 2, 1, 0, 0);
   endtask
 
+  // Egress runs. After each cycle's work the bench can take out_ready over from
+  // the agent and drop it at chosen points of the beat stream. The scoreboard
+  // checks every beat as in the other runs, and a rate check fails any cycle in
+  // which a due beat is missing from the port.
+  typedef enum int {
+    EGRESS_NOW,
+    EGRESS_LAST_IN,
+    EGRESS_RISE,
+    EGRESS_FIRST,
+    EGRESS_LAST
+  } egress_trigger_t;
+
+  bit egress_drive;
+  bit egress_rate_check;
+  bit egress_armed;
+  bit egress_stalling;
+  bit egress_toggle;
+  egress_trigger_t egress_trigger;
+  int egress_delay;
+  int egress_wait;
+  int egress_low_left;
+  are_expect egress_last_in;
+  bit egress_valid_before;
+  bit egress_ready_now = 1'b1;
+  longint egress_beats;
+  longint egress_bubbles;
+  longint egress_in_ready_low;
+  longint egress_run_from = -1;
+  longint egress_run;
+  longint egress_backlog;
+  bit egress_run_open;
+
+  // A quarter period after the bench's own work, which has by then chosen the
+  // agent's out_ready. The order of the two never depends on the simulator.
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    if (bench_started && egress_drive && rst_driven_before) egress_cycle();
+  end
+
+  // beats on their way whose contribution has been in for at least three edges
+  function automatic longint egress_due_beats();
+    longint count = 0;
+    foreach (agent.expect_queue[i])
+      if (agent.expect_queue[i].t_last + 3 <= cycle) count += 3;
+    if (count > 0) count -= agent.egress_beat;
+    return count;
+  endfunction
+
+  function automatic void egress_cycle();
+    bit valid = (out_valid === 1'b1);
+    bit taken = egress_valid_before && egress_ready_now;
+    bit fresh = valid && (!egress_valid_before || egress_ready_now);
+    bit ready = 1'b1;
+
+    if (taken) egress_beats++;
+
+    // With the egress idle, a contribution's first beat is on the port three
+    // edges after its last ingress beat, and each later beat no later than the
+    // edge after the one before it was taken.
+    if (egress_rate_check && !valid && agent.expect_queue.size() > 0 &&
+        agent.expect_queue[0].t_last + 3 + agent.egress_beat <= cycle) begin
+      egress_bubbles++;
+      fail($sformatf("egress bubble: beat %0d of %s due since cycle %0d but out_valid low",
+                     agent.egress_beat + 1, agent.expect_queue[0].c.show(),
+                     agent.expect_queue[0].t_last + 3 + agent.egress_beat));
+    end
+
+    // beats in a row after a stall
+    if (egress_run_open && cycle >= egress_run_from) begin
+      if (taken) egress_run++;
+      else egress_run_open = 0;
+    end
+
+    if (egress_armed) begin
+      bit fire;
+      case (egress_trigger)
+        EGRESS_NOW: fire = 1;
+        EGRESS_LAST_IN: fire = agent.last_expect != null && agent.last_expect != egress_last_in;
+        EGRESS_RISE: fire = valid && !egress_valid_before;
+        EGRESS_FIRST: fire = fresh && out_first === 1'b1;
+        default: fire = fresh && out_last === 1'b1;
+      endcase
+      if (fire) begin
+        egress_armed = 0;
+        egress_stalling = 1;
+        egress_wait = egress_delay;
+      end
+    end
+
+    if (egress_stalling) begin
+      if (in_ready !== 1'b1) egress_in_ready_low++;
+      if (egress_wait > 0) begin
+        egress_wait--;
+      end else begin
+        ready = 1'b0;
+        egress_low_left--;
+        if (egress_low_left <= 0) begin
+          egress_stalling = 0;
+          egress_backlog = egress_due_beats();
+          egress_run = 0;
+          egress_run_from = cycle + 2;
+          egress_run_open = 1;
+        end
+      end
+    end
+    if (egress_toggle) ready = !egress_ready_now;
+
+    egress_ready_now = ready;
+    out_ready = ready;
+    out_ready_before = ready;
+    if (!ready) agent.last_ready_low = cycle + 1;
+    egress_valid_before = valid;
+  endfunction
+
+  task automatic egress_start(bit streaming);
+    ticks_off();
+    agent.filler_job = 15;
+    egress_armed = 0;
+    egress_stalling = 0;
+    egress_toggle = 0;
+    egress_ready_now = 1'b1;
+    egress_valid_before = 0;
+    egress_beats = 0;
+    egress_bubbles = 0;
+    egress_run_open = 0;
+    egress_rate_check = 1;
+    egress_drive = 1;
+    if (streaming) begin
+      setup_mixed_jobs(24, 48);
+      traffic_mix(12, 30, 8, 0, 0);
+      agent.random_traffic = 1;
+      run(300);
+    end
+  endtask
+
+  task automatic egress_finish();
+    drain();
+    egress_toggle = 0;
+    egress_armed = 0;
+    egress_stalling = 0;
+    egress_rate_check = 0;
+    egress_drive = 0;
+  endtask
+
+  // out_ready low for some edges, counted from the edge after a trigger and a delay
+  task automatic egress_stall(egress_trigger_t trigger, int delay, int length, int settle);
+    longint start = cycle;
+    egress_trigger = trigger;
+    egress_delay = delay;
+    egress_low_left = length;
+    egress_last_in = agent.last_expect;
+    egress_armed = 1;
+    while (egress_armed || egress_stalling) begin
+      step();
+      if (cycle - start > length + 400) begin
+        fail($sformatf("egress: stall on trigger %s, delay %0d, length %0d not done in %0d cycles",
+                       trigger.name(), delay, length, cycle - start));
+        egress_armed = 0;
+        egress_stalling = 0;
+      end
+    end
+    run(settle);
+  endtask
+
+  // A lone contribution with the egress idle: out_ready falls from before its
+  // first beat lands to after its last beat, for one to three edges. The next
+  // one sees out_ready high and must again take exactly 7 cycles.
+  task automatic test_egress_land();
+    int a = 0;
+    int b = 1;
+    int psn = 0;
+    egress_start(0);
+    setup_job(0, 2, a, 0, 4, 1023, 0);
+    agent.latency_exact = 1;
+    for (int length = 1; length <= 3; length++) begin
+      for (int delay = -1; delay <= 6; delay++) begin
+        agent.send(0, a, psn);
+        if (delay < 0) egress_stall(EGRESS_RISE, 0, length, 0);
+        else egress_stall(EGRESS_LAST_IN, delay, length, 0);
+        wait_directed();
+        run(3);
+        agent.send(0, b, psn);
+        wait_directed();
+        run(3);
+        psn++;
+      end
+    end
+    print_latency();
+    expect_model(agent.latency_count >= 24,
+                 $sformatf("egress_land: latency measured for only %0d contributions", agent.latency_count));
+    egress_finish();
+  endtask
+
+  // Ingress at line rate, so a further beat is always on its way: out_ready
+  // falls at every phase of the beat stream, for one to three edges.
+  task automatic test_egress_skid();
+    egress_start(1);
+    for (int length = 1; length <= 3; length++) begin
+      for (int delay = 0; delay <= 7; delay++) egress_stall(EGRESS_LAST_IN, delay, length, 24);
+      for (int delay = 0; delay <= 3; delay++) egress_stall(EGRESS_RISE, delay, length, 24);
+    end
+    egress_finish();
+  endtask
+
+  // out_ready falls as a first or a last beat is shown, with the egress
+  // keeping pace and with beats queued behind it after a stall
+  task automatic test_egress_edges();
+    int backlogs[3] = '{0, 3, 7};
+    egress_start(1);
+    foreach (backlogs[i])
+      for (int length = 1; length <= 3; length++)
+        for (int delay = 0; delay <= 1; delay++) begin
+          if (backlogs[i] > 0) egress_stall(EGRESS_NOW, 0, backlogs[i], 0);
+          egress_stall(EGRESS_FIRST, delay, length, 0);
+          if (backlogs[i] > 0) egress_stall(EGRESS_NOW, 0, backlogs[i], 0);
+          egress_stall(EGRESS_LAST, delay, length, 40);
+        end
+    egress_finish();
+  endtask
+
+  // out_ready toggles every cycle for 10,000 cycles with ingress at line rate,
+  // so the egress has a beat for every edge with out_ready high
+  task automatic test_egress_toggle();
+    longint beats;
+    longint span = 10000;
+    egress_start(1);
+    beats = egress_beats;
+    egress_toggle = 1;
+    run(span);
+    egress_toggle = 0;
+    beats = egress_beats - beats;
+    $display("egress_toggle: %0d beats in %0d cycles", beats, span);
+    expect_model(beats >= span / 2 - 2, $sformatf("egress_toggle: %0d beats in %0d cycles", beats, span));
+    egress_finish();
+  endtask
+
+  // out_ready low for 1,000 cycles with ingress at line rate: in_ready must
+  // hold the ingress back, and once out_ready rises the queued beats must
+  // leave at one a cycle
+  task automatic test_egress_hold();
+    int span = 1000;
+    int accepted;
+    egress_start(1);
+    accepted = agent.good_count + agent.wrong_length_count;
+    egress_in_ready_low = 0;
+    egress_stall(EGRESS_NOW, 0, span, 0);
+    accepted = agent.good_count + agent.wrong_length_count - accepted;
+    $display("egress_hold: %0d contributions accepted and in_ready low for %0d cycles while out_ready was low for %0d",
+             accepted, egress_in_ready_low, span);
+    $display("FIGURE egress_hold_accepted %0d", accepted);
+    if (egress_in_ready_low < span - 100)
+      fail($sformatf("egress_hold: in_ready low for only %0d of %0d cycles with out_ready low",
+                     egress_in_ready_low, span));
+    while (egress_run_open) step();
+    $display("egress_hold: %0d beats in a row after out_ready rose, %0d were queued", egress_run,
+             egress_backlog);
+    $display("FIGURE egress_drain_beats %0d", egress_run);
+    if (egress_backlog == 0 || egress_run < egress_backlog)
+      fail($sformatf("egress_hold: %0d beats in a row after out_ready rose, %0d were queued",
+                     egress_run, egress_backlog));
+    run(2000);
+    egress_finish();
+  endtask
+
   // A run takes one test or a list (+test=scrub,starve), each from its own reset.
   string tests[$];
 
@@ -1711,6 +1975,11 @@ module are_slice_tb;
       "stall": return 60000;
       "single": return 10000;
       "model": return 250000;
+      "egress_land": return 10000;
+      "egress_skid": return 20000;
+      "egress_edges": return 20000;
+      "egress_toggle": return 30000;
+      "egress_hold": return 20000;
       default: return 1000;
     endcase
   endfunction
@@ -1732,6 +2001,11 @@ module are_slice_tb;
       "stall": test_stall();
       "single": test_single();
       "model": test_model();
+      "egress_land": test_egress_land();
+      "egress_skid": test_egress_skid();
+      "egress_edges": test_egress_edges();
+      "egress_toggle": test_egress_toggle();
+      "egress_hold": test_egress_hold();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
