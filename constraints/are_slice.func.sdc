@@ -39,8 +39,8 @@ set_output_delay {*}$outside -max 380 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
 # egress
-# As for ingress, from the top's 400 ps. out_ready is the one input without a pin flop:
-# it loads the egress register directly, which leaves 540 ps for its enable tree.
+# As for ingress, from the top's 400 ps. out_ready is the one input without a pin flop,
+# and it reaches only the egress queue's read select, fill level and out_valid.
 set_output_delay {*}$outside -max 430 [get_ports {out_valid out_data[*] out_first out_last out_verdict[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_data[*] out_first out_last out_verdict[*]}]
 set_input_delay {*}$outside -max 430 [get_ports out_ready]

@@ -18,7 +18,7 @@ The last column gives the result of the run that covers the case, or says what i
    * - DR-1
      - ``out_ready`` is captured in a pin flop and reaches the egress a cycle late. When the ALU holds it low, beat 2 is loaded over beat 1 and a verdict is lost, or the egress can run at only two thirds of its rate.
      - high
-     - ``out_ready`` drives the load enable of the egress register directly, the one slice pin without a flop. The bus ports have no register at the top.
+     - ``out_ready`` is the one slice pin without a flop, and it moves only the read select and fill level of a three-beat egress queue, whose entries load from registered state. The bus ports have no register at the top.
      - slice bench ``backpressure``, top bench ``backpressure``
      - passed: slice and top benches, back-pressure runs, seeds 1 to 5
    * - DR-2

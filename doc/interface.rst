@@ -127,7 +127,7 @@ Every good contribution, accepted or dropped, leaves as exactly three beats in i
 
 Latency. With ``out_ready`` high, the egress idle and the four beats back to back, the first egress beat of a contribution is accepted exactly 7 cycles after its header beat was accepted: the header at edge 0, ``out_valid`` with the first beat visible after edge 6, that beat accepted at edge 7. With contributions back to back on one slice the latency stays at 7, because the egress needs three cycles for a contribution and the ingress four. The limit for any contribution that sees ``out_ready`` high throughout is 10 cycles.
 
-``out_ready`` drives the egress register's load enable directly, so a beat stays on the port until it is taken and the egress can run at one beat a cycle with any pattern of ``out_ready``.
+The egress ports are driven through a 3:1 mux from a queue of three beats. ``out_ready`` moves only the queue's read select and fill level, so a beat stays on the port until it is taken, and ``out_valid`` falls only after a take that empties the queue. The egress runs at one beat a cycle with any pattern of ``out_ready``.
 
 Field checks
 ------------

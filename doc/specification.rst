@@ -135,7 +135,7 @@ The table gives the schedule of a contribution whose four beats arrive back to b
    * - 5
      - staging read of payload beat 1
    * - 6
-     - egress register loaded, ``out_valid`` with the verdict
+     - beat 1 and the verdict written to the egress queue, ``out_valid`` high
    * - 7
      - first egress beat accepted
 
@@ -145,7 +145,9 @@ The rollback clear takes effect two cycles after the request. When a request is 
 
 The timeout scrubber reads one row across all eight banks in any cycle in which no arrival uses a bank, and compares the start time of each valid slot with the slice's time. At line rate an arrival uses the banks in two cycles out of four, so a full scan of 128 rows takes about 256 cycles. The header of a one-beat contribution reads neither SRAM, because the contribution is dropped for its length, so a stream of them leaves every cycle to the scrubber and the walk. A timeout request is checked again at the clear and dropped if an arrival has held or written the slot since the scrub read. The background walk of the rank table uses the cycles that arrivals leave free in the same way. A rank needs one read and one write, so at line rate the walk covers a rank every four cycles and a pass every 1,024 cycles. If an arrival writes a rank between the walk's read and write, the walk discards its own write and goes on to the next rank, because the arrival's write has rebased the rank. An arrival that only holds the rank does not stop the walk. Its own write, if it makes one, comes later and starts from the same word, and arrivals that write nothing could otherwise keep the walk on one rank for as long as they come.
 
-The staging buffer writes each payload beat into the bank that the egress read leaves free in that cycle, and a bank bit for each beat travels in the verdict queue. ``in_ready`` falls when the verdict queue or the NACK queue could not take every contribution already in flight.
+The staging buffer writes each payload beat into the bank that the egress read leaves free in that cycle, and keeps the bank of each beat in a flop per staging index. ``in_ready`` falls when the verdict queue or the NACK queue could not take every contribution already in flight.
+
+A beat read from staging lands in an egress queue of three entries, and the port is driven from the queue's head through a 3:1 mux. ``out_ready`` is the one slice input without a pin flop, so it reaches only the queue's one-hot read select (a copy for each quarter of the bus), its fill level and ``out_valid``. The entries, the staging read and the verdict queue work from registered state alone. A read is issued only when the fill level plus the read in flight is at most two, because a read decided in one cycle lands after the next edge, and an entry that ``out_ready`` frees at that edge is not counted. For example, with ``out_ready`` high the queue holds the beat on the port while the next beat is landing and a third is being read, which is why three entries keep one beat a cycle. After a stall the queue is full, and the first take lets a read start at once, so the beats behind it follow without a gap.
 
 Top units
 ---------

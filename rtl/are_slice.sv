@@ -2,8 +2,8 @@
 // A contribution's header is parsed and checked while the rank table and its slot
 // bank are read, the rank compare and the slot merge follow in the next two cycles,
 // and both tables are written when the beat with in_last has been accepted. The
-// payload waits in the staging buffer and leaves with its verdict from the egress
-// register. Gaps, busy slots and timeouts roll the job back through the rollback
+// payload waits in the staging buffer and leaves with its verdict from a three-beat
+// egress queue. Gaps, busy slots and timeouts roll the job back through the rollback
 // unit, which clears the slot range and sends the NACK over the slice link.
 module are_slice
   import are_pkg::*;

@@ -1,8 +1,9 @@
 // Payload staging and egress. Payload beats are written at a running index into the
 // 512-bit bank that the egress read leaves free, and the bank of each index is kept in
-// flops. The egress reads a beat a cycle ahead of out_ready, assuming that the beat
-// before it is taken, and simply reads a beat again when it finds the egress and skid
-// registers full, so beats flow at one a cycle with any out_ready pattern.
+// flops. A beat is read only when its place in a three-entry egress queue is sure to be
+// free as it lands, counted from the queue's registered fill level and the read in flight,
+// and out_ready moves nothing but the queue's read select and fill level, so beats flow at
+// one a cycle with any out_ready pattern.
 module are_stage_buffer
   import are_pkg::*;
 (
@@ -62,21 +63,45 @@ module are_stage_buffer
 
   // read side
   logic issued;
-  logic [INDEX_W-1:0] issued_index;
   logic issued_bank;
+  logic issued_first;
+  logic issued_last;
   logic [INDEX_W-1:0] store_index;
   logic [1:0] store_beat;
   logic [5:0] available;
-  logic speculate;
-  logic [INDEX_W-1:0] read_index;
+  logic [1:0] fill;
+  logic room;
   logic read_now;
   logic read_bank;
 
-  assign speculate = issued && issued_index == store_index;
-  assign read_index = speculate ? store_index + 1'b1 : store_index;
-  assign read_now = speculate ? (available >= 6'd2) : (available != 6'd0);
-  assign read_bank = bank_of[read_index];
+  // A beat read now lands after the next edge, and an entry freed at that edge by out_ready
+  // is not counted, so out_ready stays off the read. Three entries then give a beat a cycle.
+  assign room = 3'(fill) + 3'(issued) <= 3'd2;
+  assign read_now = available != 6'd0 && room;
+  assign read_bank = bank_of[store_index];
   assign write_bank = read_now ? !read_bank : 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issued <= 1'b0;
+      store_index <= '0;
+      store_beat <= '0;
+      available <= '0;
+    end else begin
+      issued <= read_now;
+      if (read_now) begin
+        store_index <= store_index + 1'b1;
+        store_beat <= (store_beat == 2'd2) ? 2'd0 : store_beat + 1'b1;
+      end
+      available <= available + (commit ? 6'd3 : 6'd0) - 6'(read_now);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_bank <= read_bank;
+    issued_first <= store_beat == 2'd0;
+    issued_last <= store_beat == 2'd2;
+  end
 
   // banks
   logic [BEAT_W-1:0] bank_data [2];
@@ -88,7 +113,7 @@ module are_stage_buffer
 
     assign read_here = read_now && read_bank == 1'(bank);
     assign write_here = payload_now && write_bank == 1'(bank);
-    assign address = write_here ? write_index : read_index;
+    assign address = write_here ? write_index : store_index;
 
     for (genvar half = 0; half < 2; half++) begin : g_half
       are_sram_64x256 u_sram (
@@ -105,10 +130,6 @@ module are_stage_buffer
   // verdict queue
   logic [VERDICT_W-1:0] head_verdict;
   logic head_valid;
-  logic land;
-  logic land_stored;
-  logic take_egress;
-  logic skid_valid;
 
   are_fifo #(
     .DEPTH(16),
@@ -118,77 +139,91 @@ module are_stage_buffer
     .reset(reset),
     .push(commit),
     .push_data(verdict),
-    .pop(land_stored && store_beat == 2'd2),
+    .pop(issued && issued_last),
     .head(head_verdict),
     .not_empty(head_valid),
     .count(queue_count)
   );
 
-  // landing beat
-  assign land = issued && issued_index == store_index;
-  assign take_egress = out_ready || !out_valid;
-  assign land_stored = land && (take_egress || !skid_valid);
+  // egress queue entries
+  localparam int ENTRIES = 3;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      issued <= 1'b0;
-      store_index <= '0;
-      store_beat <= '0;
-      available <= '0;
-    end else begin
-      issued <= read_now;
-      if (land_stored) begin
-        store_index <= store_index + 1'b1;
-        store_beat <= (store_beat == 2'd2) ? 2'd0 : store_beat + 1'b1;
-      end
-      available <= available + (commit ? 6'd3 : 6'd0) - 6'(land_stored);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    issued_index <= read_index;
-    issued_bank <= read_bank;
-  end
-
-  // egress and skid registers
   logic [BEAT_W-1:0] land_data;
-  logic [BEAT_W-1:0] skid_data;
-  logic [VERDICT_W-1:0] skid_verdict;
-  logic skid_first;
-  logic skid_last;
-  logic skid_load;
+  logic [ENTRIES-1:0] write_select;
+  logic [BEAT_W-1:0] entry_data [ENTRIES];
+  logic [VERDICT_W-1:0] entry_verdict [ENTRIES];
+  logic [ENTRIES-1:0] entry_first;
+  logic [ENTRIES-1:0] entry_last;
 
   assign land_data = issued_bank ? bank_data[1] : bank_data[0];
-  assign skid_load = (take_egress == skid_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_valid <= 1'b0;
-      out_first <= 1'b0;
-      out_last <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (take_egress) begin
-        out_valid <= skid_valid || land_stored;
-        out_first <= skid_valid ? skid_first : store_beat == 2'd0;
-        out_last <= skid_valid ? skid_last : store_beat == 2'd2;
-        skid_valid <= skid_valid && land_stored;
-      end else begin
-        skid_valid <= skid_valid || land_stored;
+      write_select <= 3'b001;
+    end else if (issued) begin
+      write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (issued && write_select[entry]) begin
+        entry_data[entry] <= land_data;
+        entry_verdict[entry] <= head_verdict;
+        entry_first[entry] <= issued_first;
+        entry_last[entry] <= issued_last;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_egress) begin
-      out_data <= skid_valid ? skid_data : land_data;
-      out_verdict <= skid_valid ? skid_verdict : head_verdict;
+  // egress queue read select and fill level
+  // The one-hot read select has a copy for each quarter of the bus, which keeps each
+  // copy's fan-out near 130 mux inputs. Both next values of these registers are formed
+  // from registered state, reset included, and take only picks one, which keeps out_ready
+  // a few gates from these 15 flops and away from every other register.
+  localparam int COPIES = 4;
+  localparam int QUARTER_W = BEAT_W / COPIES;
+
+  logic take;
+  logic [1:0] fill_held;
+  logic [1:0] fill_taken;
+  logic [ENTRIES-1:0] read_select [COPIES];
+  logic [ENTRIES-1:0] select_held [COPIES];
+  logic [ENTRIES-1:0] select_taken [COPIES];
+
+  assign take = out_valid && out_ready;
+  assign fill_held = reset ? 2'd0 : fill + 2'(issued);
+  assign fill_taken = reset ? 2'd0 : fill + 2'(issued) - 2'd1;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_select
+    assign select_held[copy] = reset ? 3'b001 : read_select[copy];
+    assign select_taken[copy] = reset ? 3'b001 :
+                                {read_select[copy][ENTRIES-2:0], read_select[copy][ENTRIES-1]};
+
+    always_ff @(posedge clk) begin
+      read_select[copy] <= take ? select_taken[copy] : select_held[copy];
     end
-    if (skid_load) begin
-      skid_data <= land_data;
-      skid_verdict <= head_verdict;
-      skid_first <= store_beat == 2'd0;
-      skid_last <= store_beat == 2'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    fill <= take ? fill_taken : fill_held;
+    out_valid <= take ? fill_taken != 2'd0 : fill_held != 2'd0;
+  end
+
+  // output mux
+  always_comb begin
+    out_data = '0;
+    out_verdict = '0;
+    out_first = 1'b0;
+    out_last = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int copy = 0; copy < COPIES; copy++) begin
+        out_data[copy*QUARTER_W +: QUARTER_W] |=
+          entry_data[entry][copy*QUARTER_W +: QUARTER_W] & {QUARTER_W{read_select[copy][entry]}};
+      end
+      out_verdict |= entry_verdict[entry] & {VERDICT_W{read_select[0][entry]}};
+      out_first |= entry_first[entry] & read_select[0][entry];
+      out_last |= entry_last[entry] & read_select[0][entry];
     end
   end
 
@@ -209,6 +244,7 @@ module are_stage_buffer
     end
   end
 
-  stored_without_verdict : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) land_stored |-> head_valid);
+  stored_without_verdict : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) issued |-> head_valid);
+  landed_on_full_queue : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) issued |-> fill != 2'd3);
 
 endmodule
