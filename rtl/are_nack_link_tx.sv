@@ -71,7 +71,13 @@ module are_nack_link_tx
     reset_seen = 1'b0;
   end
   always @(posedge clk) begin
-    reset_edges <= reset ? reset_edges + 2'(reset_edges != 2'd3) : 2'd0;
+    // An unknown reset, as at the first edge of a four-state run, restarts the count. In a
+    // conditional operator it would leave the count unknown for good.
+    if (reset) begin
+      reset_edges <= reset_edges + 2'(reset_edges != 2'd3);
+    end else begin
+      reset_edges <= 2'd0;
+    end
     if (reset && reset_edges == 2'd3) begin
       reset_seen <= 1'b1;
     end
