@@ -8,6 +8,7 @@ TOP_SETTINGS := flow/settings/are_top.tcl flow/load.tcl
 SLICE_LEF := $(SLICE_VIEWS)/are_slice.lef
 SLICE_SLOW_LIB := $(SLICE_VIEWS)/are_slice_slow.lib
 SLICE_VIEW_FILES := $(SLICE_LEF) $(foreach corner,slow fast typical,$(SLICE_VIEWS)/are_slice_$(corner).lib)
+SLICE_ARRIVAL_FILES := $(foreach corner,slow fast,$(SLICE_VIEWS)/internal_arrival.$(corner).txt)
 
 include tools/top.mk
 
@@ -39,6 +40,14 @@ $(SLICE_VIEWS)/are_slice_fast.lib: $(SLICE_VIEWS)/views.sha $(SLICE_VIEWS)/are_s
 	$(call view_stage,fast,$(FF_LIBS),$@)
 $(SLICE_VIEWS)/are_slice_typical.lib: $(SLICE_VIEWS)/views.sha $(SLICE_VIEWS)/are_slice.sdc $(SLICE)/final.odb
 	$(call view_stage,typical,$(TT_LIBS),$@)
+
+# The mean arrival of the slice's registers behind its clock pin, which the top's register
+# trees aim at, from the views' SDC without the clock port's driving cell.
+$(SLICE_VIEWS)/internal_arrival.%.txt: $(SLICE_VIEWS)/views.sha $(SLICE_VIEWS)/are_slice.sdc $(SLICE)/final.odb \
+  flow/clock_arrival.tcl
+	CORNER_LIBS="$(call corner_libs,$*)" CHECKPOINT=$(SLICE)/final.odb ARRIVAL_SDC=$(SLICE_VIEWS)/are_slice.sdc \
+	  ARRIVAL_SPEF=$(SLICE)/final.spef ARRIVAL_FILE=$@ $(PLACE_AND_ROUTE) flow/clock_arrival.tcl \
+	  > $(SLICE_VIEWS)/logs/internal_arrival.$*.log 2>&1 || { tail -20 $(SLICE_VIEWS)/logs/internal_arrival.$*.log; exit 1; }
 
 # synthesis
 synth-top: $(TOP)/1_synth.v
@@ -103,15 +112,16 @@ picture-top: $(TOP)/7_place.odb
 SLICE_FAST_LIB := $(SLICE_VIEWS)/are_slice_fast.lib
 top_corner_stage = DESIGN=are_top STAGE=$(2) RESULTS=$(TOP) SETTINGS=flow/settings/are_top.tcl LEVEL_DIR=flow/are_top \
   SDC=$(TOP_FUNC_SDC) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) CTS_ARGS="$(TOP_CTS_ARGS)" \
+  SLICE_ARRIVAL_SLOW=$(SLICE_VIEWS)/internal_arrival.slow.txt SLICE_ARRIVAL_FAST=$(SLICE_VIEWS)/internal_arrival.fast.txt \
   ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(PLACE_AND_ROUTE_STAGE) $(TOP_STAGE_ALLOW) $(1) > $(TOP)/logs/$(2).log 2>&1 \
   || { tail -20 $(TOP)/logs/$(2).log; exit 1; }
 
 .PHONY: cts-top route-top finish-top gds-top picture-routed-top picture-west-top
 
 cts-top: $(TOP)/8_cts.odb
-$(TOP)/8_cts.sha: $(TOP)/7_place.sha FORCE
+$(TOP)/8_cts.sha: $(TOP)/7_place.sha $(SLICE_ARRIVAL_FILES) FORCE
 	$(call stamp,$@,$< flow/are_top/cts.tcl flow/are_top/clock_balance.tcl flow/are_top/load_corners.tcl tools/top.mk $(TOP_SETTINGS) \
-	  $(TOP_FUNC_SDC) $(SLICE_VIEW_FILES))
+	  $(TOP_FUNC_SDC) $(SLICE_VIEW_FILES) $(SLICE_ARRIVAL_FILES))
 $(TOP)/8_cts.odb: $(TOP)/8_cts.sha $(TOP)/7_place.odb
 	$(call top_corner_stage,flow/are_top/cts.tcl,8_cts)
 	@grep -h "^clock tree: [a-z_0-9]* *\(tap\|clock pin\)\|^cells:\|^worst slack\|^tns" $(TOP)/logs/8_cts.log | tail -24
@@ -155,9 +165,9 @@ picture-routed-top: $(TOP)/final.def
 
 # clock balance and timing repair on the routed database
 eco-top: $(TOP)/9_eco.odb
-$(TOP)/9_eco.sha: $(TOP)/9_route.sha FORCE
+$(TOP)/9_eco.sha: $(TOP)/9_route.sha $(SLICE_ARRIVAL_FILES) FORCE
 	$(call stamp,$@,$< flow/are_top/eco.tcl flow/are_top/clock_balance.tcl flow/are_top/load_corners.tcl \
-	  $(TOP_ROUTE_HOOK) $(TOP_SETTINGS) $(TOP_FUNC_SDC))
+	  $(TOP_ROUTE_HOOK) $(TOP_SETTINGS) $(TOP_FUNC_SDC) $(SLICE_ARRIVAL_FILES))
 $(TOP)/9_eco.odb: $(TOP)/9_eco.sha $(TOP)/9_route.odb
 	$(call top_corner_stage,flow/are_top/eco.tcl,9_eco)
 	@grep -h "^clock tree: [a-z_0-9]* *tap\|^\[INFO DRT-.*violations\|^worst slack\|^tns" $(TOP)/logs/9_eco.log | tail -16

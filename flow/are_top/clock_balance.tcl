@@ -1,17 +1,17 @@
 # Balance of the top's register trees against the slices, shared by the clock tree and ECO stages
 
-# Every tree of the top's registers aims at the mean arrival of the slices' registers: the
-# arrival at the slice's clock pin plus its latest register, from its view, less half of the
-# slice's 50 ps skew budget. The slices' out_ready ports bound that from above, since their
-# 400 ps budget counts from the mean arrival of the top's registers and the enable's own
-# tree inside the slice takes most of the rest; aimed at the slices' latest registers, all
-# eight missed setup by 9 to 25 ps. Hold at the ingress ports, which the fast corner
-# tightens, is left to hold buffers. A chain of delay buffers ahead of each tap makes up the
-# difference. Taps are the cells named *_tap, and their chains the delay buffers in front
-# of them.
-set SLICE_SKEW 50.0
+# Every tree of the top's registers aims at the mean arrival of the slices' registers, so
+# that the top's own mean, from which sign-off counts the port budgets, and the chip's mean,
+# from which the flat check counts them, are the same. The slices' mean is the arrival at
+# their clock pins plus the mean of their registers behind the pin, from the slice's layout
+# at each corner. Arrivals are taken midway between early and late, as the port budgets
+# take them. A chain of delay buffers ahead of each tap makes up the difference at the slow
+# corner. Taps are the cells named *_tap, and their chains the delay buffers in front of
+# them.
 set DELAY_BUFFER BUFx2_ASAP7_75t_L
 set DELAY_STEP 20.0
+# Tap sizes for the last few picoseconds, which a chain's step is too coarse for.
+set TAP_MASTERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 proc mean_of {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
@@ -21,26 +21,23 @@ proc late_arrival {pin_name} {
   get_property [get_pins $pin_name] arrival_max_rise
 }
 
-# Latest register of a slice behind its clock pin at the given slew, from the slice's view.
-proc slice_insertion {lib_file slew} {
-  set text [read [set channel [open $lib_file]]][close $channel]
-  set pin_start [string first {pin("clk")} $text]
-  set arc [string first {max_clock_tree_path} $text $pin_start]
-  if {$pin_start < 0 || $arc < 0 ||
-      ![regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
-    error "clock balance: $lib_file gives no insertion for the clock pin"
+# Arrival of the rising clock at a pin at one corner, midway between early and late.
+proc corner_arrival {pin_name corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin_name]]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock balance: no arrival of clk at $pin_name at the $corner corner"
   }
-  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)[^\}]*index_1\("([^"]+)"\)}]
-  if {![regexp $pattern $text -> index]} {
-    error "clock balance: $lib_file has no template $template"
+  expr {($early + $late) / 2.0}
+}
+
+# Mean arrival of the slices' registers behind their clock pin, from the slice's layout.
+proc slice_internal {corner} {
+  set file $::env(SLICE_ARRIVAL_[string toupper $corner])
+  set text [read [set channel [open $file]]][close $channel]
+  if {![regexp -line {^clk ([-0-9.]+)$} $text -> arrival]} {
+    error "clock balance: $file gives no mean arrival of clk"
   }
-  set index [split $index ,]
-  set values [split $values ,]
-  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
-  set x0 [lindex $index $i-1]
-  set x1 [lindex $index $i]
-  set share [expr {($slew - $x0) / ($x1 - $x0)}]
-  expr {[lindex $values $i-1] + $share * ([lindex $values $i] - [lindex $values $i-1])}
+  return $arrival
 }
 
 proc slice_clock_pins {} {
@@ -54,15 +51,9 @@ proc slice_clock_pins {} {
   return $pins
 }
 
-proc balance_target {} {
-  global SLICE_SKEW
-  set aims {}
-  foreach pin_name [slice_clock_pins] {
-    set pin [get_pins $pin_name]
-    set slew [get_property $pin slew_max_rise]
-    lappend aims [expr {[get_property $pin arrival_max_rise] + [slice_insertion $::env(SLICE_SLOW_LIB) $slew] - $SLICE_SKEW / 2}]
-  }
-  mean_of $aims
+proc balance_target {{corner slow}} {
+  set internal [slice_internal $corner]
+  mean_of [lmap pin_name [slice_clock_pins] {expr {[corner_arrival $pin_name $corner] + $internal}}]
 }
 
 # The registers behind a tap, through the buffers and clock gates of its tree.
@@ -141,7 +132,7 @@ proc balance_taps {estimate rounds {keep 0}} {
     set changed 0
     dict for {name entry} $taps {
       lassign $entry tap registers
-      set mean [mean_of [lmap register $registers {late_arrival $register/CLK}]]
+      set mean [mean_of [lmap register $registers {corner_arrival $register/CLK slow}]]
       set count [expr {int(round(($target - $mean) / $DELAY_STEP))}]
       puts [format "clock balance: round %d, %s arrives %.1f ps against %.1f, %+d delay buffers" $round $name $mean $target $count]
       set tap_name [$tap getName]
@@ -165,6 +156,7 @@ proc balance_taps {estimate rounds {keep 0}} {
     if {!$changed} break
     detailed_placement
   }
+  trim_taps $estimate $taps
   dict for {name entry} $taps {
     foreach cell [concat [list [lindex $entry 0]] [tap_chain [lindex $entry 0]]] {
       set_dont_touch [$cell getName]
@@ -173,15 +165,59 @@ proc balance_taps {estimate rounds {keep 0}} {
   set_dont_touch $kept_nets
 }
 
+# Sizes each tap so that its registers' mean lies nearest the slices' at both corners,
+# taking the larger of the two differences.
+proc trim_taps {estimate taps} {
+  global TAP_MASTERS
+  set db [ord::get_db]
+  {*}$estimate
+  set targets [list [balance_target slow] [balance_target fast]]
+  dict for {name entry} $taps {
+    lassign $entry tap registers
+    set best {}
+    foreach master_name $TAP_MASTERS {
+      $tap swapMaster [$db findMaster $master_name]
+      {*}$estimate
+      set misses {}
+      foreach corner {slow fast} target $targets {
+        lappend misses [expr {[mean_of [lmap register $registers {corner_arrival $register/CLK $corner}]] - $target}]
+      }
+      set cost [tcl::mathfunc::max {*}[lmap miss $misses {expr {abs($miss)}}]]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $master_name {*}$misses]
+      }
+    }
+    lassign $best cost master_name slow_miss fast_miss
+    $tap swapMaster [$db findMaster $master_name]
+    puts [format "clock balance: %s tap %s, %+.1f ps slow, %+.1f ps fast" $name $master_name $slow_miss $fast_miss]
+  }
+  detailed_placement
+}
+
 proc report_arrivals {} {
+  set sums {slow 0.0 fast 0.0}
+  set count 0
   dict for {name entry} [clock_taps] {
     lassign $entry tap registers
-    set arrivals [lmap register $registers {late_arrival $register/CLK}]
-    puts [format "clock tree: %-12s tap %6.1f ps, %2d delay buffers, %4d registers from %6.1f to %6.1f, mean %6.1f ps" \
+    set means {}
+    foreach corner {slow fast} {
+      set arrivals [lmap register $registers {corner_arrival $register/CLK $corner}]
+      dict set sums $corner [expr {[dict get $sums $corner] + [tcl::mathop::+ {*}$arrivals]}]
+      lappend means [mean_of $arrivals]
+    }
+    incr count [llength $registers]
+    set late [lmap register $registers {late_arrival $register/CLK}]
+    puts [format "clock tree: %-12s tap %6.1f ps, %2d delay buffers, %4d registers, late from %6.1f to %6.1f, mean %6.1f ps slow, %6.1f ps fast" \
       $name [late_arrival [$tap getName]/A] [llength [tap_chain $tap]] [llength $registers] \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_of $arrivals]]
+      [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] {*}$means]
   }
   foreach pin_name [slice_clock_pins] {
     puts [format "clock tree: %-12s clock pin %6.1f ps" [lindex [split $pin_name /] 0] [late_arrival $pin_name]]
+  }
+  foreach corner {slow fast} {
+    set top [expr {[dict get $sums $corner] / $count}]
+    set slices [balance_target $corner]
+    puts [format "clock tree: mean arrival at the %s corner, top %.1f ps over %d registers, slices %.1f ps, top less slices %+.1f ps" \
+      $corner $top $count $slices [expr {$top - $slices}]]
   }
 }

@@ -21,11 +21,9 @@ create_ndr -name clock_trunk -width {M1:Pad *1} -spacing {M1:M5 *1 M6:M7 *2 M8:P
 
 # The trunk and the register trees are built of SLVT buffers, some 360 cells, while the
 # top's repairs keep to the other thresholds. With the trunk in LVT the slices' clock pins
-# came at 312 to 314 ps against the plan's 300. The trees are SLVT because the out_ready
-# ports count from the mean arrival of the top's registers and are captured at the slices'
-# clock pins: the trunk's wires scale little from the slow corner to the fast one, the
-# trees' cells much more, so that the registers came 235 ps after the slices' pins at the
-# slow corner and only 58 ps after them at the fast one, which left those ports no window.
+# came at 312 to 314 ps against the plan's 300. The trees are SLVT as well, which of the
+# kit's buffers scale least from the slow corner to the fast one, so that the top's
+# registers keep the slices' pace at both corners.
 set TRUNK_BUFFER BUFx16f_ASAP7_75t_SL
 set REFERENCE_BUFFER BUFx4_ASAP7_75t_L
 set TAP_BUFFER BUFx8_ASAP7_75t_SL
@@ -208,17 +206,10 @@ foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
   }
 }
 set index 1
-set corner [list $TRUNK_X [lindex $lanes 0]]
 foreach stop $stops {
   lassign $stop x y
   set next [new_clock_net clock_trunk_${index}_net]
   trunk_buffer clock_trunk_$index $TRUNK_BUFFER $x $y $net $next
-  if {$stop eq $corner} {
-    set corner_net $next
-  } elseif {[info exists corner_net] && ![info exists feed_net]} {
-    set feed_net $next
-    set feed_x $x
-  }
   set net $next
   incr index
 }
@@ -319,23 +310,19 @@ set clusters $merged
 # slices later than the others: a buffer of their own beside the root's pair drives a wire
 # of the same length to the point.
 #
-# The cluster in the west strip, where the NACK merge stands, hangs by the trunk's corner
-# instead, with one tap for each half north and south of the channel, at the mean height of
-# its registers in the column that the merge's fence leaves free, and one for the job table
-# in the channel's mouth, among its registers. With the job table under the south tap, that
-# tree spanned 140 by 60 um and its registers came 35 ps late once routed, so that the ECO
-# took out its whole delay chain and rerouted the feed wire through the crowded mouth,
-# where the detailed router did not close. A buffer of its own
-# beside the first trunk stop in the channel, on that stop's output, feeds both taps by a
-# wire back to the corner; it loads the trunk next to the driver, which leaves the slices'
-# arrivals as they were. Hung at the branch point 170 um east under one tap, the cluster's
-# registers came 110 ps after the slices'. Fed straight from the corner, or from that stop's
-# input, they needed chains of two to five delay buffers, whose delay shrinks with the
-# corner while the trunk's wires do not. The merge's registers set the mean arrival that the
-# ports count from, and at the fast corner it then came only 37 ps after the slices' clock
-# pins, against their inputs' hold time of 82 ps: every slice input took hold buffers, and
-# those on out_ready cost it 30 to 50 ps of setup. Fed by the wire, the mean arrival comes
-# 66 ps after the pins at the fast corner.
+# The cluster in the west strip, where the NACK merge stands, hangs from the node above the
+# two western columns, on a buffer of its own beside that node's pair, so that its tree
+# starts where the slices' last trunk wires start. It has one tap for each half north and
+# south of the channel, at the mean height of its registers in the column that the merge's
+# fence leaves free, and one for the job table in the channel's mouth, among its registers.
+# Fed from a trunk stop by the corner, these registers came 16 ps before the slices' at the
+# slow corner and 26 ps before them at the fast one: their chains of delay buffers shrink
+# with the corner much more than the trunk's wires do, so that no chain suited both corners
+# and the ports, which count from the mean arrival, saw another reference in each. Hung
+# where the slices' wires start, the tree runs through the same kind of wire and cells as
+# a slice's, and a chain of one or two buffers makes up the rest. With the job table under
+# the south tap, that tree spanned 140 by 60 um and its registers came 35 ps late once
+# routed.
 set top_branches {}
 set index 0
 foreach cluster $clusters {
@@ -349,8 +336,23 @@ foreach cluster $clusters {
   if {abs($TRUNK_X - $centre_x) < abs($node_x - $centre_x)} {
     if {![info exists west_strip_net]} {
       set west_strip_net [new_clock_net clock_tree_west_strip_net]
-      trunk_buffer clock_tree_west_strip $TRUNK_BUFFER [expr {$feed_x - 0.5}] [lindex $lanes 1] $feed_net $west_strip_net
+      set west_node_x [tcl::mathfunc::min {*}[dict keys $node_nets]]
+      set west_feed_net [new_clock_net clock_tree_west_feed_net]
+      trunk_buffer clock_tree_west_strip $TRUNK_BUFFER [expr {$west_node_x - 1.5}] [lindex $lanes 2] \
+        [dict get $node_nets $west_node_x] $west_feed_net
+      # A repeater at the strip splits the 200 um run back from the node: unbroken, the
+      # run took 57 ps once routed and brought these registers 17 ps after the slices'.
+      trunk_buffer clock_tree_west_strip_repeater $TRUNK_BUFFER [expr {$TRUNK_X + 1.0}] [lindex $lanes 2] \
+        $west_feed_net $west_strip_net
+      assign_ndr -ndr clock_trunk -net [$west_feed_net getName]
       assign_ndr -ndr clock_trunk -net [$west_strip_net getName]
+
+      # A buffer of the same kind on the eastern node, driving nothing, loads it as the
+      # strip's buffer loads the western one, so that both halves reach their slices together.
+      set east_node_x [tcl::mathfunc::max {*}[dict keys $node_nets]]
+      set east_load [place_clock_cell clock_tree_east_load $TRUNK_BUFFER [expr {$east_node_x + 1.5}] [lindex $lanes 2]]
+      [$east_load findITerm A] connect [dict get $node_nets $east_node_x]
+      lappend trunk_cells $east_load
     }
     set channel_bottom [expr {$SOUTH_STRIP + $SLICE_HEIGHT}]
     set channel_top [expr {$channel_bottom + $CHANNEL_Y}]
@@ -454,8 +456,7 @@ report_clock_skew
 # timing repair
 estimate_parasitics -placement
 read_constraints
-# Hold repair keeps 20 ps of setup slack, which the routed wires take back on the out_ready
-# ports, whose hold and setup windows at the slices' pins lie close together.
+# Hold repair keeps 20 ps of setup slack, which the routed wires take back in part.
 repair_timing -setup
 free_scan_enable
 repair_hold $HOLD_DELAY_CELLS -hold_margin 5 -setup_margin 20

@@ -58,32 +58,8 @@ proc hold_scan_enable {} {
   set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
 }
 
-# The slices' out_ready nets and their port buffers, which hold repair leaves alone. Their
-# hold and setup windows lie close together, and a repair cell there cost them more setup
-# at the slow corner than the repair's setup margin allowed: a delay cell at the clock
-# tree took 87 ps, a BUFx2 in the ECO 29 ps. The ECO pads out_ready itself.
-proc out_ready_cells {} {
-  global SLICE_MASTER
-  set nets {}
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $SLICE_MASTER} continue
-    set net [[$inst findITerm out_ready] getNet]
-    lappend nets [$net getName]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
-      lappend cells [[$driver getInst] getName]
-      lappend nets [[[[$driver getInst] findITerm A] getNet] getName]
-    }
-  }
-  list $nets $cells
-}
-
-# Hold repair that leaves out_ready alone, with the given cells let in for the repair
+# Hold repair with the given cells let in for the repair
 proc repair_hold {delay_cells args} {
-  lassign [out_ready_cells] kept_nets kept_cells
-  set_dont_touch $kept_nets
-  set_dont_touch $kept_cells
   if {[llength $delay_cells]} {
     unset_dont_use $delay_cells
   }
@@ -91,8 +67,6 @@ proc repair_hold {delay_cells args} {
   if {[llength $delay_cells]} {
     set_dont_use $delay_cells
   }
-  unset_dont_touch $kept_nets
-  unset_dont_touch $kept_cells
 }
 
 proc save_checkpoint {name} {
