@@ -30,14 +30,14 @@
       "+test=workload",
       "+test=backpressure",
       "+test=framing",
-      "+test=reset",
+      "+test=reset,short_reset",
       "+test=window",
       "+test=scrub,starve",
       "+test=silent",
       "+test=floor,walk",
-      "+test=reuse,egress_toggle,egress_hold",
-      "+test=retry,stall",
-      "+test=single,egress_land,egress_skid,egress_edges",
+      "+test=reuse,egress_toggle,egress_hold,rewrite_floor",
+      "+test=retry,stall,late_duplicate",
+      "+test=single,egress_land,egress_skid,egress_edges,budget",
       "+test=model"
     ]
   },

@@ -1944,6 +1944,168 @@ module are_slice_tb;
     egress_finish();
   endtask
 
+  // Rank a has accepted PSNs 0 to 5 and rank b 0 and 1, so slots 2 to 5 wait
+  // for b and time out. Rank a repeats PSNs 0 and 1 meanwhile. A duplicate
+  // leaves the rank alone, so once the timeout has rolled the job back to g,
+  // a is rebased to g and its PSN g in the new epoch is accepted, whatever
+  // stage the duplicate in flight had reached when the timeout landed.
+  task automatic test_late_duplicate();
+    int a = 0;
+    int b = 1;
+    int rounds = 12;
+    ticks_on(32);
+    agent.filler_job = 15;
+    for (int round = 0; round < rounds; round++) begin
+      are_nack nack = null;
+      int g;
+      setup_job(0, 2, a, 0, 3, 4, 0);
+      model.jobs[0].directed = 1;
+      retry_epoch[0] = 0;
+      retry_floor[0] = 0;
+      for (int p = 0; p < 6; p++) void'(directed(0, 0, a, p, ACCEPT_FIRST));
+      for (int p = 0; p < 2; p++) void'(directed(0, 0, b, p, ACCEPT_COMPLETE));
+      wait_directed();
+
+      // duplicates until the timeout NACK, with idle cycles that move their phase
+      agent.idle_permille = 250 * (round % 4);
+      agent.bubble_max = 1 + round / 4;
+      for (int i = 0; nack == null && i < 2000; i++) begin
+        if (agent.plan.size() < 2) void'(directed(0, 0, a, i % 2, DROP_DUPLICATE));
+        if (model.directed_nacks.size() > 0) nack = model.directed_nacks.pop_front();
+        step();
+      end
+      agent.idle_permille = 0;
+      wait_directed();
+      if (nack == null || nack.cause != CAUSE_TIMEOUT || nack.epoch != 1 || nack.psn < 2 ||
+          nack.psn > 5) begin
+        fail($sformatf("late duplicate: round %0d: %s, expected a timeout at PSN 2 to 5 in epoch 1",
+                       round, (nack == null) ? "no NACK" : nack.show()));
+        break;
+      end
+      g = nack.psn;
+      retry_epoch[0] = 1;
+      retry_floor[0] = g;
+      void'(directed(0, 1, a, g, ACCEPT_FIRST));
+      void'(directed(0, 1, b, g, ACCEPT_COMPLETE));
+      wait_directed();
+      expect_quiet(0, 0);
+    end
+    setup_job(0, 2, a, 0, 3, 4, 0, 0);
+  endtask
+
+  // A job rewritten after a rollback starts again at E = F = 0, so a late
+  // contribution of the old epoch 1 is stale even at PSN 0, below the old floor.
+  // Every job has its own epoch and floor, so each is tried.
+  task automatic test_rewrite_floor();
+    ticks_off();
+    agent.filler_job = 15;
+    for (int job = 0; job < 16; job++) begin
+      int a = 2 * job;
+      int b = 2 * job + 1;
+      int base = 8 * job;
+      setup_job(job, 2, a, base, 3, 1023, 0);
+      model.jobs[job].directed = 1;
+      for (int p = 0; p < 4; p++) void'(directed(job, 0, a, p, ACCEPT_FIRST));
+      for (int p = 0; p < 3; p++) void'(directed(job, 0, b, p, ACCEPT_COMPLETE));
+      void'(directed(job, 0, b, 4, DROP_GAP));
+      expect_nack(job, CAUSE_GAP, 1, 3, b, 400);
+      wait_directed();
+
+      setup_job(job, 2, a, base, 3, 1023, 0);
+      model.jobs[job].directed = 1;
+      for (int p = 0; p < 3; p++) void'(directed(job, 1, a, p, DROP_STALE));
+      void'(directed(job, 0, a, 0, ACCEPT_FIRST));
+      void'(directed(job, 1, b, 0, DROP_STALE));
+      void'(directed(job, 0, b, 0, ACCEPT_COMPLETE));
+      wait_directed();
+      expect_quiet(job, 40);
+      setup_job(job, 2, a, base, 3, 1023, 0, 0);
+    end
+  endtask
+
+  // A reset of one edge, from one to twelve cycles after a gap, lands while
+  // the rollback is in its pipeline. Nothing of it may come out afterwards:
+  // the slice comes up with no NACK queued and takes the job as new.
+  task automatic test_short_reset();
+    int a = 0;
+    int b = 1;
+    ticks_off();
+    agent.filler_job = 15;
+    for (int delay = 0; delay < 12; delay++) begin
+      setup_job(0, 2, a, 0, 3, 1023, 0);
+      model.jobs[0].directed = 1;
+      void'(directed(0, 0, a, 0, ACCEPT_FIRST));
+      void'(directed(0, 0, b, 0, ACCEPT_COMPLETE));
+      void'(directed(0, 0, a, 2, DROP_GAP));
+      while (agent.plan.size() > 0 || agent.beat_data.size() > 0 || agent.current != null) step();
+      run(delay);
+      reset_slice(1);
+      model.directed_nacks.delete();
+      setup_job(0, 2, a, 0, 3, 1023, 0);
+      model.jobs[0].directed = 1;
+      void'(directed(0, 0, a, 0, ACCEPT_FIRST));
+      void'(directed(0, 0, b, 0, ACCEPT_COMPLETE));
+      wait_directed();
+      expect_quiet(0, 60);
+    end
+    setup_job(0, 2, a, 0, 3, 1023, 0, 0);
+  endtask
+
+  // Rollback budget. Rank k of a job with all 256 ranks accepts PSNs 0 to
+  // 2k - 1 in epoch 0, so each rank expects two PSNs more than the one below.
+  // Rank 255 then gaps in epoch 0 (floor 510), and ranks 254 down to 1 each
+  // gap just below the floor that the one before set, with the same epoch 0,
+  // which a sender may use without a NACK. These 255 gaps raise rollbacks
+  // one a contribution. A walk pass starts at most twice among them and a
+  // full pass spans more than 128 of them, so some pass sees 128 and its
+  // 128th gap must raise no rollback.
+  task automatic test_budget();
+    int job = 12;
+    int ranks = 256;
+    int nacks = 0;
+    int last_floor = -1;
+    int ready_low = 0;
+    ticks_off();
+    agent.filler_job = 15;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    setup_job(job, ranks, 0, 0, 9, 1023, 0);
+    model.jobs[job].directed = 1;
+    for (int k = ranks - 1; k >= 1; k--)
+      for (int p = 0; p < 2 * k; p++) begin
+        while (agent.plan.size() >= 8) step();
+        void'(directed(job, 0, k, p, (k == ranks - 1) ? ACCEPT_FIRST : ACCEPT_MERGE));
+      end
+    wait_directed(4000);
+
+    // The credits come back at once, so the NACK link keeps up with one
+    // rollback a contribution and in_ready stays high.
+    for (int k = ranks - 1; k >= 1; k--) void'(directed(job, 0, k, 2 * k + 1, DROP_GAP));
+    while (agent.plan.size() > 0) begin
+      step();
+      if (in_ready !== 1'b1) ready_low++;
+    end
+    wait_directed(4000);
+    if (ready_low > 0)
+      fail($sformatf("budget: in_ready low in %0d cycles of the gaps with every credit returned",
+                     ready_low));
+    run(100);
+    while (model.directed_nacks.size() > 0) begin
+      are_nack nack = model.directed_nacks.pop_front();
+      if (nack.job != job || nack.cause != CAUSE_GAP || nack.psn != 2 * nack.rank ||
+          nack.epoch != (nacks + 1) % 256 || (last_floor >= 0 && nack.psn >= last_floor))
+        fail($sformatf("budget: NACK %s at cycle %0d after %0d rollbacks", nack.show(),
+                       nack.t_seen, nacks));
+      last_floor = nack.psn;
+      nacks++;
+    end
+    $display("budget: %0d of %0d gaps raised a rollback", nacks, ranks - 1);
+    if (nacks >= ranks - 1 || nacks < ROLLBACK_BUDGET)
+      fail($sformatf("budget: %0d rollbacks from %0d gaps, the budget of %0d a walk pass was never spent",
+                     nacks, ranks - 1, ROLLBACK_BUDGET));
+    setup_job(job, ranks, 0, 0, 9, 1023, 0, 0);
+  endtask
+
   // A run takes one test or a list (+test=scrub,starve), each from its own reset.
   string tests[$];
 
@@ -1980,6 +2142,10 @@ module are_slice_tb;
       "egress_edges": return 20000;
       "egress_toggle": return 30000;
       "egress_hold": return 20000;
+      "late_duplicate": return 20000;
+      "rewrite_floor": return 5000;
+      "short_reset": return 10000;
+      "budget": return 300000;
       default: return 1000;
     endcase
   endfunction
@@ -2006,6 +2172,10 @@ module are_slice_tb;
       "egress_edges": test_egress_edges();
       "egress_toggle": test_egress_toggle();
       "egress_hold": test_egress_hold();
+      "late_duplicate": test_late_duplicate();
+      "rewrite_floor": test_rewrite_floor();
+      "short_reset": test_short_reset();
+      "budget": test_budget();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
