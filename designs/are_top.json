@@ -59,7 +59,9 @@
       "+test=reset_ref",
       "+test=backpressure",
       "+test=latency",
-      "+test=rollback"
+      "+test=rollback",
+      "+test=quiet_timeout",
+      "+test=first_write"
     ]
   },
   "spec": "doc/interface.rst",

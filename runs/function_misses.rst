@@ -145,15 +145,63 @@ the same mutants and caught 29 of 30 and 18 of 20: mutant 91 survives again, bec
 fixed walk no longer waits for the merge's ``active`` to fall, so an ``active`` that never
 falls now shows at no port within the bench's runs.
 
-Mutant 17 (``u_rollback.arrival_pending`` stuck at 0) leaves the arrival in flight out of
-the NACK queue's room count: the queue then fills to 7 of 8 entries at worst and cannot
-overflow, and ``in_ready`` and a timeout's grant come one NACK later, which *Interface*
-leaves open. A stress run of 8,000 cycles with 20% loss and the NACK port stopped three
-quarters of the time passed with and without it. Mutant 106 (the reset value of
-``job_init_active`` inverted) runs a spurious rank initialization after reset that writes
-the same words as a job write would, and shows only if the first job write lands on the
-cycle where it ends, about 770 cycles after reset, which no port states. None of the three
-has a test.
+Two new top runs catch mutants 91 and 106 on the draw's mutated build, and a proof answers
+mutant 17. Each new run passes without a mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - behaviour at the ports
+     - answered by
+   * - 91, the merge's ``active`` never falls
+     - the slot of a slice's last contribution counts as held for good, so it never times out
+     - ``quiet_timeout``, no timeout NACK on slice 7
+   * - 106, the reset value of ``job_init_active`` inverted
+     - ``jt_done`` before the job's ranks are initialized, so contributions during the first
+       job write after reset are accepted
+     - ``first_write``, accept-first and accept-merge where drop-error is due, slice 7
+   * - 17, ``arrival_pending`` stuck at 0
+     - ``in_ready`` falls one contribution later, and a timeout or retry can be granted one NACK
+       later
+     - proof that neither queue overflows, ``tests/formal/room.sby``
+
+``quiet_timeout`` sends one contribution of a job with fan-in 2 and a timeout of 3 ticks to
+every slice and nothing after it. With mutant 91 the merge's ``active`` stays high once the
+first contribution has started, and the scrubber takes the slot of the last header as held by
+an arrival. *Interface* bounds the timeout at two ticks plus 512 cycles, and the run waits
+1,200 cycles for the NACK.
+
+Mutant 106 starts a rank initialization of its own when the rank table is ready after reset.
+It writes the same words as a job write would, and its end pulse is taken for the end of the
+job's own initialization when the first job write reaches the slice in the cycle of its last
+row write. The slice then sends ``jt_done`` a few cycles after the write, while the job's 256
+ranks are still being initialized, and accepts the job's contributions. ``first_write`` writes
+a job first, which leaves the initialization's row count at zero, so the mutant's run after a
+core reset always takes 512 writes. It then resets the core nine times and places the first
+write 501 to 509 cycles after ``in_ready`` rises, with four contributions of the job while it
+is written. The mutant shows at 505 cycles. The run is tied to that cycle, so the span must be
+checked again whenever the reset or the rank table's timing changes.
+
+Mutant 17 takes the arrival in flight out of both room counts of the slice, the verdict
+queue's and the NACK queue's, because both read the same net. We found no port sequence that
+the specification rules out. With the egress stopped the slice takes 15 contributions instead
+of 14, and the NACK queue can hold 7 entries instead of 6. *Interface* lets ``in_ready`` fall
+when a queue could not take every contribution in flight, but never asks it to fall earlier.
+A timeout is bounded by the scrubber's limit, and the mutant only lets one be granted in more
+cycles. The proof checks that neither queue is ever pushed while full. It runs the RTL's
+parser, verdict queue and rollback unit with everything else left free, and ``abc pdr`` proves
+that the verdict queue stays at or below 15 and the NACK queue at or below 7 with the mutant,
+and at or below 14 and 6 without it. Two tasks must fail to show that the checks can fail: the
+mutant's NACK queue does reach 7, and without the NACK room in ``in_ready`` the queue overflows.
+Every job table entry in the harness is loaded in every cycle, so the proof covers any entry
+values but not entries that differ from each other.
+
+.. code-block:: text
+
+   cd tests/formal && sby -f room.sby
+   mutant PASS, mutant_verdict_15 PASS, mutant_nack_7 PASS, mutant_nack_6 FAIL (expected),
+   original PASS, original_verdict_14 PASS, original_nack_6 PASS, no_nack_room FAIL (expected)
 
 The slice's own draw on the fixed RTL caught 26 of 30 and 16 of 20, with survivors in the
 scrubber's held check, the NACK queue's count, the rollback's stage reset and floor

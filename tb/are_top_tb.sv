@@ -1114,6 +1114,76 @@ module are_top_tb;
     drain();
   endtask
 
+  // The last contribution that a slice sees leaves its slot waiting, and the
+  // slot must still time out with no further traffic. A tick is 102 cycles at
+  // divisor 16, so the NACK is due within six ticks and 512 cycles of the verdict.
+  localparam int QUIET_TIMEOUT_LIMIT = 1200;
+
+  task automatic test_quiet_timeout();
+    longint start;
+    bit all;
+    divisor_write(16);
+    job_write(6, 2, 40, 96, 3, 3, 0);
+    for (int k = 0; k < SLICES; k++) agents[k].send_epoch_of(6, 0, 40, 0);
+    wait_settled(6);
+    start = cycle;
+    do begin
+      step();
+      all = 1;
+      for (int k = 0; k < SLICES; k++) all &= agents[k].causes_seen[CAUSE_TIMEOUT] > 0;
+    end while (!all && cycle - start < QUIET_TIMEOUT_LIMIT);
+    if (all) $display("timeout NACK on every slice within %0d cycles of the verdict", cycle - start);
+    for (int k = 0; k < SLICES; k++)
+      if (agents[k].causes_seen[CAUSE_TIMEOUT] == 0)
+        fail($sformatf("slice %0d: no timeout NACK for the slot of its last contribution", k));
+    for (int k = 0; k < SLICES; k++) begin
+      agents[k].send_epoch_of(6, 1, 40, 0);
+      agents[k].send_epoch_of(6, 1, 41, 0);
+    end
+    wait_settled(6);
+    expect_count(6, ACCEPT_COMPLETE, 1);
+  endtask
+
+  // The first job write after a core reset, placed one cycle later on each
+  // pass over a span around 505 cycles after in_ready rises, where the rank
+  // table's own work after reset could still end. Contributions of the job
+  // while it is written must all be dropped with drop-error.
+  localparam int FIRST_WRITE_DELAY = 501;
+  localparam int FIRST_WRITE_PASSES = 9;
+
+  task automatic test_first_write();
+    bit [42:0] entry = entry_of(1, 256, 0, 0, 2, 1023);
+    job_write(1, 256, 0, 0, 2, 1023, 0);
+    for (int pass = 0; pass < FIRST_WRITE_PASSES; pass++) begin
+      longint opened;
+      pulse_core_reset(2.3 * period_ns);
+      run(reset_allowance + 1);
+      forget_all();
+      wait_all_ready();
+      opened = slice_ready_cycle[0];
+      for (int k = 1; k < SLICES; k++)
+        if (slice_ready_cycle[k] != opened) fail($sformatf("slice %0d: in_ready rose %0d cycles after slice 0",
+                                                            k, slice_ready_cycle[k] - opened));
+      while (cycle < opened + FIRST_WRITE_DELAY + pass) step();
+      cfg_command(1, 1, entry, 1, 0, ACTION_JOB, ALL, '0, 0);
+      run(40);
+      for (int k = 0; k < SLICES; k++)
+        for (int r = 0; r < 4; r++) agents[k].send_epoch_of(1, 0, r, 0);
+      wait_responses();
+      wait_settled(1);
+      for (int k = 0; k < SLICES; k++)
+        if (agents[k].job_verdicts[1][DROP_ERROR] != 4 * (pass + 1)) begin
+          fail($sformatf("slice %0d: %0d drop-error verdicts after pass %0d with the first write at %0d cycles",
+                         k, agents[k].job_verdicts[1][DROP_ERROR], pass, FIRST_WRITE_DELAY + pass));
+          finish_run();
+        end
+    end
+    for (int k = 0; k < SLICES; k++)
+      for (int r = 0; r < 4; r++) agents[k].send_epoch_of(1, 0, r, 0);
+    wait_settled(1);
+    expect_count(1, ACCEPT_MERGE, 3);
+  endtask
+
   initial begin
     int seed;
     seed = 1;
@@ -1165,6 +1235,14 @@ module are_top_tb;
       "rollback": begin
         watchdog = 30000;
         test_rollback();
+      end
+      "quiet_timeout": begin
+        watchdog = 10000;
+        test_quiet_timeout();
+      end
+      "first_write": begin
+        watchdog = 20000;
+        test_first_write();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
