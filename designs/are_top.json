@@ -54,12 +54,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=config",
+      "+test=config,cfg_port_stream",
       "+test=reset_core",
       "+test=reset_ref",
-      "+test=backpressure",
-      "+test=latency",
-      "+test=rollback",
+      "+test=backpressure,nack_port_hold",
+      "+test=latency,cfg_port_gaps,nack_port_edges",
+      "+test=rollback,nack_port_toggle",
       "+test=quiet_timeout",
       "+test=first_write"
     ]

@@ -356,7 +356,7 @@ module are_top_tb;
     cfg_rsp_valid_before = (cfg_rsp_valid === 1'b1);
     cfg_rsp_data_before = cfg_rsp_data;
     cfg_rsp_last_before = cfg_rsp_last;
-    if (!cfg_valid_drive && command_beats.size() > 0) cfg_valid_drive = 1;
+    if (!cfg_valid_drive && command_beats.size() > 0) cfg_valid_drive = cfg_port_offer();
   endfunction
 
   function automatic void take_response();
@@ -480,6 +480,7 @@ module are_top_tb;
                              out_data[k], out_verdict[k], out_ready_before[k], reset_edge);
     end
     nack_cycle(reset_edge);
+    cfg_port_watch(reset_edge);
     cfg_cycle(reset_edge);
 
     // next drives
@@ -490,12 +491,13 @@ module are_top_tb;
       out_ready[k] = reset_edge ? 1'b1 : agents[k].choose_out_ready(cycle);
       out_ready_before[k] = out_ready[k];
     end
-    nack_ready = ($urandom_range(0, 999) < nack_ready_permille);
+    nack_ready = nack_port_ready();
     nack_ready_before = nack_ready;
     cfg_valid = cfg_valid_drive;
     cfg_data = cfg_valid_drive ? command_beats[0] : 64'b0;
     cfg_last = cfg_valid_drive && command_lasts[0];
-    cfg_rsp_ready = ($urandom_range(0, 999) < cfg_rsp_ready_permille);
+    cfg_rsp_ready = cfg_port_rsp_drive ? cfg_port_rsp_ready() :
+                    ($urandom_range(0, 999) < cfg_rsp_ready_permille);
     cfg_rsp_ready_before = cfg_rsp_ready;
 
     if (cycle % 64 == 0 && outputs_judged && !core_reset)
@@ -614,8 +616,9 @@ module are_top_tb;
     rst_n = 1'b0;
     ref_rst_n = 1'b0;
     core_reset = 1;
-    reset_assert_cycle = 1;
+    reset_assert_cycle = cycle + 1;
     measuring_reset = 1;
+    prescaler_stop();
     run(20);
     ref_rst_n = 1'b1;
     rst_n = 1'b1;
@@ -1184,70 +1187,525 @@ module are_top_tb;
     expect_count(1, ACCEPT_MERGE, 3);
   endtask
 
-  initial begin
-    int seed;
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    else void'($urandom(1));
-    trace = $test$plusargs("trace");
+  // NACK port driver for the nack_port_ runs
+  localparam int NACK_PORT_RANDOM = 0;
+  localparam int NACK_PORT_EDGES = 1;
+  localparam int NACK_PORT_TOGGLE = 2;
+  localparam int NACK_PORT_HOLD = 3;
+
+  int nack_port_mode = NACK_PORT_RANDOM;
+  bit nack_port_checking;
+  bit nack_port_valid_last;
+  bit [2:0] nack_port_slice_last;
+  bit nack_port_level;
+  int nack_port_low_left;
+  int nack_port_rises;
+  int nack_port_refusals;
+  int nack_port_crowded;
+  int nack_port_takes;
+  int nack_port_recent[$];
+
+  // A NACK whose cause is this old has reached the top, because its clear
+  // takes at most a quarter of the slots in cycles and the link a few more.
+  localparam int NACK_PORT_SETTLE = 300;
+
+  function automatic bit nack_port_waiting(int k);
+    foreach (models[k].jobs[j])
+      if (models[k].jobs[j].expected.size() > 0 &&
+          models[k].jobs[j].expected[0].t_cause < cycle - NACK_PORT_SETTLE)
+        return 1;
+    return 0;
+  endfunction
+
+  // While every slice has a NACK waiting, a turn serves each slice once, so
+  // no slice comes twice in eight takes.
+  function automatic void nack_port_take(int served);
+    int waiting = 0;
+    nack_port_takes++;
+    for (int k = 0; k < SLICES; k++) waiting += nack_port_waiting(k);
+    if (waiting < SLICES) begin
+      nack_port_recent.delete();
+      return;
+    end
+    foreach (nack_port_recent[i])
+      if (nack_port_recent[i] == served)
+        fail($sformatf("slice %0d served twice within one round while every slice had a NACK waiting",
+                       served));
+    nack_port_recent.push_back(served);
+    if (nack_port_recent.size() >= SLICES) void'(nack_port_recent.pop_front());
+  endfunction
+
+  function automatic bit nack_port_ready();
+    bit valid_now = (nack_valid === 1'b1);
+    bit taken = nack_port_valid_last && nack_ready_before;
+    bit rose = valid_now && !nack_port_valid_last;
+    bit level = 1;
+
+    if (taken && nack_port_checking) nack_port_take(nack_port_slice_last);
+    nack_port_valid_last = valid_now;
+    nack_port_slice_last = nack_slice;
+
+    case (nack_port_mode)
+      NACK_PORT_TOGGLE: begin
+        nack_port_level = !nack_port_level;
+        level = nack_port_level;
+      end
+      NACK_PORT_HOLD: level = 0;
+      NACK_PORT_EDGES: begin
+        if (nack_port_low_left > 0) begin
+          nack_port_low_left--;
+          level = 0;
+        end else if (rose) begin
+          nack_port_rises++;
+          nack_port_low_left = $urandom_range(0, 2);
+          level = 0;
+        end else if (taken && valid_now) begin
+          int waiting = 0;
+          for (int k = 0; k < SLICES; k++) waiting += waiting_at_top(k);
+          if (waiting >= 2) nack_port_crowded++;
+          nack_port_refusals++;
+          nack_port_low_left = $urandom_range(0, 1);
+          level = 0;
+        end
+      end
+      default: level = ($urandom_range(0, 999) < nack_ready_permille);
+    endcase
+    return level;
+  endfunction
+
+  // Jobs 0 to 7 take directed gaps: two ranks, a window of four slots and a
+  // timeout far beyond the run, so each gap gives exactly one NACK. Jobs 8 to
+  // 14 carry random traffic and job 15 the drop-error filler.
+  function automatic void nack_port_clear();
+    nack_port_checking = 1;
+    nack_port_rises = 0;
+    nack_port_refusals = 0;
+    nack_port_crowded = 0;
+    nack_port_takes = 0;
+    nack_port_low_left = 0;
+    nack_port_recent.delete();
+  endfunction
+
+  task automatic nack_port_jobs();
+    int fanins[7] = '{3, 4, 8, 2, 5, 6, 2};
+    int log2ws[7] = '{4, 5, 4, 5, 3, 6, 4};
+    int rank_base = 16;
+    int slot_base = 64;
+    divisor_write(64);
+    for (int j = 0; j < 8; j++) job_write(j, 2, 2 * j, 4 * j, 2, 1023, 0);
+    for (int i = 0; i < 7; i++) begin
+      int window = 1 << log2ws[i];
+      slot_base = (slot_base + window - 1) / window * window;
+      job_write(8 + i, fanins[i], rank_base, slot_base, log2ws[i], $urandom_range(2, 4));
+      rank_base += fanins[i];
+      slot_base += window;
+    end
+    for (int k = 0; k < SLICES; k++) agents[k].filler_job = 15;
+  endtask
+
+  // One gap on every directed job of every slice. The second round uses the
+  // other rank in the epoch that the first round's NACKs gave out.
+  function automatic void nack_port_gaps(int round);
+    for (int k = 0; k < SLICES; k++)
+      for (int j = 0; j < 8; j++) agents[k].send_epoch_of(j, round, 2 * j + round, 1);
+  endfunction
+
+  function automatic void nack_port_expect_gaps(int count);
+    for (int k = 0; k < SLICES; k++)
+      if (agents[k].causes_seen[CAUSE_GAP] < count)
+        fail($sformatf("slice %0d: %0d gap NACKs, expected at least %0d", k,
+                       agents[k].causes_seen[CAUSE_GAP], count));
+  endfunction
+
+  task automatic nack_port_settle_gaps();
+    for (int j = 0; j < 8; j++) wait_settled(j);
+  endtask
+
+  // nack_ready falls on the cycle a NACK appears, and on the cycle after a
+  // take that leaves more NACKs queued
+  task automatic test_nack_port_edges();
+    nack_port_clear();
+    nack_port_jobs();
+    nack_port_mode = NACK_PORT_EDGES;
+    nack_port_gaps(0);
+    nack_port_settle_gaps();
+    traffic(60, 30, 5, 0, 0);
+    nack_port_gaps(1);
+    run(2000);
+    drain();
+    nack_port_mode = NACK_PORT_RANDOM;
+    nack_port_expect_gaps(16);
+    $display("nack_port_edges: %0d refusals as a NACK appeared, %0d after a take, %0d of them with NACKs of several slices waiting",
+             nack_port_rises, nack_port_refusals, nack_port_crowded);
+    if (nack_port_rises < 50 || nack_port_crowded < 50)
+      fail("nack_port_edges: too few refusals on a NACK's first cycle or with several slices waiting");
+  endtask
+
+  // nack_ready toggles every cycle while every slice raises rollbacks
+  task automatic test_nack_port_toggle();
+    nack_port_clear();
+    nack_port_jobs();
+    nack_port_mode = NACK_PORT_TOGGLE;
+    traffic(80, 30, 5, 0, 0);
+    nack_port_gaps(0);
+    run(600);
+    nack_port_gaps(1);
+    run(1800);
+    drain();
+    nack_port_mode = NACK_PORT_RANDOM;
+    nack_port_expect_gaps(16);
+  endtask
+
+  // nack_ready low for 500 cycles while NACKs pile up on every slice, then high
+  task automatic test_nack_port_hold();
+    longint rose;
+    int taken_before;
+    nack_port_clear();
+    nack_port_jobs();
+    nack_port_mode = NACK_PORT_HOLD;
+    traffic(60, 30, 5, 0, 0);
+    nack_port_gaps(0);
+    taken_before = nack_port_takes;
+    run(500);
+    for (int k = 0; k < SLICES; k++) agents[k].random_traffic = 0;
+    for (int k = 0; k < SLICES; k++)
+      if (!nack_port_waiting(k)) fail($sformatf("nack_port_hold: slice %0d has no NACK waiting", k));
+    if (nack_port_takes != taken_before)
+      fail($sformatf("%0d NACKs taken with nack_ready low", nack_port_takes - taken_before));
+    nack_port_mode = NACK_PORT_RANDOM;
+    nack_ready_permille = 1000;
+    rose = cycle;
+    taken_before = nack_port_takes;
+    while (nack_port_takes - taken_before < 8 * SLICES && cycle - rose < 4000) step();
+    $display("nack_port_hold: %0d NACKs taken in the %0d cycles after nack_ready rose",
+             nack_port_takes - taken_before, cycle - rose);
+    drain();
+    nack_port_expect_gaps(8);
+  endtask
+
+  // configuration port: the bench keeps its own job table and divisor
+  localparam int CFG_PORT_BACK_TO_BACK = 0;
+  localparam int CFG_PORT_GAPS = 1;
+  localparam int CFG_PORT_RISE = 2;
+
+  int cfg_port_mode = CFG_PORT_BACK_TO_BACK;
+  bit cfg_port_rsp_drive;
+  int cfg_port_rsp_permille = 1000;
+  bit cfg_port_rsp_toggle;
+  bit cfg_port_rsp_level;
+  int cfg_port_gap_left = -1;
+  longint cfg_port_last_call = -2;
+  bit cfg_port_ready_last;
+  int cfg_port_high_run;
+  int cfg_port_rises;
+  int cfg_port_gap_count[4];
+  bit [42:0] cfg_port_table[JOBS];
+  int cfg_port_divisor = 156;
+  bit cfg_port_serving;
+  longint cfg_port_served_from;
+  int cfg_port_commands;
+
+  function automatic bit cfg_port_offer();
+    bit ready_now = (cfg_ready === 1'b1);
+    bit rose = ready_now && cfg_port_last_call == cycle - 1 && !cfg_port_ready_last;
+    if (ready_now && cfg_port_last_call == cycle - 1) cfg_port_high_run++;
+    else cfg_port_high_run = ready_now;
+    cfg_port_last_call = cycle;
+    cfg_port_ready_last = ready_now;
+    case (cfg_port_mode)
+      CFG_PORT_GAPS: begin
+        if (cfg_port_gap_left < 0) begin
+          cfg_port_gap_left = $urandom_range(0, 3);
+          cfg_port_gap_count[cfg_port_gap_left]++;
+        end
+        if (cfg_port_gap_left > 0) begin
+          cfg_port_gap_left--;
+          return 0;
+        end
+        cfg_port_gap_left = -1;
+        return 1;
+      end
+      CFG_PORT_RISE: begin
+        if (rose) cfg_port_rises++;
+        return rose || cfg_port_high_run > 4;
+      end
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic bit cfg_port_rsp_ready();
+    if (cfg_port_rsp_toggle) begin
+      cfg_port_rsp_level = !cfg_port_rsp_level;
+      return cfg_port_rsp_level;
+    end
+    return $urandom_range(0, 999) < cfg_port_rsp_permille;
+  endfunction
+
+  // A command is served from the edge that takes its last beat until its
+  // response shows, and no beat may be taken in that time.
+  function automatic void cfg_port_watch(bit reset_edge);
+    bit taken = cfg_valid_drive && cfg_ready_before;
+    if (reset_edge) begin
+      cfg_port_serving = 0;
+      return;
+    end
+    if (cfg_port_serving && cfg_ready_before)
+      fail($sformatf("cfg_ready high %0d cycles after a command was taken, before its response",
+                     cycle - 1 - cfg_port_served_from));
+    if (cfg_port_serving && cfg_rsp_valid === 1'b1) cfg_port_serving = 0;
+    if (taken && command_lasts.size() > 0 && command_lasts[0]) begin
+      cfg_port_serving = 1;
+      cfg_port_served_from = cycle;
+    end
+  endfunction
+
+  function automatic bit [42:0] cfg_port_entry();
+    int log2w = $urandom_range(0, 3);
+    int window = 1 << log2w;
+    int fanin = $urandom_range(1, 4);
+    int slot_base = $urandom_range(0, SLOTS / window - 1) * window;
+    return entry_of($urandom_range(0, 1), fanin, $urandom_range(0, 256 - fanin), slot_base, log2w,
+                    $urandom_range(1, 1023));
+  endfunction
+
+  // one field out of its legal range
+  function automatic bit [42:0] cfg_port_illegal();
+    bit [42:0] entry = cfg_port_entry();
+    case ($urandom_range(0, 5))
+      0: entry[9:1] = 0;
+      1: entry[9:1] = 257;
+      2: begin
+        entry[9:1] = 8;
+        entry[17:10] = 250;
+      end
+      3: begin
+        entry[32:29] = 4;
+        entry[28:18] = $urandom_range(0, 1) ? 11'd8 : 11'd768;
+      end
+      4: entry[32:29] = $urandom_range(10, 15);
+      default: entry[42:33] = 0;
+    endcase
+    return entry;
+  endfunction
+
+  // Queue one command or packet with the response that the bench's own
+  // table predicts.
+  function automatic void cfg_port_command(int opcode, int index, bit [42:0] payload, int beats);
+    are_job_config entry = new();
+    cfg_port_commands++;
+    if (beats > 1) begin
+      cfg_command(opcode, index, payload, beats, 2);
+      return;
+    end
+    case (opcode)
+      1: begin
+        entry.decode(payload);
+        if (entry.legal()) begin
+          cfg_command(1, index, payload, 1, 0, ACTION_JOB, ALL, '0, 0);
+          cfg_port_table[index] = payload;
+        end else begin
+          cfg_command(1, index, payload, 1, 3);
+        end
+      end
+      2: cfg_command(2, index, payload, 1, 0, ACTION_NONE, ALL, cfg_port_table[index]);
+      3: begin
+        if (payload[15:0] == 0) begin
+          cfg_command(3, index, payload, 1, 3);
+        end else begin
+          cfg_command(3, index, payload, 1, 0, ACTION_DIVISOR);
+          cfg_port_divisor = int'(payload[15:0]);
+        end
+      end
+      4: cfg_command(4, index, payload, 1, 0, ACTION_NONE, ALL, 43'(cfg_port_divisor));
+      default: cfg_command(opcode, index, payload, 1, 1);
+    endcase
+  endfunction
+
+  function automatic void cfg_port_random();
+    int dice = $urandom_range(0, 99);
+    int index = $urandom_range(0, JOBS - 1);
+    bit [42:0] payload = {$urandom, $urandom};
+    if (dice < 25) cfg_port_command(2, index, payload, 1);
+    else if (dice < 37) cfg_port_command(4, index, payload, 1);
+    else if (dice < 47)
+      cfg_port_command(3, index, {payload[42:16], $urandom_range(0, 9) == 0 ? 16'd0 : 16'($urandom_range(16, 400))}, 1);
+    else if (dice < 60) cfg_port_command(1, index, cfg_port_entry(), 1);
+    else if (dice < 67) cfg_port_command(1, index, cfg_port_illegal(), 1);
+    else if (dice < 77) cfg_port_command($urandom_range(0, 1) ? 0 : $urandom_range(5, 15), index, payload, 1);
+    else cfg_port_command($urandom_range(1, 4), index,
+                          $urandom_range(0, 1) ? cfg_port_entry() : payload, $urandom_range(2, 4));
+  endfunction
+
+  // every entry read back once the queue is through
+  function automatic void cfg_port_read_all();
+    for (int j = 0; j < JOBS; j++) cfg_port_command(2, j, '0, 1);
+    cfg_port_command(4, 0, '0, 1);
+  endfunction
+
+  function automatic void cfg_port_clear();
+    foreach (cfg_port_table[j]) cfg_port_table[j] = '0;
+    cfg_port_divisor = 156;
+  endfunction
+
+  task automatic cfg_port_batch(int count);
+    for (int i = 0; i < count; i++) cfg_port_random();
+    cfg_port_read_all();
+    wait_responses(20000);
+  endtask
+
+  // commands back to back with cfg_valid held high, under every cfg_rsp_ready pattern
+  task automatic test_cfg_port_stream();
+    cfg_port_clear();
+    cfg_port_rsp_drive = 1;
+    cfg_port_mode = CFG_PORT_BACK_TO_BACK;
+    cfg_port_batch(40);
+
+    // responses held back while commands keep coming
+    cfg_port_rsp_permille = 0;
+    for (int i = 0; i < 12; i++) cfg_port_random();
+    run(400);
+    cfg_port_rsp_permille = 1000;
+    cfg_port_read_all();
+    wait_responses(20000);
+
+    cfg_port_rsp_toggle = 1;
+    cfg_port_batch(40);
+    cfg_port_rsp_toggle = 0;
+    cfg_port_rsp_permille = 300;
+    cfg_port_batch(40);
+    cfg_port_rsp_drive = 0;
+  endtask
+
+  // cfg_valid gaps of 0 to 3 cycles, then cfg_valid rising in the first cycle
+  // that cfg_ready is high again
+  task automatic test_cfg_port_gaps();
+    cfg_port_clear();
+    cfg_port_rsp_drive = 1;
+    cfg_port_mode = CFG_PORT_GAPS;
+    cfg_port_rsp_permille = 700;
+    cfg_port_batch(60);
+    cfg_port_mode = CFG_PORT_RISE;
+    cfg_port_rsp_permille = 1000;
+    cfg_port_batch(40);
+    cfg_port_rsp_toggle = 1;
+    cfg_port_batch(30);
+    cfg_port_rsp_toggle = 0;
+    cfg_port_mode = CFG_PORT_BACK_TO_BACK;
+    cfg_port_rsp_drive = 0;
+    $display("cfg_port_gaps: gaps of 0 to 3 cycles %0d %0d %0d %0d times, %0d commands offered as cfg_ready rose",
+             cfg_port_gap_count[0], cfg_port_gap_count[1], cfg_port_gap_count[2],
+             cfg_port_gap_count[3], cfg_port_rises);
+    if (cfg_port_rises < 40) fail("cfg_port_gaps: too few commands offered as cfg_ready rose");
+  endtask
+
+
+  // A run takes one test or a list (+test=config,cfg_port_gaps), each from its own reset.
+  string tests[$];
+
+  function automatic void split_tests(string list);
+    int from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from) tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // watchdog of each test in cycles
+  function automatic longint test_cycles(string name);
+    case (name)
+      "workload": return 20000;
+      "config": return 20000;
+      "reset_core": return 20000;
+      "reset_ref": return 30000;
+      "backpressure": return 20000;
+      "latency": return 10000;
+      "rollback": return 30000;
+      "nack_port_edges": return 20000;
+      "nack_port_toggle": return 20000;
+      "nack_port_hold": return 20000;
+      "cfg_port_stream": return 40000;
+      "cfg_port_gaps": return 40000;
+      "quiet_timeout": return 10000;
+      "first_write": return 20000;
+      default: return 1000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "config": test_config();
+      "reset_core": test_reset_core();
+      "reset_ref": test_reset_ref();
+      "backpressure": test_backpressure();
+      "latency": test_latency();
+      "rollback": test_rollback();
+      "nack_port_edges": test_nack_port_edges();
+      "nack_port_toggle": test_nack_port_toggle();
+      "nack_port_hold": test_nack_port_hold();
+      "cfg_port_stream": test_cfg_port_stream();
+      "cfg_port_gaps": test_cfg_port_gaps();
+      "quiet_timeout": test_quiet_timeout();
+      "first_write": test_first_write();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  function automatic void new_bench();
     timebase = new();
     timebase.tolerance = TICK_TOLERANCE;
     for (int k = 0; k < SLICES; k++) begin
       models[k] = new($sformatf("slice %0d", k), timebase);
       agents[k] = new($sformatf("slice %0d", k), models[k], timebase);
       agents[k].trace = trace;
+    end
+    forget_all();
+    prescale_divisor = 156;
+    nack_ready_permille = 1000;
+    cfg_rsp_ready_permille = 1000;
+    ready_held = 0;
+    foreach (skipped[k]) skipped[k] = 0;
+    foreach (slice_fell[k]) begin
+      slice_fell[k] = 0;
+      slice_ready_seen[k] = 0;
+    end
+    cfg_ready_seen = 0;
+  endfunction
+
+  initial begin
+    int seed;
+    string list = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", list));
+    split_tests(list);
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    else void'($urandom(1));
+    trace = $test$plusargs("trace");
+    for (int k = 0; k < SLICES; k++) begin
       in_valid[k] = 1'b0;
       in_data[k] = '0;
       in_last[k] = 1'b0;
       out_ready[k] = 1'b1;
       slice_scan_in[k] = '0;
     end
-    $display("test %s seed %0d", test_name, seed);
-    bench_started = 1;
-    power_up();
+    if (tests.size() == 0) fail($sformatf("no test in +test=%s", list));
 
-    case (test_name)
-      "workload": begin
-        watchdog = 20000;
-        test_workload();
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      new_bench();
+      $display("test %s seed %0d", test_name, seed);
+      watchdog = cycle + test_cycles(test_name);
+      bench_started = 1;
+      power_up();
+      run_test(test_name);
+      drain();
+      if (i + 1 < tests.size()) begin
+        collect();
+        for (int k = 0; k < SLICES; k++) $display("%s", agents[k].summary());
       end
-      "config": begin
-        watchdog = 20000;
-        test_config();
-      end
-      "reset_core": begin
-        watchdog = 20000;
-        test_reset_core();
-      end
-      "reset_ref": begin
-        watchdog = 30000;
-        test_reset_ref();
-      end
-      "backpressure": begin
-        watchdog = 20000;
-        test_backpressure();
-      end
-      "latency": begin
-        watchdog = 10000;
-        test_latency();
-      end
-      "rollback": begin
-        watchdog = 30000;
-        test_rollback();
-      end
-      "quiet_timeout": begin
-        watchdog = 10000;
-        test_quiet_timeout();
-      end
-      "first_write": begin
-        watchdog = 20000;
-        test_first_write();
-      end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-
-    drain();
+    end
     finish_run();
   end
 
