@@ -18,8 +18,8 @@ TOP_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_top_tb.s
 SLICE_RUNS := workload backpressure framing reset,short_reset window scrub,starve silent floor,walk \
   reuse,egress_toggle,egress_hold,rewrite_floor retry,stall,late_duplicate \
   single,egress_land,egress_skid,egress_edges,budget model
-TOP_RUNS := workload config reset_core reset_ref backpressure latency rollback quiet_timeout \
-  first_write
+TOP_RUNS := workload config,cfg_port_stream reset_core reset_ref backpressure,nack_port_hold \
+  latency,cfg_port_gaps,nack_port_edges rollback,nack_port_toggle quiet_timeout first_write
 
 BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique
