@@ -255,6 +255,8 @@ NACK port (top)
 
 ``nack_valid``, ``nack_slice[2:0]``, ``nack_job[3:0]``, ``nack_epoch[7:0]``, ``nack_psn[23:0]``, ``nack_rank[7:0]``, ``nack_cause[1:0]`` and ``nack_ready``. The NACK tells every rank of the job on that slice to resend from ``nack_psn`` with ``nack_epoch``. Causes: 0 gap, 1 busy, 2 timeout, 3 retry. The rank field is the rank of the contribution that caused a gap or busy rollback, and 0 otherwise.
 
+The NACK port is driven through a 2:1 mux from a queue of two NACKs. ``nack_ready`` moves only the queue's read select and fill level, so a NACK stays on the port until it is taken, and ``nack_valid`` falls only after a take that empties the queue. The port passes one NACK a cycle with any pattern of ``nack_ready``.
+
 Slice link ports
 ----------------
 
@@ -289,7 +291,7 @@ Slice link ports
      - in
      - one-cycle pulse that returns one NACK of buffer space
 
-The NACK record is 64 bits: 3:0 job, 11:4 epoch, 35:12 PSN, 43:36 rank, 45:44 cause, the rest zero. The slice starts with 4 credits after reset, spends one for each NACK and sends its four flits on four consecutive cycles. The top returns a credit when it has passed the NACK to its port. A slice has only the jt write ports that it uses: it never sees a job read.
+The NACK record is 64 bits: 3:0 job, 11:4 epoch, 35:12 PSN, 43:36 rank, 45:44 cause, the rest zero. The slice starts with 4 credits after reset, spends one for each NACK and sends its four flits on four consecutive cycles. The top returns a credit when the NACK has entered its port queue. A slice has only the jt write ports that it uses: it never sees a job read.
 
 Scan ports
 ----------

@@ -160,7 +160,7 @@ Top units
      - contents
    * - configuration decoder
      - ``are_cfg``
-     - one-beat commands on ``cfg_*``, responses on ``cfg_rsp_*``
+     - pin registers for the command beat, one-beat commands on ``cfg_*``, responses on ``cfg_rsp_*``
    * - job table
      - ``are_job_table``
      - 16 entries, each write broadcast to every slice on ``jt_*``, response after every ``jt_done``
@@ -169,12 +169,14 @@ Top units
      - toggle register on ``ref_clk``, synchronizer into ``clk``, prescaler with the programmable divisor, tick pipeline
    * - NACK merge
      - ``are_nack_merge``
-     - eight credit links, a FIFO for each slice, round robin onto ``nack_*``
+     - eight credit links, a FIFO for each slice, round robin into a two-entry port queue that drives ``nack_*``
    * - reset and test
      - ``are_reset``
      - reset synchronizers, stretch, reset pipeline to the slices, ``scan_en`` tree
 
 Every signal between the top logic and a slice is registered on both sides, and the NACK link runs on credits, so no path crosses the boundary combinationally. NACKs cross as 16-bit flits to keep the centre channel narrow. The ``ref_clk`` domain holds a fixed divider only, and the programmable prescaler sits on ``clk``, so no run-time setting ever crosses into ``ref_clk``. Each slice counts ticks itself, and the tick pipeline has the same depth to every slice so that their times agree. The commands, the job entry and the timebase are specified in *Interface*, "Configuration port (top)" and "Timebase".
+
+The top's two ready inputs and the command beat are kept as close to their pins as the slice's ``out_ready``. The NACK merge grants a record only when its two-entry port queue has a free entry by the registered fill level, so the FIFOs' pops, the round robin and the queue's entries work from registered state, and ``nack_ready`` reaches only the queue's one-hot read select, its fill level and ``nack_valid``. No read is in flight between the grant and the queue, so two entries keep one NACK a cycle, and a record granted in one cycle is on the port after the next edge, as it was when the port was a register. The configuration decoder takes every command beat into pin registers that load each cycle, beside a registered valid, and works on the registered beat. ``cfg_valid``, ``cfg_last`` and ``cfg_data`` then reach only those registers and ``cfg_ready``, which falls at the edge that accepts a last beat, a cycle before the decoder sees it. A response therefore leaves a cycle later than it would from the pins. ``cfg_rsp_ready`` reaches only the decoder's state, ``cfg_rsp_valid`` and ``cfg_ready``, because the response register loads only in the execute cycle.
 
 Memories
 --------

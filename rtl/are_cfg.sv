@@ -1,9 +1,10 @@
 // Configuration decoder for the in-band command port.
-// A command is captured from its first beat, the rest of a longer packet is
-// drained, and the command is then executed in one cycle: job and divisor
-// reads and writes, or a status for a bad packet or field. A legal job write
-// waits for every slice to apply it before its response leaves. cfg_ready
-// stays low from capture until the response has been taken.
+// Every command beat is taken into pin registers, and the decoder works on that
+// registered beat: a command is captured from its first beat, the rest of a longer
+// packet is drained, and the command is then executed in one cycle: job and divisor
+// reads and writes, or a status for a bad packet or field. A legal job write waits
+// for every slice to apply it before its response leaves. cfg_ready falls at the
+// edge that accepts a last beat and stays low until the response has been taken.
 
 module are_cfg #(
   parameter int SLOTS = 1024
@@ -52,6 +53,11 @@ module are_cfg #(
   logic        in_packet;
   logic        long_packet;
   logic        accept;
+  logic        beat_valid;
+  logic        beat_last;
+  logic [7:0]  beat_head;
+  logic [42:0] beat_entry;
+  logic        ready_next;
 
   logic [8:0]  fan_in;
   logic [7:0]  rank_base;
@@ -67,14 +73,31 @@ module are_cfg #(
   logic        write_job;
   logic        write_divisor;
 
-  // Command capture
+  // Pin registers
+  // The beat registers load every cycle, so cfg_valid, cfg_last and cfg_data reach
+  // only these, beat_valid and cfg_ready.
   assign accept = cfg_valid && cfg_ready;
 
   always_ff @(posedge clk) begin
-    if (accept && !in_packet) begin
-      opcode    <= cfg_data[63:60];
-      job_index <= cfg_data[59:56];
-      job_entry <= cfg_data[42:0];
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_last  <= cfg_last;
+    beat_head  <= cfg_data[63:56];
+    beat_entry <= cfg_data[42:0];
+  end
+
+  // Command capture
+  always_ff @(posedge clk) begin
+    if (beat_valid && !in_packet) begin
+      opcode    <= beat_head[7:4];
+      job_index <= beat_head[3:0];
+      job_entry <= beat_entry;
     end
   end
 
@@ -155,11 +178,29 @@ module are_cfg #(
 
   assign cfg_rsp_last = cfg_rsp_valid;
 
+  // Ready
+  // An accepted last beat clears cfg_ready at once, a cycle before the sequence
+  // sees it, so that no beat of the next command is taken meanwhile. Every other
+  // next value comes from registered state.
+  always_comb begin
+    ready_next = cfg_ready;
+    if (!rst_n) begin
+      ready_next = 1'b0;
+    end else if (state == ST_INIT) begin
+      ready_next = slices_ready;
+    end else if (state == ST_RESPOND) begin
+      ready_next = cfg_rsp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_ready <= accept && cfg_last ? 1'b0 : ready_next;
+  end
+
   // Sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= ST_INIT;
-      cfg_ready     <= 1'b0;
       in_packet     <= 1'b0;
       long_packet   <= 1'b0;
       cfg_rsp_valid <= 1'b0;
@@ -171,16 +212,14 @@ module are_cfg #(
       case (state)
         ST_INIT: begin
           if (slices_ready) begin
-            state     <= ST_ACCEPT;
-            cfg_ready <= 1'b1;
+            state <= ST_ACCEPT;
           end
         end
         ST_ACCEPT: begin
-          if (accept) begin
-            in_packet <= !cfg_last;
-            if (cfg_last) begin
+          if (beat_valid) begin
+            in_packet <= !beat_last;
+            if (beat_last) begin
               long_packet <= in_packet;
-              cfg_ready   <= 1'b0;
               state       <= ST_EXECUTE;
             end
           end
@@ -205,7 +244,6 @@ module are_cfg #(
           if (cfg_rsp_ready) begin
             state         <= ST_ACCEPT;
             cfg_rsp_valid <= 1'b0;
-            cfg_ready     <= 1'b1;
           end
         end
         default: begin

@@ -9,6 +9,7 @@ module are_nack_fifo #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    store_rst_n,
   input  logic                    scan_en,
   input  logic                    flit_valid,
   input  logic [15:0]             flit,
@@ -83,14 +84,17 @@ module are_nack_fifo #(
   assign head_valid = write_pointer != read_pointer;
   assign head       = records[read_pointer[1:0]];
 
-  // Pointers and credit
+  // Pointers
+  // They stand with the merge in the west strip and take its reset, while the
+  // pin registers take the slice's. Both resets leave the same register stage
+  // on the same edge. From the slice's reset register by the slice, the wire
+  // to the pointers crossed the die and missed setup by 129 ps at placement.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!store_rst_n) begin
       flit_count     <= '0;
       write_pointer  <= '0;
       read_pointer   <= '0;
       credit_pending <= 1'b0;
-      credit         <= 1'b0;
     end else begin
       if (flit_valid_link) begin
         flit_count <= flit_count + 1'b1;
@@ -102,7 +106,15 @@ module are_nack_fifo #(
         read_pointer <= read_pointer + 1'b1;
       end
       credit_pending <= pop;
-      credit         <= credit_pending;
+    end
+  end
+
+  // Credit at the pin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 1'b0;
+    end else begin
+      credit <= credit_pending;
     end
   end
 

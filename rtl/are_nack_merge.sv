@@ -1,7 +1,9 @@
-// NACK merge: one FIFO per slice link and a round robin onto the NACK port.
-// The port register loads whenever it is empty or being taken, from the next
-// slice after the last one served that has a record waiting. That record
-// leaves its FIFO in the same cycle, and its credit goes back to the slice.
+// NACK merge: one FIFO per slice link and a round robin into a two-entry port
+// queue. Whenever the queue's registered fill level shows a free entry, the next
+// slice after the last one served that has a record waiting is granted, its record
+// is written into the queue and leaves its FIFO, and its credit goes back to the
+// slice. The port is driven through a mux on a registered one-hot read select, and
+// nack_ready moves nothing but that select and the fill level.
 
 module are_nack_merge #(
   parameter int SLICES = 8
@@ -36,26 +38,26 @@ module are_nack_merge #(
   logic [2:0]                          grant_slice;
   logic                                grant_found;
   are_pkg::nack_t                      grant_record;
-  logic                                load;
-  logic                                take;
+  logic                                push;
 
   // Slice links
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_link
     are_nack_fifo #(
       .RECORD_WIDTH (RECORD_WIDTH)
     ) u_fifo (
-      .clk        (clk),
-      .rst_n      (slice_rst_n[slice]),
-      .scan_en    (scan_en),
-      .flit_valid (nack_flit_valid[slice]),
-      .flit       (nack_flit[slice]),
-      .credit     (nack_credit[slice]),
-      .head_valid (head_valid[slice]),
-      .head       (head[slice]),
-      .pop        (pop[slice])
+      .clk         (clk),
+      .rst_n       (slice_rst_n[slice]),
+      .store_rst_n (rst_n),
+      .scan_en     (scan_en),
+      .flit_valid  (nack_flit_valid[slice]),
+      .flit        (nack_flit[slice]),
+      .credit      (nack_credit[slice]),
+      .head_valid  (head_valid[slice]),
+      .head        (head[slice]),
+      .pop         (pop[slice])
     );
 
-    assign pop[slice] = take && grant[slice];
+    assign pop[slice] = push && grant[slice];
   end
 
   // Round robin
@@ -88,33 +90,83 @@ module are_nack_merge #(
     end
   end
 
-  assign load = !nack_valid || nack_ready;
-  assign take = load && grant_found;
+  // Port queue entries
+  // A record is written only into an entry that is free by the registered fill
+  // level, not counting one that nack_ready frees at the same edge. With no read
+  // in flight, two entries still give a record every cycle.
+  localparam int ENTRIES    = 2;
+  localparam int PORT_WIDTH = 3 + RECORD_WIDTH;
 
-  // Port register
+  logic [ENTRIES-1:0]    write_select;
+  logic [PORT_WIDTH-1:0] entry_record [ENTRIES];
+  logic                  full;
+
+  assign push = grant_found && !full;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      nack_valid <= 1'b0;
-      last_slice <= 3'(SLICES - 1);
-    end else if (load) begin
-      nack_valid <= grant_found;
-      if (grant_found) begin
-        last_slice <= grant_slice;
+      last_slice   <= 3'(SLICES - 1);
+      write_select <= 2'b01;
+    end else if (push) begin
+      last_slice   <= grant_slice;
+      write_select <= {write_select[0], write_select[1]};
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (push && write_select[entry]) begin
+        entry_record[entry] <= {grant_slice, grant_record};
       end
     end
   end
 
-  // The fields load with every load, zero when no record waits, so that
-  // nack_ready only drives the enables. They also read zero after reset.
+  // Port queue read select and fill level
+  // The fill level is kept as nack_valid (one entry or more) and full (two), so
+  // that a take moves each of them through one mux. Both next values of these
+  // registers are formed from registered state, reset included, and take only
+  // picks one, which keeps nack_ready a gate or two from these four flops and away
+  // from every other register.
+  logic               take;
+  logic               valid_held;
+  logic               valid_taken;
+  logic               full_held;
+  logic [ENTRIES-1:0] read_select;
+  logic [ENTRIES-1:0] select_held;
+  logic [ENTRIES-1:0] select_taken;
+
+  assign take         = nack_valid && nack_ready;
+  assign valid_held   = rst_n && (nack_valid || push);
+  assign valid_taken  = rst_n && (full || push);
+  assign full_held    = rst_n && (full || (nack_valid && push));
+  assign select_held  = !rst_n ? 2'b01 : read_select;
+  assign select_taken = !rst_n ? 2'b01 : {read_select[0], read_select[1]};
+
   always_ff @(posedge clk) begin
-    if (load) begin
-      nack_slice <= grant_found ? grant_slice : 3'd0;
-      nack_job   <= grant_found ? grant_record.job : 4'd0;
-      nack_epoch <= grant_found ? grant_record.epoch : 8'd0;
-      nack_psn   <= grant_found ? grant_record.psn : 24'd0;
-      nack_rank  <= grant_found ? grant_record.rank : 8'd0;
-      nack_cause <= grant_found ? grant_record.cause : 2'd0;
+    nack_valid  <= take ? valid_taken : valid_held;
+    full        <= take ? 1'b0 : full_held;
+    read_select <= take ? select_taken : select_held;
+  end
+
+  // Port mux
+  // The fields read zero while nack_valid is low, after reset included, as they
+  // did when the port was a register.
+  logic [PORT_WIDTH-1:0] port_record;
+  are_pkg::nack_t        port_nack;
+
+  always_comb begin
+    port_record = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      port_record |= entry_record[entry] & {PORT_WIDTH{read_select[entry] && nack_valid}};
     end
   end
+
+  assign nack_slice = port_record[PORT_WIDTH-1 -: 3];
+  assign port_nack  = port_record[RECORD_WIDTH-1:0];
+  assign nack_job   = port_nack.job;
+  assign nack_epoch = port_nack.epoch;
+  assign nack_psn   = port_nack.psn;
+  assign nack_rank  = port_nack.rank;
+  assign nack_cause = port_nack.cause;
 
 endmodule
