@@ -2,7 +2,8 @@
 // word is compared in the cycle after its read and the slot word merged in the next,
 // and no table is written before the beat with in_last. Only one contribution is ever
 // between its reads and its commit, so neither table needs a bypass. A rollback of the
-// job that lands after the compare makes the commit apply the stale rule again.
+// job that lands after the compare makes the commit apply the stale rule again, and
+// the rank is written in the job's epoch at the commit, rebased to its floor.
 module are_merge
   import are_pkg::*;
 (
@@ -147,6 +148,7 @@ module are_merge
 
   logic compared_rank_valid;
   logic compared_pending;
+  logic [EPOCH_W-1:0] compared_epoch;
   logic [PSN_W-1:0] compared_expected;
   logic compared_below;
   logic compared_equal;
@@ -157,6 +159,7 @@ module are_merge
   always_ff @(posedge clk) begin
     compared_rank_valid <= rank_read.valid;
     compared_pending <= rank_read.pending;
+    compared_epoch <= current_epoch;
     compared_expected <= expected_rebased;
     compared_below <= use_floor ? psn_below_floor : psn_below_expected;
     compared_equal <= use_floor ? psn_equal_floor : psn_equal_expected;
@@ -192,7 +195,7 @@ module are_merge
     merged_rank_write = checks_ok;
     merged_rank_word.valid = 1'b1;
     merged_rank_word.pending = compared_pending;
-    merged_rank_word.epoch = current_epoch;
+    merged_rank_word.epoch = compared_epoch;
     merged_rank_word.expected = compared_expected;
     merged_slot_write = 1'b0;
     merged_slot_word = slot_read;
@@ -255,6 +258,7 @@ module are_merge
 
   logic [3:0] result_code;
   logic result_rank_write;
+  rank_word_t result_rank_word;
   logic result_slot_write;
   logic result_valid_write;
   logic result_advance;
@@ -266,7 +270,7 @@ module are_merge
     if (merge_now) begin
       result_code <= merged_code;
       result_rank_write <= merged_rank_write;
-      rank_write_word <= merged_rank_word;
+      result_rank_word <= merged_rank_word;
       result_slot_write <= merged_slot_write;
       slot_write_word <= merged_slot_word;
       result_valid_write <= merged_valid_write;
@@ -294,6 +298,21 @@ module are_merge
       verdict_code = VERDICT_DROP_STALE;
     end else begin
       verdict_code = result_code;
+    end
+  end
+
+  // The rank word carries the epoch of its compare. A rollback that lands from the
+  // compare to the commit rebases it here as the walk would, so the word written never
+  // pairs the new epoch with an expected PSN above the new floor.
+  logic rank_behind;
+
+  assign rank_behind = (result_rank_word.epoch != current_epoch) && (result_rank_word.expected > current_floor);
+
+  always_comb begin
+    rank_write_word = result_rank_word;
+    rank_write_word.epoch = current_epoch;
+    if (rank_behind) begin
+      rank_write_word.expected = current_floor;
     end
   end
 
