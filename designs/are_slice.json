@@ -32,7 +32,7 @@
       "+test=framing",
       "+test=reset,short_reset",
       "+test=window",
-      "+test=scrub,starve",
+      "+test=scrub,starve,crowded_timeout",
       "+test=silent",
       "+test=floor,walk",
       "+test=reuse,egress_toggle,egress_hold,rewrite_floor",

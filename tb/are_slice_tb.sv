@@ -1680,6 +1680,76 @@ module are_slice_tb;
     setup_job(0, 2, 0, 0, 2, 1, 0, 0);
   endtask
 
+  // Slot 0 times out while four-beat contributions of a disabled job arrive back
+  // to back, each header naming slot 16. Only an arrival on slot 0 itself may hold
+  // the timeout back, so the NACK must come within two ticks plus 512 cycles of
+  // the due tick, plus 192 cycles of clear time. At line rate the scrubber checks
+  // a given row either at a header or at a last beat in every pass, depending on
+  // where its pointer stood when the stream began. We run it twice from reset, the
+  // second time one cycle later, so the check meets the headers in one of them.
+  task automatic test_crowded_timeout();
+    int a = 0;
+    int period = 128;
+    int timeout = 1;
+    ticks_on(period);
+    agent.filler_job = 15;
+    for (int delay = 0; delay < 2; delay++) begin
+      longint start;
+      longint stop;
+      longint due;
+      longint bound;
+      are_nack nack;
+      int opened;
+      due = -1;
+      bound = -1;
+      nack = null;
+      if (delay > 0) begin
+        reset_slice(8);
+        model.directed_nacks.delete();
+      end
+      setup_job(0, 2, 0, 0, 2, timeout, 0);
+      model.jobs[0].directed = 1;
+      void'(directed(0, 0, a, 0, ACCEPT_FIRST));
+      wait_directed();
+      opened = timebase.count_high(cycle);
+      run(delay);
+
+      // headers on slot 16 until the NACK or the bound
+      start = cycle;
+      while (nack == null && (bound < 0 || cycle <= bound) && cycle - start < 4000) begin
+        while (agent.plan.size() < 4) begin
+          are_contribution c = new(15, 0, 200, 0, 16, 4);
+          agent.plan.push_back(c);
+        end
+        step();
+        if (due < 0) begin
+          due = timebase.time_of_count(opened + timeout);
+          if (due >= 0) bound = due + 2 * period + 512 + 192;
+        end
+        if (model.directed_nacks.size() > 0) nack = model.directed_nacks.pop_front();
+      end
+      stop = cycle;
+      agent.plan.delete();
+      wait_directed();
+
+      if (nack == null) begin
+        fail($sformatf("crowded_timeout: no timeout NACK while headers on slot 16 arrived from cycle %0d, slot 0 due at cycle %0d, bound cycle %0d",
+                       start, due, bound));
+        next_nack(0, 2000, nack);
+        if (nack != null)
+          $display("crowded_timeout: timeout NACK at cycle %0d, %0d cycles after the headers stopped",
+                   nack.t_seen, nack.t_seen - stop);
+      end else if (nack.cause != CAUSE_TIMEOUT || nack.epoch != 1 || nack.psn != 0 || nack.rank != 0) begin
+        fail($sformatf("crowded_timeout: NACK %s at cycle %0d, expected a timeout at psn 0 in epoch 1",
+                       nack.show(), nack.t_seen));
+      end else begin
+        $display("crowded_timeout: delay %0d, timeout NACK at cycle %0d, %0d cycles after the slot was due",
+                 delay, nack.t_seen, nack.t_seen - due);
+      end
+    end
+    setup_job(0, 2, 0, 0, 2, 1, 0, 0);
+  endtask
+
   // Egress runs. After each cycle's work the bench can take out_ready over from
   // the agent and drop it at chosen points of the beat stream. The scoreboard
   // checks every beat as in the other runs, and a rate check fails any cycle in
@@ -2129,6 +2199,7 @@ module are_slice_tb;
       "window": return 80000;
       "scrub": return 30000;
       "starve": return 20000;
+      "crowded_timeout": return 20000;
       "silent": return 40000;
       "floor": return 10000;
       "walk": return 60000;
@@ -2159,6 +2230,7 @@ module are_slice_tb;
       "window": test_window();
       "scrub": test_scrub();
       "starve": test_starve();
+      "crowded_timeout": test_crowded_timeout();
       "silent": test_silent();
       "floor": test_floor();
       "walk": test_walk();
