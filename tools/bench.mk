@@ -15,7 +15,7 @@ BENCH_CELLS := tb/are_cell_models.sv
 SLICE_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_slice_tb.sv
 TOP_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_top_tb.sv
 
-SLICE_RUNS := workload backpressure framing reset,short_reset window scrub,starve silent floor,walk \
+SLICE_RUNS := workload backpressure framing reset,short_reset window scrub,starve,crowded_timeout silent floor,walk \
   reuse,egress_toggle,egress_hold,rewrite_floor retry,stall,late_duplicate \
   single,egress_land,egress_skid,egress_edges,budget model
 TOP_RUNS := workload config,cfg_port_stream reset_core reset_ref backpressure,nack_port_hold \
