@@ -2129,8 +2129,7 @@ module are_slice_tb;
   // one a contribution. A walk pass starts at most twice among them and a
   // full pass spans more than 128 of them, so some pass sees 128 and its
   // 128th gap must raise no rollback.
-  task automatic test_budget();
-    int job = 12;
+  task automatic test_budget(int job);
     int ranks = 256;
     int nacks = 0;
     int last_floor = -1;
@@ -2216,7 +2215,7 @@ module are_slice_tb;
       "late_duplicate": return 20000;
       "rewrite_floor": return 5000;
       "short_reset": return 10000;
-      "budget": return 300000;
+      "budget": return 600000;
       default: return 1000;
     endcase
   endfunction
@@ -2247,7 +2246,11 @@ module are_slice_tb;
       "late_duplicate": test_late_duplicate();
       "rewrite_floor": test_rewrite_floor();
       "short_reset": test_short_reset();
-      "budget": test_budget();
+      "budget": begin
+        // The budget is counted for each job, so a job of each half of the table spends it.
+        test_budget(3);
+        test_budget(12);
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
