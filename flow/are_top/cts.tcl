@@ -219,15 +219,20 @@ set root_net $net
 # balanced tree
 # Each branch point halves the columns it serves. It has one buffer for each half, both on
 # the incoming net, and each drives a wire of the same length to the centre of its half.
-# The last wire reaches the column and splits there to its two facing slices' clock pins.
+# The last wire reaches a buffer between the column's two facing slices, which drives their
+# clock pins. That stage makes up for the wire from the western node to the west strip, so
+# that the top's registers and the slices' come to the same mean arrival with no delay
+# chain: without it, the top's came 16 ps after the slices' at the slow corner.
 set slice_branches {}
 set node_nets {}
 proc branch {name columns_here x input_net level} {
   global TRUNK_BUFFER columns slice_branches node_nets lanes
   if {[llength $columns_here] == 1} {
+    set column_net [new_clock_net ${name}_column_net]
+    trunk_buffer ${name}_column $TRUNK_BUFFER $x [lindex $lanes 1] $input_net $column_net
     foreach slice [dict get $columns [lindex $columns_here 0]] {
-      [$slice findITerm clk] connect $input_net
-      dict set slice_branches [$slice getName] $input_net
+      [$slice findITerm clk] connect $column_net
+      dict set slice_branches [$slice getName] $column_net
     }
     return
   }
@@ -340,9 +345,11 @@ foreach cluster $clusters {
       set west_feed_net [new_clock_net clock_tree_west_feed_net]
       trunk_buffer clock_tree_west_strip $TRUNK_BUFFER [expr {$west_node_x - 1.5}] [lindex $lanes 2] \
         [dict get $node_nets $west_node_x] $west_feed_net
-      # A repeater at the strip splits the 200 um run back from the node: unbroken, the
-      # run took 57 ps once routed and brought these registers 17 ps after the slices'.
-      trunk_buffer clock_tree_west_strip_repeater $TRUNK_BUFFER [expr {$TRUNK_X + 1.0}] [lindex $lanes 2] \
+      # A repeater just past the channel's mouth drives the taps. Without it the
+      # registers came 12 ps later than the slices' at the fast corner and 2 ps at the
+      # slow one, and with it in the mouth the detailed router did not close there. With
+      # one repeater for each tap the job table's tree under the mouth tap came 60 ps late.
+      trunk_buffer clock_tree_west_strip_repeater $TRUNK_BUFFER [expr {$WEST_STRIP + 12.0}] [lindex $lanes 2] \
         $west_feed_net $west_strip_net
       assign_ndr -ndr clock_trunk -net [$west_feed_net getName]
       assign_ndr -ndr clock_trunk -net [$west_strip_net getName]

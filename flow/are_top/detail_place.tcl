@@ -57,6 +57,12 @@ detailed_placement
 set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
 estimate_parasitics -placement
 repair_timing -setup
+
+# Paths that still fail may take SLVT cells, once the port buffers stand. The NACK merge's
+# round robin into its port queue missed by 15 ps here with the other thresholds alone.
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup
+set_dont_use $DONT_USE_CELLS
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -61,7 +61,10 @@ set WEST_PIN_LAYER M4
 set PIN_WIDTH 0.024
 set PIN_LENGTH 0.5
 set SCAN_PIN_PITCH 0.192
-set WEST_PIN_PITCH 0.192
+# The west pins stand on every twelfth M4 track. On every fourth, the 200 nets of the
+# configuration and NACK ports met the NACK port queue and the command's pin registers at the
+# channel's mouth, and the detailed router left 1,412 violations there, and 116 on every eighth.
+set WEST_PIN_PITCH 0.576
 set WEST_TRACK_PITCH 0.048
 set WEST_TRACK_OFFSET 0.012
 set CORNER_PINS {clk ref_clk rst_n ref_rst_n}
@@ -119,7 +122,8 @@ set LINK_FENCE_MIN_WIDTH 4.32
 set WEST_FENCE_CELLS u_nack_merge.*
 set WEST_FENCE_PORT_CLEARANCE 2.7
 set WEST_FENCE_CORNER_CLEARANCE 21.6
-set WEST_FENCE_MOUTH 10.8
+# The fences keep 16.2 um clear of the channel for the port buffers and the merge's mux.
+set WEST_FENCE_MOUTH 16.2
 set WEST_FENCE_DENSITY 0.35
 
 # extraction
