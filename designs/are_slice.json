@@ -36,7 +36,7 @@
       "+test=silent",
       "+test=floor,walk",
       "+test=reuse,egress_toggle,egress_hold,rewrite_floor",
-      "+test=retry,stall,late_duplicate",
+      "+test=retry,stall,late_duplicate,held_duplicate_rebase",
       "+test=single,egress_land,egress_skid,egress_edges,budget",
       "+test=model"
     ]

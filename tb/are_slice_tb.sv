@@ -2093,6 +2093,49 @@ module are_slice_tb;
     end
   endtask
 
+  // Rank a holds a duplicate at PSN 1 after its header while a timeout at PSN 4
+  // rolls job 0 back, and the walk rebases a to the new floor during the hold.
+  // The duplicate's commit must write a in the new epoch at that floor, so after
+  // b's gap raises the floor to 5, a's PSN 4 of epoch 1 completes its slot. Had
+  // the commit written a in the old epoch with expected PSN 5, that PSN 4 would
+  // be a duplicate. Jobs 1 to 15 only lengthen the walk's pass, so that it seldom
+  // reaches a between the commit and the gap, and each round holds a little longer.
+  task automatic test_held_duplicate_rebase();
+    int a = 0;
+    int b = 1;
+    for (int job = 1; job < 16; job++) setup_job(job, 16, 2 + 16 * (job - 1), 8 * job, 3, 1023, 0);
+    for (int round = 0; round < 4; round++) begin
+      are_contribution held;
+      ticks_on(32);
+      setup_job(0, 2, a, 0, 3, 8, 0);
+      model.jobs[0].directed = 1;
+      retry_epoch[0] = 0;
+      retry_floor[0] = 0;
+      for (int p = 0; p < 5; p++) void'(directed(0, 0, a, p, ACCEPT_FIRST));
+      for (int p = 0; p < 4; p++) void'(directed(0, 0, b, p, ACCEPT_COMPLETE));
+      wait_directed();
+
+      // hold past the timeout and two of the specification's walk passes
+      held = directed(0, 0, a, 1, DROP_DUPLICATE);
+      agent.hold_owner = held;
+      agent.hold_from = 1;
+      while (agent.current != held) step();
+      expect_nack(0, CAUSE_TIMEOUT, 1, 4, 0, 3000);
+      retry_epoch[0] = 1;
+      retry_floor[0] = 4;
+      ticks_off();
+      run(4200 + 97 * round);
+      agent.hold_owner = null;
+
+      void'(directed(0, 1, b, 4, ACCEPT_FIRST));
+      void'(directed(0, 1, b, 6, DROP_GAP));
+      void'(directed(0, 1, a, 4, ACCEPT_COMPLETE));
+      wait_directed();
+      expect_nack(0, CAUSE_GAP, 2, 5, b, 400);
+    end
+    for (int job = 0; job < 16; job++) setup_job(job, 2, 2 * job, 8 * job, 3, 1023, 0, 0);
+  endtask
+
   // A reset of one edge, from one to twelve cycles after a gap, lands while
   // the rollback is in its pipeline. Nothing of it may come out afterwards:
   // the slice comes up with no NACK queued and takes the job as new.
@@ -2213,6 +2256,7 @@ module are_slice_tb;
       "egress_toggle": return 30000;
       "egress_hold": return 20000;
       "late_duplicate": return 20000;
+      "held_duplicate_rebase": return 40000;
       "rewrite_floor": return 5000;
       "short_reset": return 10000;
       "budget": return 600000;
@@ -2244,6 +2288,7 @@ module are_slice_tb;
       "egress_toggle": test_egress_toggle();
       "egress_hold": test_egress_hold();
       "late_duplicate": test_late_duplicate();
+      "held_duplicate_rebase": test_held_duplicate_rebase();
       "rewrite_floor": test_rewrite_floor();
       "short_reset": test_short_reset();
       "budget": begin
