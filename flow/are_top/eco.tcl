@@ -41,6 +41,32 @@ repair_timing -setup
 free_scan_enable
 repair_hold {} -hold_margin 8 -setup_margin 15 -max_buffer_percent 80
 hold_scan_enable
+
+# input ports
+# Sign-off counts the input budgets from the mean clock arrival of the top's registers, the
+# flat check from the chip's, which the slices decide. On the same layout the flat check read
+# the top's registers 19.2 ps after the chip's mean at the fast corner and failed hold by
+# 9.3 ps on configuration inputs that sign-off passed by 9.0 ps. So every input path with
+# less hold slack than PORT_HOLD_MARGIN takes delay cells at its register, and both readings
+# are met.
+set PORT_HOLD_MARGIN 25.0
+set PORT_HOLD_CELL HB1xp67_ASAP7_75t_R
+set PORT_HOLD_LIMIT 8
+unset_dont_use $PORT_HOLD_CELL
+set padded 0
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $CORNER_PINS || $name eq $SCAN_ENABLE_PORT} continue
+  for {set count 0} {$count < $PORT_HOLD_LIMIT} {incr count} {
+    set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+    if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $PORT_HOLD_MARGIN} break
+    insert_buffer -buffer_cell $PORT_HOLD_CELL -load_pins [get_property [lindex $paths 0] endpoint] \
+      -buffer_name port_hold -net_name port_hold_net
+    incr padded
+  }
+}
+set_dont_use $PORT_HOLD_CELL
+puts "input ports: $padded delay cells for hold"
 detailed_placement
 check_placement -verbose
 source $::env(ROUTE_HOOK)
