@@ -1,6 +1,6 @@
 # Schwerin-ARE: aggregation reliability engine, ASAP7
 
-VERSION := 1.0
+VERSION := 1.1
 
 THREADS ?= 8
 KIT ?= $(FLOW_HOME)/platforms/asap7
@@ -19,7 +19,7 @@ slice_stage = DESIGN=are_slice STAGE=$(2) RESULTS=$(SLICE) SETTINGS=flow/setting
   LEVEL_DIR=flow/are_slice SDC=$(SLICE_FUNC_SDC) $(PLACE_AND_ROUTE_STAGE) $(1) > $(SLICE)/logs/$(2).log 2>&1 \
   || { tail -20 $(SLICE)/logs/$(2).log; exit 1; }
 
-.PHONY: all setup synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice finish-slice gds-slice \
+.PHONY: all setup formal synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice finish-slice gds-slice \
   picture-slice-routed check-floorplan check-shape equiv-slice early-slice picture-slice model tool-versions FORCE
 .DELETE_ON_ERROR:
 
@@ -164,6 +164,11 @@ picture-slice-routed: $(SLICE)/final.odb
 picture-slice: $(SLICE)/7_place.odb
 	PICTURE_DEF=$(SLICE)/7_place.def PICTURE_PNG=$(SLICE)/are_slice.png PICTURE_OPTIONS="{Nets/Power false} {Nets/Ground false}" \
 	  PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/picture.tcl
+
+# queue bounds of the slice by property checking (outside CI)
+formal:
+	mkdir -p build/formal
+	cd tests/formal && sby -f -j 3 --prefix $(abspath build)/formal/room room.sby
 
 model:
 	$(MAKE) -C model
