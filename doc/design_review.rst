@@ -38,7 +38,7 @@ The last column gives the result of the run that covers the case, or says what i
      - high
      - 300 ps to the slice pins and 250 ps inside, 578 ps derated. The top's registers that face a slice are clocked from that slice's branch.
      - flat clock report through the hierarchy at the slow corner, with derates
-     - passed for the clock: the flat clock report (make checks, flat_timing, on both levels' sign-off parasitics, run ``are_top_clock_tree``) reads 530.1 ps of insertion with the derate and 59.1 ps of spread, and the trunk reaches the slice pins in 275.4 to 278.0 ps; the flat check's setup and hold fail on port paths (see the run record)
+     - passed: the flat clock report (make checks, flat_timing, on both levels' sign-off parasitics, run ``ports_and_clock_reference``) reads 576.0 ps of insertion with the derate and 88.3 ps of spread, and the trunk reaches the slice pins in 297.2 to 299.2 ps; flat setup and hold pass
    * - DR-5
      - The slot cluster draws about 4.2 W/mm2. A bump pitch sized on the die average of 2.5 W/mm2 drops about 3.4% over it, past the whole 3% limit.
      - high
@@ -132,3 +132,56 @@ A second review of the plan, made in the same way, found the cases below. Their 
      - passed: slice bench framing run
 
 Each counterexample of the protocol models also becomes a case of the slice bench run ``model``.
+
+Cases from the closing runs
+---------------------------
+
+The runs that closed release 1.0 showed five more cases. Each row gives the failing case as a run measured it, and the run that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 18 5
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - CL-1
+     - ``out_ready`` makes the load enable of the egress and skid registers, the staging counters and the verdict queue's pop in one cycle, 1,091 endpoints. The slice's view asks about 268 ps of setup and 65 ps of hold at the pin, and the top's eight ``out_ready`` ports missed setup by 5.7 ps.
+     - high
+     - A three-entry egress queue driven to the port through a mux on a registered select. ``out_ready`` reaches 15 flops ("Slice pipeline").
+     - slice bench ``egress_land``, ``egress_skid``, ``egress_edges``, ``egress_toggle``, ``egress_hold``; top sign-off
+     - passed: the five egress runs on the old and new egress, six faulty copies caught; top sign-off at ``out_ready`` +81.9 ps of setup and +30.9 ps of hold, from -5.7 and +3.0 ps
+   * - CL-2
+     - ``nack_ready`` loads the NACK port register and the FIFOs' read pointers (85 flops), and ``cfg_valid`` the command registers and the state machine (57 flops), in the cycle they arrive. Flat timing failed on both.
+     - medium
+     - A two-entry NACK port queue with a registered select, and pin registers for the command beat ("Top units").
+     - top bench ``nack_port_edges``, ``nack_port_toggle``, ``nack_port_hold``, ``cfg_port_stream``, ``cfg_port_gaps``; flat timing
+     - passed: the top bench's port runs on the old and new RTL, seven faulty copies caught; flat timing passes on these ports
+   * - CL-3
+     - Sign-off counts the top's port budgets from the mean clock arrival of the top's registers, the flat check from that of every register. The top's registers came 15.4 ps before the chip's mean at the slow corner and 25.0 ps before it at the fast one, so the two readings could not both be met.
+     - high
+     - The top's registers hang where the slices' last trunk wires start and aim at the slices' mean arrival at both corners, and input paths keep hold slack for the rest of the gap (run ``ports_and_clock_reference``).
+     - flat timing with the two means printed; top sign-off
+     - open: the means still differ by 12.5 ps (slow) and 19.2 ps (fast), from -15.4 and -25.0 ps; both readings are met, flat timing +34.8 ps of setup and +1.0 ps of hold
+   * - CL-4
+     - Eight of the slice's drawn mutants and three of the top's survived the benches.
+     - medium
+     - A directed run for each, or a proof where no port sequence can tell the mutant apart.
+     - the runs and proof in ``ports_and_clock_reference``
+     - partly: every survivor of the release 1.0 draws but the slice's mutant 4 is caught by a run on the draw's build or proved (``make formal``); the release's draws caught 28 of 30 and 20 of 20 in the slice and 28 of 30 and 19 of 20 in the top, whose new survivors 22 and 110 have no test yet
+   * - CL-5
+     - A rollback that lands in a contribution's compare cycle writes its rank in the new epoch without the rebase, so a resent PSN at the floor is dropped as a duplicate. A test for a surviving mutant found it.
+     - high
+     - The merged rank word keeps the epoch of its compare, and the commit rebases it to the floor when its epoch lags ("Slice pipeline").
+     - slice bench ``late_duplicate``, ``held_duplicate_rebase``
+     - passed: slice bench, both runs (``late_duplicate`` failed on the RTL before the fix)
+   * - CL-6
+     - Each DRC run draws a fifth of the windows, so one draw leaves most of either layout unchecked.
+     - low
+     - More draws of the final layouts: the slice with the default draw and seeds 1 to 4, the top with the default draw and seeds 1 and 2.
+     - sign-off ``drc`` with ``--seed``
+     - partly: the slice passed all five draws; the top passed its default draw in the release's sign-off, seed 1 was stopped after 114 of 490 windows and seed 2 was not run
+

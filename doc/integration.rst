@@ -3,7 +3,7 @@ Integration notes
 
 The engine is delivered as one hard block, ``are_top``, which holds eight hardened slices (``are_slice``) and the shared top logic. It takes contributions from the switch's packet pipeline on eight ingress buses and hands each one to the reduction ALUs with its verdict on eight egress buses. It also has a configuration port and one merged NACK port. The ports and their rules are specified in *Interface*, and the design behind them in *Aggregation reliability engine: specification*.
 
-The block is not signed off: the slice passes its sign-off, and the top misses setup by 5.7 ps on its eight ``out_ready`` ports (see Open items). The figures below come from the closing run, ``are_top_clock_tree`` for the top and ``function_misses`` for the slice, on the databases of commit fda8600, unless a row names another run.
+Both levels are signed off: the slice and the top each give SIGNOFF PASS on release 1.1. The project's own four-state reset check fails, because ``s<k>_out_first`` and ``s<k>_out_last`` are unknown while ``s<k>_out_valid`` is low in reset (see Open items). The figures below come from release 1.1 (commit 491b570): sign-off of both levels in run ``release_1_1``, and the own checks and layout figures of run ``ports_and_clock_reference`` on the same layouts, unless a row names another run.
 
 Outline and slices
 ------------------
@@ -51,21 +51,24 @@ Both clocks enter at the southwest corner on the west edge, ``clk`` at y = 2.03 
      - measured
    * - ``clk`` port to the slice clock pins
      - 300 ps (plan)
-     - 275.4 to 278.0 ps (the flow's extraction)
-   * - mean arrival at the top's registers
+     - 297.2 to 299.2 ps (the flow's extraction)
+   * - mean arrival at the top's registers (flat, with derate)
      -
-     - 461.2 ps
+     - 518.3 ps (383.5 ps at the fast corner)
+   * - mean arrival at the slices' registers (flat, with derate)
+     -
+     - 505.2 ps (363.3 ps at the fast corner)
    * - mean arrival at a slice's registers, from its pin
      -
-     - 206.1 ps
+     - 210.4 ps (119.8 ps at the fast corner)
    * - largest insertion through the hierarchy, with derate
      - 595 ps
-     - 530.1 ps, at a slice's stage buffer register
+     - 576.0 ps, at a job table register of the top
    * - spread over all registers
      - 100 ps
-     - 59.1 ps over 54,313 registers
+     - 88.3 ps over 58,844 registers
 
-The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them, which is 461.2 ps after the port at the slow corner (320.5 ps at the fast corner). The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
+The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them. Sign-off counts the port budgets from the mean arrival at the top's own registers, 518.3 ps after the port at the slow corner (383.5 ps at the fast corner), while the mean over every register of the engine is 505.8 ps (364.3 ps), because the slices hold 56,080 of its 58,844 registers. The two differ by 12.5 and 19.2 ps (see Open items). The top's input paths keep the hold slack to meet either reading. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
 
 Resets
 ------
@@ -87,7 +90,7 @@ The switch should wait for ``in_ready`` and ``cfg_ready`` after a reset rather t
 Port budgets and timing
 -----------------------
 
-A budget is the external delay that the engine allows on an interface, on its inputs and its outputs alike, counted from the mean clock arrival at the engine's registers. For the ingress, for example, the switch may take up to 350 ps after that arrival to drive ``in_valid``, ``in_data`` and ``in_last``, and its path from ``in_ready`` to its own registers may take up to 350 ps as well. The bus ports have no register at the top, only a port buffer between the die edge and the slice pin. ``out_ready`` drives the load enable of the slice's egress register directly, so it should come from a register on the ALU's side.
+A budget is the external delay that the engine allows on an interface, on its inputs and its outputs alike, counted from the mean clock arrival at the engine's registers. For the ingress, for example, the switch may take up to 350 ps after that arrival to drive ``in_valid``, ``in_data`` and ``in_last``, and its path from ``in_ready`` to its own registers may take up to 350 ps as well. The bus ports have no register at the top, only a port buffer between the die edge and the slice pin. ``out_ready`` is the one bus input without a register at the slice, and it reaches only the read select and fill level of the slice's three-beat egress queue, so it may come through a little logic on the ALU's side.
 
 ``make check-views`` reads the top's LEF and Liberty view into a plain timing session with the delivered SDC, sets each interface's budget from the mean arrival, and reports the time that the outside may take on the worst port of each interface. The table gives the setup margin over the budget at the slow corner and the hold margin at the fast corner.
 
@@ -102,45 +105,45 @@ A budget is the external delay that the engine allows on an interface, on its in
    * - ingress inputs
      - ``s<k>_in_valid``, ``s<k>_in_data``, ``s<k>_in_last``
      - 350 ps
-     - 596.5 ps (+246.5)
-     - +41.3 ps
+     - 615.9 ps (+265.9)
+     - +47.2 ps
    * - ingress output
      - ``s<k>_in_ready``
      - 350 ps
-     - 697.7 ps (+347.7)
-     - +84.2 ps
+     - 610.6 ps (+260.6)
+     - +82.6 ps
    * - egress outputs
      - ``s<k>_out_valid``, ``_data``, ``_first``, ``_last``, ``_verdict``
      - 400 ps
-     - 516.2 ps (+116.2)
-     - +78.4 ps
+     - 465.3 ps (+65.3)
+     - +44.4 ps
    * - egress input
      - ``s<k>_out_ready``
      - 400 ps
-     - 424.1 ps (+24.1)
-     - +26.6 ps
+     - 523.2 ps (+123.2)
+     - +54.2 ps
    * - configuration inputs
      - ``cfg_valid``, ``cfg_data``, ``cfg_last``, ``cfg_rsp_ready``
      - 550 ps
-     - 597.3 ps (+47.3)
-     - +53.4 ps
+     - 604.0 ps (+54.0)
+     - +46.4 ps
    * - configuration outputs
      - ``cfg_ready``, ``cfg_rsp_*``
      - 550 ps
-     - 661.2 ps (+111.2)
-     - +35.9 ps
+     - 652.4 ps (+102.4)
+     - +37.4 ps
    * - NACK input
      - ``nack_ready``
      - 550 ps
-     - 595.2 ps (+45.2)
-     - +37.2 ps
+     - 613.7 ps (+63.7)
+     - +49.1 ps
    * - NACK outputs
      - ``nack_*``
      - 550 ps
-     - 677.5 ps (+127.5)
-     - +42.2 ps
+     - 637.9 ps (+87.9)
+     - +42.0 ps
 
-These margins come from the Liberty views of the closing run's database (``make check-views``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, is tighter at ``out_ready``: -5.7 ps of setup on ``s3_out_ready`` at the slow corner and +3.0 ps of hold at the fast corner, so ``out_ready`` has no margin left for the ALU side beyond its 400 ps budget and misses it by 5.7 ps. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
+These margins come from the Liberty views of the release's database (``make check-views``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives ``out_ready`` +81.9 ps of setup at the slow corner and +30.9 ps of hold at the fast corner. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
 
 Scan
 ----
@@ -157,7 +160,7 @@ The chip has 67 scan chains, shifted with ``scan_en`` high and both clocks at 10
    * - 2 of the top
      - ``scan_in[1:0]`` to ``scan_out[1:0]``, west edge
      - ``clk``
-     - 1,329 and 1,328
+     - up to 1,383
    * - 1 of the top
      - ``scan_in[2]`` to ``scan_out[2]``, west edge
      - ``ref_clk``
@@ -165,7 +168,7 @@ The chip has 67 scan chains, shifted with ``scan_en`` high and both clocks at 10
    * - 8 in each slice, 64 in all
      - ``s<k>_scan_in[7:0]`` to ``s<k>_scan_out[7:0]``, long edge beside the slice
      - ``clk``
-     - 805 or 806
+     - 874 or 875
 
 The slice chains run from the chip's pins to the slice pins over unregistered top-level wires. In shift mode the tester may take 30% of the shift period at each chip scan pin. With ``scan_en`` low the scan outputs carry no function. The project's own scan check flushes every chain of the chip in simulation.
 
@@ -184,22 +187,22 @@ The specification's 3% static drop is shared out as 1% inside a slice and 2% in 
      - measured
    * - power of one slice (sign-off workload)
      -
-     - 80.1 mW, 62.5 mW of it in the SRAMs
+     - 81.3 mW, 62.5 mW of it in the SRAMs
    * - current of one slice at its M6 straps
      -
-     - 114 mA
+     - about 116 mA
    * - power of the chip
      -
-     - 647.3 mW
+     - 656.7 mW
    * - static drop inside a slice
      - 1%
-     - 0.51% VDD, 0.48% VSS
+     - 0.59% VDD, 0.51% VSS
    * - static drop in the top
      - 2%
-     - 1.77% VDD, 1.65% VSS
+     - 1.80% VDD, 1.68% VSS
    * - static drop, slice and top together
      - 3%
-     - 2.28% VDD, 2.13% VSS (own check ``ir_sum``)
+     - 2.39% VDD, 2.18% VSS (own check ``ir_sum``)
 
 The SRAM powers are the specification's figures (1.5 mW for each 128x64, 1.2 mW for each 256x34 and 3 mW for each 64x256), not a model's, so every power and drop figure is an estimate.
 
@@ -248,13 +251,11 @@ Open items
 
    * - item
      - figure and cause
-   * - setup of the top at ``out_ready``
-     - -5.7 ps at the slow corner on all eight ports, with +3.0 ps of hold at the fast corner. The slice's view asks about 287 ps of setup and 70 ps of hold there, which leaves a window of a few picoseconds, and every pad of the kit's cells costs about 2 ps of setup for each 1 ps of hold. A wider window needs the slice to register ``out_ready`` first
-   * - flat timing through the hierarchy
-     - -20.3 ps of setup on ``out_ready`` into the slices' stage buffer and on two configuration and NACK input paths, and -3.0 ps of hold on ``cfg_rsp_data``, with the ports counted from the mean arrival over every register of the chip, about 40 ps later than the mean over the top's own registers
+   * - ``out_first`` and ``out_last`` in reset
+     - unknown while ``out_valid`` is low in reset, from the egress queue's flags, which have no reset; sample them only with ``out_valid`` high, as *Interface* states
+   * - clock reference of the port budgets
+     - the top's registers come 12.5 ps after the mean over every register of the engine at the slow corner and 19.2 ps after it at the fast one. Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both pass because the top's input paths keep 25 ps of hold slack. A clock edge aimed at the engine's mean gives the ports slightly less hold margin than sign-off reads
    * - DRC coverage
-     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289; no run found a marker beyond the stock rules after the slice's memory pin edges were moved
+     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289; the slice passed five draws and the top its default draw; two further draws of the top were not completed
    * - rollback budget
-     - the protocol model's case of a loss while the rollback budget is spent is not run in a bench, since no port shows when a walk pass starts (*Protocol models*)
-   * - surviving mutants
-     - three in the top's draw and eight in the slice's, all above the bars, without a test
+     - the slice bench spends the budget on two jobs (run ``budget``), but the protocol model's case of a loss while the budget is spent is not run, since no port shows when a walk pass starts (*Protocol models*)

@@ -156,7 +156,7 @@ Each counterexample is written as a bench case in ``tests/cases`` (table at the 
 
 **Senders need a timer of their own.** Without it the job can stop for good. Both ranks lose the same PSN, the gaps that follow raise no rollback because the budget is used up, and that leaves both NACK-pending bits set. No slot is valid, so nothing times out, and the retry timer stopped when the floor PSN arrived. Even after the walk starts a new pass no NACK comes, so the statement of *Interface* that such a loss "is recovered by a timeout" holds only when some rank's contribution made the slot valid. This is the hang of SR-4 in another form, one that the retry timer does not cover.
 
-**The ports cannot spend the budget.** No bench runs the case above, and no bench spends the budget, because the budget counts the rollbacks since the walk last started a pass and no port shows when a pass starts. A sender may use an epoch only once its NACK has left, so gap or busy rollbacks in the current epoch come at most one every 12 cycles (four beats, about five cycles to the first flit and four flits), and 127 of them take about 1,520 cycles. With all 256 ranks in jobs and arrivals at line rate a pass of our walk takes at most 1,040 cycles, near the 1,024 of the specification ("Slice pipeline"), and less when arrivals leave it more cycles. A gap with an older epoch and a PSN below the floor raises a rollback without waiting for a NACK, but it lowers the floor to its rank's expected PSN, so the next such gap needs a rank that expects at least two PSNs less. 127 ranks that expect 2, 4 and so on up to 254 (about 16,000 contributions to set up) give 127 rollbacks in 508 cycles, and a pass starts among them about every second time, unseen. The hang needs more: after the 127th rollback every rank of the job must accept the floor PSN and then lose the next one before the next pass starts, two contributions for each of at least 128 ranks, which adds about 1,000 cycles. The case therefore needs some 1,500 cycles between two pass starts. *Interface* allows up to 2,048, and our walk stays well inside that while arrivals leave it free cycles. It does not when contributions that write nothing hold the walked rank back to back (drop-error ones, for example), or when one-beat contributions arrive in every cycle, because the walk then never gets the rank or the port, and the case above may become reachable. The bench run ``walk`` shows both from the ports through the floor of the next gap, and it fails until the walk stops waiting for such arrivals.
+**The ports can spend the budget, but not run the hang.** No bench runs the case above, because the budget counts the rollbacks since the walk last started a pass and no port shows when a pass starts. A sender may use an epoch only once its NACK has left, so gap or busy rollbacks in the current epoch come at most one every 12 cycles (four beats, about five cycles to the first flit and four flits), and 127 of them take about 1,520 cycles. With all 256 ranks in jobs and arrivals at line rate a pass of our walk takes at most 1,040 cycles, near the 1,024 of the specification ("Slice pipeline"), and less when arrivals leave it more cycles. A gap with an older epoch and a PSN below the floor raises a rollback without waiting for a NACK, but it lowers the floor to its rank's expected PSN, so the next such gap needs a rank that expects at least two PSNs less. 127 ranks that expect 2, 4 and so on up to 254 (about 16,000 contributions to set up) give 127 rollbacks in 508 cycles, and a pass starts among them about every second time, unseen. The hang needs more: after the 127th rollback every rank of the job must accept the floor PSN and then lose the next one before the next pass starts, two contributions for each of at least 128 ranks, which adds about 1,000 cycles. The case therefore needs some 1,500 cycles between two pass starts. *Interface* allows up to 2,048, and our walk stays well inside that while arrivals leave it free cycles. It does not when contributions that write nothing hold the walked rank back to back (drop-error ones, for example), or when one-beat contributions arrive in every cycle, because the walk then never gets the rank or the port, and the case above may become reachable. The bench run ``walk`` shows both from the ports through the floor of the next gap, and it fails until the walk stops waiting for such arrivals. The slice bench run ``budget`` does spend the budget: on each of two jobs it sets up 255 ranks that expect 2, 4 and so on, then sends 255 gaps with an older epoch back to back, and checks that between 127 and 254 of them raise a rollback (146 to 148 did in the runs seen). It does not go on to the loss that would hang the job.
 
 **Timeout against completion (DR-3).** With no second check of a timeout, the scrubber reads slot 0 in the cycle after an arrival read it, the arrival completes PSN 0 at edge 4, and the clear two cycles later would roll the job back to PSN 0 below L. The check at the request, or the check of *Interface* at the clear, stops this.
 

@@ -203,7 +203,4 @@ values but not entries that differ from each other.
    mutant PASS, mutant_verdict_15 PASS, mutant_nack_7 PASS, mutant_nack_6 FAIL (expected),
    original PASS, original_verdict_14 PASS, original_nack_6 PASS, no_nack_room FAIL (expected)
 
-The slice's own draw on the fixed RTL caught 26 of 30 and 16 of 20, with survivors in the
-scrubber's held check, the NACK queue's count, the rollback's stage reset and floor
-initialization, the rank table's pass start, the NACK link's last flit and the merge's epoch
-update; they are listed in the slice's sign-off report and have no better test yet.
+The slice's own draw on the fixed RTL caught 26 of 30 and 16 of 20, with survivors in the scrubber's held check, the NACK queue's count, the rollback's stage reset and floor initialization, the rank table's pass start, the NACK link's last flit and the merge's epoch update. Each has a run or a proof since release 1.1 (run ``ports_and_clock_reference``).

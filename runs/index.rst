@@ -190,3 +190,23 @@ holds back for the detailed router.
      -
      -
      -
+   * - ``ports_and_clock_reference``: egress queue, port queues, clock hung at the western node, input hold slack
+     - 427b23b
+     - SIGNOFF PASS at both levels (in ``release_1_1``); flat timing passes
+     - +24.1
+     - 0
+     - +8.2
+     - none
+     - 0 (deck, 490 of 2,450 windows), 0 (router)
+     -
+     - 20,204
+   * - ``release_1_1``: clean clone of the release commit, ``make signoff``
+     - 491b570
+     - SIGNOFF PASS are_slice (28), are_top (29); own reset check fails
+     - +24.1
+     - 0
+     - +8.2
+     - none
+     - 0 (deck), 0 (router)
+     -
+     - 20,204
