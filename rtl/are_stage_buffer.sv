@@ -165,11 +165,21 @@ module are_stage_buffer
     end
   end
 
+  // The first and last flags are reset, since they reach out_first and out_last through
+  // the mux while out_valid is low; data and verdict are read only with out_valid high.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     always_ff @(posedge clk) begin
       if (issued && write_select[entry]) begin
         entry_data[entry] <= land_data;
         entry_verdict[entry] <= head_verdict;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_first[entry] <= 1'b0;
+        entry_last[entry] <= 1'b0;
+      end else if (issued && write_select[entry]) begin
         entry_first[entry] <= issued_first;
         entry_last[entry] <= issued_last;
       end
