@@ -1680,45 +1680,53 @@ module are_slice_tb;
     setup_job(0, 2, 0, 0, 2, 1, 0, 0);
   endtask
 
-  // Slot 0 times out while four-beat contributions of a disabled job arrive back
-  // to back, each header naming slot 16. Only an arrival on slot 0 itself may hold
-  // the timeout back, so the NACK must come within two ticks plus 512 cycles of
-  // the due tick, plus 192 cycles of clear time. At line rate the scrubber checks
-  // a given row either at a header or at a last beat in every pass, depending on
-  // where its pointer stood when the stream began. We run it twice from reset, the
-  // second time one cycle later, so the check meets the headers in one of them.
+  // A slot of row 0 times out while four-beat contributions of a disabled job arrive
+  // back to back, each header naming the slot of the same bank two rows on. Only an
+  // arrival on the due slot itself may hold the timeout back, so the NACK must come
+  // within two ticks plus 512 cycles of the due tick, plus 192 cycles of clear time.
+  // At line rate the scrubber checks a given row either at a header or at a last beat
+  // in every pass, depending on where its pointer stood when the stream began. We run
+  // each case twice from reset, the second time one cycle later, so the check meets
+  // the headers in one of them. Banks 0 and 7 are both run, because the scrubber's
+  // hold compare is built once per bank.
+  localparam int CROWDED_BANKS[2] = '{0, 7};
+
   task automatic test_crowded_timeout();
     int a = 0;
     int period = 128;
     int timeout = 1;
     ticks_on(period);
     agent.filler_job = 15;
-    for (int delay = 0; delay < 2; delay++) begin
+    foreach (CROWDED_BANKS[index]) for (int delay = 0; delay < 2; delay++) begin
+      int bank;
+      int crowd_slot;
       longint start;
       longint stop;
       longint due;
       longint bound;
       are_nack nack;
       int opened;
+      bank = CROWDED_BANKS[index];
+      crowd_slot = 16 + bank;
       due = -1;
       bound = -1;
       nack = null;
-      if (delay > 0) begin
+      if (index > 0 || delay > 0) begin
         reset_slice(8);
         model.directed_nacks.delete();
       end
-      setup_job(0, 2, 0, 0, 2, timeout, 0);
+      setup_job(0, 2, 0, bank, 0, timeout, 0);
       model.jobs[0].directed = 1;
       void'(directed(0, 0, a, 0, ACCEPT_FIRST));
       wait_directed();
       opened = timebase.count_high(cycle);
       run(delay);
 
-      // headers on slot 16 until the NACK or the bound
+      // headers two rows on until the NACK or the bound
       start = cycle;
       while (nack == null && (bound < 0 || cycle <= bound) && cycle - start < 4000) begin
         while (agent.plan.size() < 4) begin
-          are_contribution c = new(15, 0, 200, 0, 16, 4);
+          are_contribution c = new(15, 0, 200, 0, crowd_slot, 4);
           agent.plan.push_back(c);
         end
         step();
@@ -1733,8 +1741,8 @@ module are_slice_tb;
       wait_directed();
 
       if (nack == null) begin
-        fail($sformatf("crowded_timeout: no timeout NACK while headers on slot 16 arrived from cycle %0d, slot 0 due at cycle %0d, bound cycle %0d",
-                       start, due, bound));
+        fail($sformatf("crowded_timeout: no timeout NACK while headers on slot %0d arrived from cycle %0d, slot %0d due at cycle %0d, bound cycle %0d",
+                       crowd_slot, start, bank, due, bound));
         next_nack(0, 2000, nack);
         if (nack != null)
           $display("crowded_timeout: timeout NACK at cycle %0d, %0d cycles after the headers stopped",
@@ -1743,8 +1751,8 @@ module are_slice_tb;
         fail($sformatf("crowded_timeout: NACK %s at cycle %0d, expected a timeout at psn 0 in epoch 1",
                        nack.show(), nack.t_seen));
       end else begin
-        $display("crowded_timeout: delay %0d, timeout NACK at cycle %0d, %0d cycles after the slot was due",
-                 delay, nack.t_seen, nack.t_seen - due);
+        $display("crowded_timeout: slot %0d, delay %0d, timeout NACK at cycle %0d, %0d cycles after the slot was due",
+                 bank, delay, nack.t_seen, nack.t_seen - due);
       end
     end
     setup_job(0, 2, 0, 0, 2, 1, 0, 0);
@@ -2241,7 +2249,7 @@ module are_slice_tb;
       "window": return 80000;
       "scrub": return 30000;
       "starve": return 20000;
-      "crowded_timeout": return 20000;
+      "crowded_timeout": return 40000;
       "silent": return 40000;
       "floor": return 10000;
       "walk": return 60000;
@@ -2259,7 +2267,7 @@ module are_slice_tb;
       "held_duplicate_rebase": return 40000;
       "rewrite_floor": return 5000;
       "short_reset": return 10000;
-      "budget": return 600000;
+      "budget": return 900000;
       default: return 1000;
     endcase
   endfunction
@@ -2292,8 +2300,9 @@ module are_slice_tb;
       "rewrite_floor": test_rewrite_floor();
       "short_reset": test_short_reset();
       "budget": begin
-        // The budget is counted for each job, so a job of each half of the table spends it.
+        // The budget is counted for each job, so jobs from both halves of the table spend it.
         test_budget(3);
+        test_budget(8);
         test_budget(12);
       end
       default: fail($sformatf("unknown test %s", name));

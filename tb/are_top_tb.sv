@@ -1026,9 +1026,12 @@ module are_top_tb;
     job_write(4, 240, 8, 0, 0, 1023, 0);
     job_write(0, 2, 252, 72, 2, 3, 0);
     job_write(15, 2, 250, 64, 2, 3, 0);
+    job_write(7, 2, 248, 400, 3, 1023, 0);
 
     // Slots of PSNs from the oldest up to the new floor keep their state, and
-    // the slots from the floor to the end of the window are cleared.
+    // the slots from the floor to the end of the window are cleared. Jobs 3 and 7
+    // roll back to a floor at the first slot of their window, and job 7's window
+    // starts at slot 400, in the middle of a 32-slot group of the valid bits.
     for (int k = 0; k < SLICES; k++) begin
       agents[k].send_epoch_of(1, 0, 0, 0);
       agents[k].send_epoch_of(1, 0, 1, 0);
@@ -1038,17 +1041,23 @@ module are_top_tb;
       agents[k].send_epoch_of(2, 0, 2, 2);
       agents[k].send_epoch_of(3, 0, 4, 0);
       agents[k].send_epoch_of(3, 0, 5, 1);
+      agents[k].send_epoch_of(7, 0, 248, 0);
+      agents[k].send_epoch_of(7, 0, 249, 1);
     end
     for (int j = 1; j <= 3; j++) wait_settled(j);
+    wait_settled(7);
     for (int k = 0; k < SLICES; k++) begin
       agents[k].send_epoch_of(1, 0, 1, 1);
       agents[k].send_epoch_of(2, 0, 3, 0);
       agents[k].send_epoch_of(3, 1, 4, 0);
+      agents[k].send_epoch_of(7, 1, 248, 0);
     end
     for (int j = 1; j <= 3; j++) wait_settled(j);
+    wait_settled(7);
     expect_count(1, ACCEPT_COMPLETE, 2);
     expect_count(2, ACCEPT_COMPLETE, 1);
     expect_count(3, ACCEPT_FIRST, 2);
+    expect_count(7, ACCEPT_FIRST, 2);
 
     // A gap whose floor PSN never comes: the retry timer sends the NACK again
     // after every timeout, and restarts each time.
@@ -1145,6 +1154,70 @@ module are_top_tb;
     end
     wait_settled(6);
     expect_count(6, ACCEPT_COMPLETE, 1);
+    test_timeout_keeps_floor();
+  endtask
+
+  // A timeout that keeps the old floor cancels a contribution of its job that has
+  // passed its rank compare and waits for its beats. Rank 61's gap rolls job 8 back
+  // to PSN 0, rank 60 then opens slots 0 and 1 in epoch 1, and rank 61's PSN 0
+  // stops after its header, which holds slot 0. Slot 1 times out at PSN 1. Rank 61
+  // has not been rebased, so the floor stays 0 until a walk pass could have ended,
+  // and the held contribution must end as drop-stale. Jobs 9 to 11 take up every
+  // other rank, so that a pass reads all 256 ranks and cannot end within 256 cycles.
+  localparam int KEEP_FLOOR_LIMIT = 256;
+
+  task automatic test_timeout_keeps_floor();
+    are_contribution held[SLICES];
+    longint gap_seen[SLICES];
+    longint timeout_seen[SLICES];
+    int timeouts_before[SLICES];
+    longint start;
+    bit all;
+    job_write(8, 2, 60, 200, 2, 1, 0);
+    job_write(9, 40, 0, 300, 0, 1023, 0);
+    job_write(10, 18, 42, 301, 0, 1023, 0);
+    job_write(11, 194, 62, 302, 0, 1023, 0);
+    for (int k = 0; k < SLICES; k++) begin
+      agents[k].react[8] = 0;
+      gap_seen[k] = -1;
+      timeout_seen[k] = -1;
+      timeouts_before[k] = agents[k].causes_seen[CAUSE_TIMEOUT];
+      agents[k].send_epoch_of(8, 0, 61, 1);
+      agents[k].send_epoch_of(8, 1, 60, 0);
+      agents[k].send_epoch_of(8, 1, 60, 1);
+      held[k] = agents[k].make(8, 1, 61, 0);
+      agents[k].plan.push_back(held[k]);
+      agents[k].hold_owner = held[k];
+      agents[k].hold_from = 1;
+    end
+
+    // hold until every slice has sent its timeout NACK
+    start = cycle;
+    do begin
+      step();
+      all = 1;
+      for (int k = 0; k < SLICES; k++) begin
+        if (gap_seen[k] < 0 && agents[k].nacks_seen[8] > 0) gap_seen[k] = cycle;
+        if (timeout_seen[k] < 0 && agents[k].causes_seen[CAUSE_TIMEOUT] > timeouts_before[k]) begin
+          timeout_seen[k] = cycle;
+          if (agents[k].nack_psn[8] != 0 && cycle - gap_seen[k] < KEEP_FLOOR_LIMIT)
+            fail($sformatf("slice %0d: timeout of job 8 at floor %0d, %0d cycles after the gap rollback, expected floor 0",
+                           k, agents[k].nack_psn[8], cycle - gap_seen[k]));
+        end
+        all &= timeout_seen[k] >= 0;
+      end
+    end while (!all && cycle - start < QUIET_TIMEOUT_LIMIT);
+    for (int k = 0; k < SLICES; k++) begin
+      agents[k].hold_owner = null;
+      if (timeout_seen[k] < 0)
+        fail($sformatf("slice %0d: no timeout NACK of job 8 while rank 61's PSN 0 was held", k));
+      else if (timeout_seen[k] - gap_seen[k] >= KEEP_FLOOR_LIMIT)
+        fail($sformatf("slice %0d: timeout of job 8 came %0d cycles after the gap rollback, too late to keep the floor",
+                       k, timeout_seen[k] - gap_seen[k]));
+    end
+    wait_settled(8);
+    expect_count(8, DROP_STALE, 1);
+    expect_count(8, ACCEPT_COMPLETE, 0);
   endtask
 
   // The first job write after a core reset, placed one cycle later on each
