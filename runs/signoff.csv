@@ -8,19 +8,19 @@ are_slice,bench_stall_attempts,1
 are_slice,bench_sweep_cycles,6
 are_slice,bench_verdict_latency_cycles,7
 are_slice,bench_walk_probe_cycles,4400
-are_slice,cell_area_um2,5532.76
+are_slice,cell_area_um2,5512.6
 are_slice,core_area_um2,25264.3
 are_slice,die_area_um2,25955.6
 are_slice,excepted_endpoints,0
 are_slice,exceptions,2
-are_slice,hold_slack_ns,0.0102
+are_slice,hold_slack_ns,0.011104
 are_slice,period_ns,1
-are_slice,power_mw,81.3293
-are_slice,setup_slack_ns,0.034941
+are_slice,power_mw,81.7934
+are_slice,setup_slack_ns,0.04506
 are_slice,sweep_over_bound_cycles,-186
-are_slice,synth_cells,30425
+are_slice,synth_cells,30490
 are_slice,timed_endpoints,32510
-are_slice,wire_length_um,392092
+are_slice,wire_length_um,378183
 are_top,bench_ingress_gbps,4096
 are_top,bench_slots,768
 are_top,bench_sweep_cycles,13
