@@ -136,7 +136,7 @@ Each counterexample of the protocol models also becomes a case of the slice benc
 Cases from the closing runs
 ---------------------------
 
-The runs that closed release 1.0 showed five more cases. Each row gives the failing case as a run measured it, and the run that closes it.
+The runs that closed release 1.0 showed five more cases, and the first cut of release 1.1 two more (CL-6's further draws and CL-7). Each row gives the failing case as a run measured it, and the run that closes it.
 
 .. list-table::
    :header-rows: 1
@@ -165,13 +165,13 @@ The runs that closed release 1.0 showed five more cases. Each row gives the fail
      - high
      - The top's registers hang where the slices' last trunk wires start and aim at the slices' mean arrival at both corners, and input paths keep hold slack for the rest of the gap (run ``ports_and_clock_reference``).
      - flat timing with the two means printed; top sign-off
-     - open: the means still differ by 12.5 ps (slow) and 19.2 ps (fast), from -15.4 and -25.0 ps; both readings are met, flat timing +34.8 ps of setup and +1.0 ps of hold
+     - open: on release 1.1 (b983e29, run ``release_1_1_final``) the means differ by 5.2 ps (slow) and 10.0 ps (fast), from 12.5 and 19.2 ps on the first cut and -15.4 and -25.0 ps in release 1.0; both readings are met, flat timing +31.1 ps of setup and +8.3 ps of hold
    * - CL-4
      - Eight of the slice's drawn mutants and three of the top's survived the benches.
      - medium
      - A directed run for each, or a proof where no port sequence can tell the mutant apart.
      - the runs and proof in ``ports_and_clock_reference``
-     - partly: every survivor of the release 1.0 draws but the slice's mutant 4 is caught by a run on the draw's build or proved (``make formal``); the release's draws caught 28 of 30 and 20 of 20 in the slice and 28 of 30 and 19 of 20 in the top, whose new survivors 22 and 110 have no test yet
+     - passed: every survivor of the release 1.0 draws and of the first cut's draws is caught by a run on the draw's build (commit 5432bb4 for the slice's 4 and 108 and the top's 22 and 110) or proved (``make formal``, run again in run ``release_1_1_final``); on b983e29 the default draws catch 29 of 30 and 20 of 20 at each level, and the survivors, the slice's 11 and the top's 17, are the two that the proof answers
    * - CL-5
      - A rollback that lands in a contribution's compare cycle writes its rank in the new epoch without the rebase, so a resent PSN at the floor is dropped as a duplicate. A test for a surviving mutant found it.
      - high
@@ -183,5 +183,11 @@ The runs that closed release 1.0 showed five more cases. Each row gives the fail
      - low
      - More draws of the final layouts: the slice with the default draw and seeds 1 to 4, the top with the default draw and seeds 1 and 2.
      - sign-off ``drc`` with ``--seed``
-     - partly: the slice passed all five draws; the top passed its default draw in the release's sign-off, seed 1 was stopped after 114 of 490 windows and seed 2 was not run
+     - partly: on the first cut the slice passed all five draws; on b983e29 (run ``release_1_1_final``) the slice passed its default draw and on seeds 1 and 2; seeds 3 and 4 not run, and the top passed its default draw, with seeds 1 and 2 not run
+   * - CL-7
+     - The own four-state reset check failed at both levels on the first cut of release 1.1: ``out_first`` and ``out_last`` were unknown during reset, because the egress queue's first and last flags had no reset and reach the port through its mux while ``out_valid`` is low (run ``release_1_1``).
+     - low
+     - Commit 2525a0f resets the flags.
+     - own checks ``reset_x_slice`` and ``reset_x_top``
+     - passed: both checks pass in the clean clone of b983e29 (run ``release_1_1_final``)
 

@@ -3,7 +3,7 @@ Integration notes
 
 The engine is delivered as one hard block, ``are_top``, which holds eight hardened slices (``are_slice``) and the shared top logic. It takes contributions from the switch's packet pipeline on eight ingress buses and hands each one to the reduction ALUs with its verdict on eight egress buses. It also has a configuration port and one merged NACK port. The ports and their rules are specified in *Interface*, and the design behind them in *Aggregation reliability engine: specification*.
 
-Both levels are signed off: the slice and the top each give SIGNOFF PASS on release 1.1. The project's own four-state reset check fails, because ``s<k>_out_first`` and ``s<k>_out_last`` are unknown while ``s<k>_out_valid`` is low in reset (see Open items). The figures below come from release 1.1 (commit 491b570): sign-off of both levels in run ``release_1_1``, and the own checks and layout figures of run ``ports_and_clock_reference`` on the same layouts, unless a row names another run.
+Release 1.1 is commit b983e29. In a clean clone of it the slice gives SIGNOFF PASS, the top passes every sign-off check but the comparison with the first cut's recorded figures (run again with ``--record`` it gives SIGNOFF PASS), and every own check passes, the four-state reset check included. The figures below come from run ``release_1_1_final`` on b983e29, unless a row names another run; the port margins of ``make check-views`` are those of the first cut, commit 491b570 (see Open items).
 
 Outline and slices
 ------------------
@@ -68,7 +68,7 @@ Both clocks enter at the southwest corner on the west edge, ``clk`` at y = 2.03 
      - 100 ps
      - 88.3 ps over 58,844 registers
 
-The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them. Sign-off counts the port budgets from the mean arrival at the top's own registers, 518.3 ps after the port at the slow corner (383.5 ps at the fast corner), while the mean over every register of the engine is 505.8 ps (364.3 ps), because the slices hold 56,080 of its 58,844 registers. The two differ by 12.5 and 19.2 ps (see Open items). The top's input paths keep the hold slack to meet either reading. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
+The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them. The flat check reads the mean arrival at the top's own registers 493.4 ps after the port at the slow corner (362.7 ps at the fast corner), and the mean over every register of the engine 488.1 ps (352.7 ps), because the slices hold 56,080 of its 58,844 registers; sign-off counts the port budgets from the former. The two differ by 5.2 and 10.0 ps (see Open items). The top's input paths keep the hold slack to meet either reading. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
 
 Resets
 ------
@@ -143,7 +143,7 @@ A budget is the external delay that the engine allows on an interface, on its in
      - 637.9 ps (+87.9)
      - +42.0 ps
 
-These margins come from the Liberty views of the release's database (``make check-views``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives ``out_ready`` +81.9 ps of setup at the slow corner and +30.9 ps of hold at the fast corner. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
+These margins come from the Liberty views of the first cut's database, commit 491b570 (``make check-views``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives ``out_ready`` +81.9 ps of setup at the slow corner and +30.9 ps of hold at the fast corner. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
 
 Scan
 ----
@@ -251,11 +251,11 @@ Open items
 
    * - item
      - figure and cause
-   * - ``out_first`` and ``out_last`` in reset
-     - unknown while ``out_valid`` is low in reset, from the egress queue's flags, which have no reset; sample them only with ``out_valid`` high, as *Interface* states
    * - clock reference of the port budgets
-     - the top's registers come 12.5 ps after the mean over every register of the engine at the slow corner and 19.2 ps after it at the fast one. Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both pass because the top's input paths keep 25 ps of hold slack. A clock edge aimed at the engine's mean gives the ports slightly less hold margin than sign-off reads
+     - the top's registers come 5.2 ps after the mean over every register of the engine at the slow corner and 10.0 ps after it at the fast one (run ``release_1_1_final``). Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both pass, the flat check with +8.3 ps of hold at the fast corner. A clock edge aimed at the engine's mean gives the ports slightly less hold margin than sign-off reads
    * - DRC coverage
-     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289; the slice passed five draws and the top its default draw; two further draws of the top were not completed
+     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289; on b983e29 the slice passed its default draw and on seeds 1 and 2; seeds 3 and 4 not run and the top its default draw; the top's further draws were not run, and the slice's five passing draws of the first cut were on an earlier layout
+   * - port margins
+     - ``make check-views`` was not run on b983e29 in a run whose output was kept, so the port margins above are those of the first cut, 491b570
    * - rollback budget
      - the slice bench spends the budget on two jobs (run ``budget``), but the protocol model's case of a loss while the budget is spent is not run, since no port shows when a walk pass starts (*Protocol models*)

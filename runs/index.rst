@@ -210,3 +210,13 @@ holds back for the detailed router.
      - 0 (deck), 0 (router)
      -
      - 20,204
+   * - ``release_1_1_final``: clean clone of the re-cut release commit, ``make signoff``, then the top with ``--record``
+     - b983e29
+     - SIGNOFF PASS are_slice (29); are_top failed only the record comparison in ``make signoff``, SIGNOFF PASS (29) with ``--record``; every own check passes
+     - +25.6
+     - 0
+     - +8.3
+     - none
+     - 0 (deck, 490 of 2,450 windows), 0 (router)
+     - 2,402
+     - 18,784
