@@ -129,6 +129,7 @@ package are_ref_pkg;
     bit [511:0] beats[];
     longint t_header = -1;
     int expect_code = -1;
+    int other_code = -1;
 
     function new(int job = 0, int epoch = 0, int rank = 0, int psn = 0, int slot = 0,
                  int length = 4);
@@ -689,6 +690,7 @@ package are_ref_pkg;
           stimulus_error($sformatf("%s job %0d: directed contribution %s without a verdict", name,
                                    c.job, c.show()));
         x.code = c.expect_code[3:0];
+        x.other_code = c.other_code;
         return x;
       end
       if (fails_field_checks(c)) begin

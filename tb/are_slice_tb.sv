@@ -100,6 +100,13 @@ module are_slice_tb;
 
   bit out_ready_before;
 
+  // Set by the probe that the bench make file binds in: the scrubber's take of a
+  // timeout candidate, and the timeout rollbacks that landed in the rank compare of
+  // a header of an older epoch between the old and the new floor.
+  logic timeout_taken;
+  int compare_timeouts;
+  bit release_on_take;
+
   function automatic void fail(string text);
     failure_count++;
     if (failure_count <= 20) $display("MISMATCH cycle %0d: %s", cycle, text);
@@ -149,6 +156,12 @@ module are_slice_tb;
     if (reset_edge && reset_edges >= 1) reset_acted = 1;
     if (reset_acted) check_outputs(reset_edge);
     else if (reset_edge) reset_edges++;
+
+    // a held contribution goes in the cycle in which the scrubber takes a timeout
+    if (release_on_take && timeout_taken === 1'b1) begin
+      agent.hold_owner = null;
+      release_on_take = 0;
+    end
 
     agent.ingress_cycle(cycle, in_ready === 1'b1, reset_edge);
     agent.egress_cycle(cycle, out_valid === 1'b1, out_first, out_last, out_data, out_verdict,
@@ -2071,6 +2084,101 @@ module are_slice_tb;
     setup_job(0, 2, a, 0, 3, 4, 0, 0);
   endtask
 
+  // Directed contribution with the verdict that the reference model gives, applied to
+  // the model in ingress order
+  function automatic are_contribution predicted(int job, int epoch, int rank, int psn);
+    are_contribution c = agent.make(job, epoch, rank, psn);
+    c.expect_code = model.apply(c, cycle, model.seq++);
+    agent.plan.push_back(c);
+    return c;
+  endfunction
+
+  // the next NACK of a directed job against the first that the model queued
+  task automatic expect_predicted_nack(int job, longint limit);
+    are_nack nack;
+    if (model.jobs[job].expected.size() == 0) begin
+      fail($sformatf("bench self-check: job %0d has no NACK from the model to wait for", job));
+      return;
+    end
+    nack = model.jobs[job].expected.pop_front();
+    expect_nack(job, nack.cause, nack.epoch, nack.psn, nack.rank, limit);
+  endtask
+
+  // A timeout rollback lands in the rank compare of a header whose epoch is older and
+  // whose PSN lies between the old and the new floor. In job 0 (fan-in 2, eight slots)
+  // a gap of rank a sets epoch 1 with floor 1, both ranks complete PSNs 1 to 6, and a
+  // opens PSNs 7 and 8 in one tick. Slots 7 and 0 then expire together in row 0 of the
+  // scrubber, which takes the lower bank, so PSN 8 times out. L = 7 lies above the
+  // floor, so the floor rises to 8 in epoch 2. Rank b's PSN 7 in epoch 0 waits at the
+  // ingress and goes in the cycle of the scrubber's take, which puts its rank compare
+  // in the cycle of the rollback. The rollback comes before its last beat, so the rules
+  // take it first: PSN 7 lies below the new floor, is handled like a current one and
+  // completes slot 7.
+  task automatic test_timeout_at_compare();
+    int a = 0;
+    int b = 1;
+    are_contribution held;
+    longint start;
+    ticks_on(64);
+    agent.filler_job = 15;
+    setup_job(0, 2, a, 0, 3, 2, 0);
+    model.jobs[0].directed = 1;
+
+    // epoch 1 with floor 1
+    void'(predicted(0, 0, a, 0));
+    void'(predicted(0, 0, b, 0));
+    void'(predicted(0, 0, a, 2));
+    expect_predicted_nack(0, 400);
+    for (int p = 1; p < 7; p++) begin
+      void'(predicted(0, 1, a, p));
+      void'(predicted(0, 1, b, p));
+    end
+    wait_directed();
+
+    // slots 7 and 0 opened in one tick
+    begin
+      int ticks = timebase.ticks.size();
+      while (timebase.ticks.size() == ticks) step();
+    end
+    run(4);
+    void'(predicted(0, 1, a, 7));
+    void'(predicted(0, 1, a, 8));
+    wait_directed();
+
+    model.rollback(0, 8, CAUSE_TIMEOUT, 0, cycle, model.seq++, 1);
+    held = predicted(0, 0, b, 7);
+    expect_model(held.expect_code == ACCEPT_COMPLETE,
+                 $sformatf("model gives %s for PSN 7 of epoch 0 after the timeout, the rules accept-complete",
+                           verdict_name(held.expect_code[3:0])));
+    agent.hold_owner = held;
+    agent.hold_from = 0;
+    compare_timeouts = 0;
+    release_on_take = 1;
+    start = cycle;
+    while (release_on_take) begin
+      step();
+      if (cycle - start > 1000) begin
+        release_on_take = 0;
+        agent.hold_owner = null;
+        fail("timeout at compare: the scrubber took no timeout within 1000 cycles");
+      end
+    end
+    wait_directed();
+    expect_predicted_nack(0, 400);
+
+    // the senders resend from PSN 8 in epoch 2
+    void'(predicted(0, 2, a, 8));
+    void'(predicted(0, 2, b, 7));
+    void'(predicted(0, 2, b, 8));
+    wait_directed();
+    expect_quiet(0, 600);
+    $display("timeout at compare: %0d timeout rollbacks in the held header's rank compare",
+             compare_timeouts);
+    if (compare_timeouts == 0)
+      fail("timeout at compare: no timeout rollback landed in the rank compare of the held header");
+    setup_job(0, 2, a, 0, 3, 2, 0, 0);
+  endtask
+
   // A job rewritten after a rollback starts again at E = F = 0, so a late
   // contribution of the old epoch 1 is stale even at PSN 0, below the old floor.
   // Every job has its own epoch and floor, so each is tried.
@@ -2226,6 +2334,72 @@ module are_slice_tb;
     setup_job(job, ranks, 0, 0, 9, 1023, 0, 0);
   endtask
 
+  // Rollback budget of one job, spent by busy rollbacks, which need no rank setup. The
+  // job takes all 256 ranks, so that a walk pass at line rate spans more than 128
+  // contributions, and a window of one slot. Rank 0 opens PSN 0 and then sends PSN 1
+  // again and again, first in epoch 0 and then each time in the epoch that the rollback
+  // before brings, without waiting for its NACK as a sender would, because waiting
+  // would fit too few rollbacks into one pass. Each is a busy rollback at PSN 1 with
+  // floor 1 until the job has had 127 in one pass. The next is busy and raises none,
+  // and every later one carries an epoch ahead of the job's and is stale. The burst
+  // stops at the first stale verdict, before its epochs could come round to the job's.
+  localparam int BUDGET_BURST_LIMIT = 2048 / 4 + 2 * ROLLBACK_BUDGET;
+
+  task automatic test_budget_busy(int job);
+    int sent = 0;
+    int nacks = 0;
+    int busy;
+    int stale;
+    int busy_before = agent.job_verdicts[job][DROP_BUSY];
+    int stale_before = agent.job_verdicts[job][DROP_STALE];
+    int busy_at_stale = -1;
+    ticks_off();
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    setup_job(job, 256, 0, 0, 0, 1023, 0);
+    model.jobs[job].directed = 1;
+    void'(directed(job, 0, 0, 0, ACCEPT_FIRST));
+    wait_directed();
+
+    while (agent.job_verdicts[job][DROP_STALE] == stale_before && sent < BUDGET_BURST_LIMIT) begin
+      if (agent.plan.size() < 2) begin
+        are_contribution c = directed(job, sent % 256, 0, 1, DROP_BUSY);
+        c.other_code = DROP_STALE;
+        sent++;
+      end
+      step();
+    end
+    while (agent.plan.size() > 0 || agent.beat_data.size() > 0 || agent.current != null ||
+           agent.expect_queue.size() > 0) begin
+      if (busy_at_stale < 0 && agent.job_verdicts[job][DROP_STALE] > stale_before)
+        busy_at_stale = agent.job_verdicts[job][DROP_BUSY];
+      step();
+    end
+    if (busy_at_stale < 0 && agent.job_verdicts[job][DROP_STALE] > stale_before)
+      busy_at_stale = agent.job_verdicts[job][DROP_BUSY];
+    run(100);
+
+    while (model.directed_nacks.size() > 0) begin
+      are_nack nack = model.directed_nacks.pop_front();
+      if (nack.job != job || nack.cause != CAUSE_BUSY || nack.psn != 1 || nack.rank != 0 ||
+          nack.epoch != (nacks + 1) % 256)
+        fail($sformatf("busy budget: NACK %s at cycle %0d after %0d rollbacks of job %0d", nack.show(),
+                       nack.t_seen, nacks, job));
+      nacks++;
+    end
+    busy = agent.job_verdicts[job][DROP_BUSY] - busy_before;
+    stale = agent.job_verdicts[job][DROP_STALE] - stale_before;
+    $display("busy budget: job %0d, %0d contributions, %0d busy, %0d rollbacks, %0d stale", job, sent,
+             busy, nacks, stale);
+    if (stale == 0)
+      fail($sformatf("busy budget: job %0d raised a rollback for each of %0d busy contributions, the budget of %0d a walk pass was never spent",
+                     job, busy, ROLLBACK_BUDGET));
+    else if (nacks != busy - 1 || nacks < ROLLBACK_BUDGET || busy_at_stale != busy + busy_before)
+      fail($sformatf("busy budget: job %0d gave %0d busy verdicts, then stale ones, and %0d rollbacks; expected at least %0d rollbacks and one busy without",
+                     job, busy, nacks, ROLLBACK_BUDGET));
+    setup_job(job, 256, 0, 0, 0, 1023, 0, 0);
+  endtask
+
   // A run takes one test or a list (+test=scrub,starve), each from its own reset.
   string tests[$];
 
@@ -2264,6 +2438,7 @@ module are_slice_tb;
       "egress_toggle": return 30000;
       "egress_hold": return 20000;
       "late_duplicate": return 20000;
+      "timeout_at_compare": return 6000;
       "held_duplicate_rebase": return 40000;
       "rewrite_floor": return 5000;
       "short_reset": return 10000;
@@ -2296,6 +2471,7 @@ module are_slice_tb;
       "egress_toggle": test_egress_toggle();
       "egress_hold": test_egress_hold();
       "late_duplicate": test_late_duplicate();
+      "timeout_at_compare": test_timeout_at_compare();
       "held_duplicate_rebase": test_held_duplicate_rebase();
       "rewrite_floor": test_rewrite_floor();
       "short_reset": test_short_reset();
@@ -2304,6 +2480,7 @@ module are_slice_tb;
         test_budget(3);
         test_budget(8);
         test_budget(12);
+        for (int job = 0; job < 16; job++) test_budget_busy(job);
       end
       default: fail($sformatf("unknown test %s", name));
     endcase

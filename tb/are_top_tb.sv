@@ -208,6 +208,16 @@ module are_top_tb;
 
   bit out_ready_before [SLICES];
 
+  // Set by the slice probe that the bench make file binds in: the job, its lagging rank
+  // and its timeout as the probe watches them, and what the probe saw.
+  bit slice_probe_bound;
+  int probe_job = -1;
+  int probe_rank = -1;
+  int probe_timeout;
+  longint probe_late_cycles;
+  int probe_timeouts;
+  int probe_floors_judged;
+
   function automatic void fail(string text);
     failure_count++;
     if (failure_count <= 20) $display("MISMATCH cycle %0d: %s", cycle, text);
@@ -1126,6 +1136,32 @@ module are_top_tb;
     drain();
   endtask
 
+  // The probe checks each timeout request of the job against its slot's start time,
+  // and the floor against the rank's own rebase when a rank is given.
+  function automatic void probe_watch(int job, int rank, int timeout);
+    probe_job = job;
+    probe_rank = rank;
+    probe_timeout = timeout;
+    probe_late_cycles = 2 * (timebase.period + 1) + 512;
+    probe_timeouts = 0;
+    probe_floors_judged = 0;
+  endfunction
+
+  function automatic void probe_expect(int timeouts, int floors, string what);
+    if (!slice_probe_bound) begin
+      $display("%s: no slice probe in this build, so the timeout requests inside the slices were not checked",
+               what);
+      return;
+    end
+    if (probe_timeouts != timeouts)
+      fail($sformatf("%s: the probe saw %0d timeout requests of job %0d in the slices, expected %0d", what,
+                     probe_timeouts, probe_job, timeouts));
+    if (probe_floors_judged != floors)
+      fail($sformatf("%s: the floor was judged with rank %0d not rebased in %0d slices, expected %0d",
+                     what, probe_rank, probe_floors_judged, floors));
+    probe_job = -1;
+  endfunction
+
   // The last contribution that a slice sees leaves its slot waiting, and the
   // slot must still time out with no further traffic. A tick is 102 cycles at
   // divisor 16, so the NACK is due within six ticks and 512 cycles of the verdict.
@@ -1136,6 +1172,7 @@ module are_top_tb;
     bit all;
     divisor_write(16);
     job_write(6, 2, 40, 96, 3, 3, 0);
+    probe_watch(6, -1, 3);
     for (int k = 0; k < SLICES; k++) agents[k].send_epoch_of(6, 0, 40, 0);
     wait_settled(6);
     start = cycle;
@@ -1148,6 +1185,7 @@ module are_top_tb;
     for (int k = 0; k < SLICES; k++)
       if (agents[k].causes_seen[CAUSE_TIMEOUT] == 0)
         fail($sformatf("slice %0d: no timeout NACK for the slot of its last contribution", k));
+    probe_expect(SLICES, 0, "quiet timeout");
     for (int k = 0; k < SLICES; k++) begin
       agents[k].send_epoch_of(6, 1, 40, 0);
       agents[k].send_epoch_of(6, 1, 41, 0);
@@ -1164,6 +1202,9 @@ module are_top_tb;
   // has not been rebased, so the floor stays 0 until a walk pass could have ended,
   // and the held contribution must end as drop-stale. Jobs 9 to 11 take up every
   // other rank, so that a pass reads all 256 ranks and cannot end within 256 cycles.
+  // Inside each slice the probe checks the timeout request against slot 1's start
+  // time, and the floor against what the walk has written to rank 61 since the gap
+  // rollback, so that neither rests on the time that the walk takes.
   localparam int KEEP_FLOOR_LIMIT = 256;
 
   task automatic test_timeout_keeps_floor();
@@ -1177,6 +1218,7 @@ module are_top_tb;
     job_write(9, 40, 0, 300, 0, 1023, 0);
     job_write(10, 18, 42, 301, 0, 1023, 0);
     job_write(11, 194, 62, 302, 0, 1023, 0);
+    probe_watch(8, 61, 1);
     for (int k = 0; k < SLICES; k++) begin
       agents[k].react[8] = 0;
       gap_seen[k] = -1;
@@ -1218,6 +1260,7 @@ module are_top_tb;
     wait_settled(8);
     expect_count(8, DROP_STALE, 1);
     expect_count(8, ACCEPT_COMPLETE, 0);
+    probe_expect(SLICES, SLICES, "timeout that keeps the floor");
   endtask
 
   // The first job write after a core reset, placed one cycle later on each
