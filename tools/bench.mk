@@ -12,12 +12,12 @@ BENCH_PERIOD_NS ?= 1
 BENCH_RTL := rtl/are_pkg.sv $(filter-out rtl/are_pkg.sv,$(sort $(wildcard rtl/are_*.sv))) \
   $(sort $(wildcard rtl/macros/*.sv))
 BENCH_CELLS := tb/are_cell_models.sv
-SLICE_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_slice_tb.sv
-TOP_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_top_tb.sv
+SLICE_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_slice_tb.sv tb/are_slice_probe.sv
+TOP_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_top_tb.sv tb/are_top_probe.sv
 
 SLICE_RUNS := workload backpressure framing reset,short_reset window scrub,starve,crowded_timeout silent floor,walk \
   reuse,egress_toggle,egress_hold,rewrite_floor retry,stall,late_duplicate,held_duplicate_rebase \
-  single,egress_land,egress_skid,egress_edges,budget model
+  single,egress_land,egress_skid,egress_edges,budget model timeout_at_compare
 TOP_RUNS := workload config,cfg_port_stream reset_core reset_ref backpressure,nack_port_hold \
   latency,cfg_port_gaps,nack_port_edges rollback,nack_port_toggle quiet_timeout first_write
 
