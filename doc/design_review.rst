@@ -165,7 +165,7 @@ The runs that closed release 1.0 showed five more cases, and the first cut of re
      - high
      - The top's registers hang where the slices' last trunk wires start and aim at the slices' mean arrival at both corners, and input paths keep hold slack for the rest of the gap (run ``ports_and_clock_reference``).
      - flat timing with the two means printed; top sign-off
-     - open: on release 1.1 (b983e29, run ``release_1_1_final``) the means differ by 5.2 ps (slow) and 10.0 ps (fast), from 12.5 and 19.2 ps on the first cut and -15.4 and -25.0 ps in release 1.0; both readings are met, flat timing +31.1 ps of setup and +8.3 ps of hold
+     - open: on release 1.1 (fa13009, run ``release_1_1_release``, as on b983e29 in run ``release_1_1_final``) the means differ by 5.2 ps (slow) and 10.0 ps (fast), from 12.5 and 19.2 ps on the first cut and -15.4 and -25.0 ps in release 1.0; both readings are met, flat timing +31.1 ps of setup and +8.3 ps of hold
    * - CL-4
      - Eight of the slice's drawn mutants and three of the top's survived the benches.
      - medium
@@ -183,11 +183,16 @@ The runs that closed release 1.0 showed five more cases, and the first cut of re
      - low
      - More draws of the final layouts: the slice with the default draw and seeds 1 to 4, the top with the default draw and seeds 1 and 2.
      - sign-off ``drc`` with ``--seed``
-     - partly: on the first cut the slice passed all five draws; on b983e29 (run ``release_1_1_final``) the slice passed its default draw and on seeds 1 and 2; seeds 3 and 4 not run, and the top passed its default draw, with seeds 1 and 2 not run
+     - passed: the release layouts (b983e29 and fa13009 are the same) passed every draw asked, the slice its default draw and seeds 1 to 4 and the top its default draw and seeds 1 and 2, with no marker outside the stock rules (runs ``release_1_1_final`` and ``release_1_1_release``). Each draw is independent, so some windows may still be unread
    * - CL-7
      - The own four-state reset check failed at both levels on the first cut of release 1.1: ``out_first`` and ``out_last`` were unknown during reset, because the egress queue's first and last flags had no reset and reach the port through its mux while ``out_valid`` is low (run ``release_1_1``).
      - low
      - Commit 2525a0f resets the flags.
      - own checks ``reset_x_slice`` and ``reset_x_top``
-     - passed: both checks pass in the clean clone of b983e29 (run ``release_1_1_final``)
-
+     - passed: both checks pass in the clean clones of b983e29 and fa13009 (runs ``release_1_1_final`` and ``release_1_1_release``)
+   * - CL-8
+     - A timeout rollback that raises the floor between an older-epoch contribution's rank compare and its commit leaves the contribution drop-stale when its PSN lies below the new floor, where the rules handle it like a current one. Found by reading the merge, then placed by a directed run.
+     - medium
+     - Judge the stale rule at the commit against the last rollback's floor, and keep the rank and slot compares for a contribution that is not cancelled.
+     - slice bench ``timeout_at_compare`` (commit af463f7)
+     - open: the run fails on release 1.1 with drop-stale for PSN 7 where the rules give accept-complete, and a second timeout NACK

@@ -3,7 +3,7 @@ Integration notes
 
 The engine is delivered as one hard block, ``are_top``, which holds eight hardened slices (``are_slice``) and the shared top logic. It takes contributions from the switch's packet pipeline on eight ingress buses and hands each one to the reduction ALUs with its verdict on eight egress buses. It also has a configuration port and one merged NACK port. The ports and their rules are specified in *Interface*, and the design behind them in *Aggregation reliability engine: specification*.
 
-Release 1.1 is commit b983e29. In a clean clone of it the slice gives SIGNOFF PASS, the top passes every sign-off check but the comparison with the first cut's recorded figures (run again with ``--record`` it gives SIGNOFF PASS), and every own check passes, the four-state reset check included. The figures below come from run ``release_1_1_final`` on b983e29, unless a row names another run; the port margins of ``make check-views`` are those of the first cut, commit 491b570 (see Open items).
+Release 1.1 is commit fa13009. In a clean clone of it ``make signoff`` gives SIGNOFF PASS at both levels and every own check passes, the four-state reset check included, and ``signoff run --release`` gives SIGNOFF PASS at both levels. The figures below come from that run, ``release_1_1_release``, unless a row names another run. Its figures equal those of run ``release_1_1_final`` on b983e29, which has the same RTL and layout.
 
 Outline and slices
 ------------------
@@ -105,45 +105,45 @@ A budget is the external delay that the engine allows on an interface, on its in
    * - ingress inputs
      - ``s<k>_in_valid``, ``s<k>_in_data``, ``s<k>_in_last``
      - 350 ps
-     - 615.9 ps (+265.9)
-     - +47.2 ps
+     - 655.3 ps (+305.3)
+     - +52.0 ps
    * - ingress output
      - ``s<k>_in_ready``
      - 350 ps
-     - 610.6 ps (+260.6)
-     - +82.6 ps
+     - 649.0 ps (+299.0)
+     - +76.2 ps
    * - egress outputs
      - ``s<k>_out_valid``, ``_data``, ``_first``, ``_last``, ``_verdict``
      - 400 ps
-     - 465.3 ps (+65.3)
-     - +44.4 ps
+     - 508.7 ps (+108.7)
+     - +49.9 ps
    * - egress input
      - ``s<k>_out_ready``
      - 400 ps
-     - 523.2 ps (+123.2)
-     - +54.2 ps
+     - 505.5 ps (+105.5)
+     - +62.8 ps
    * - configuration inputs
      - ``cfg_valid``, ``cfg_data``, ``cfg_last``, ``cfg_rsp_ready``
      - 550 ps
-     - 604.0 ps (+54.0)
-     - +46.4 ps
+     - 626.6 ps (+76.6)
+     - +51.8 ps
    * - configuration outputs
      - ``cfg_ready``, ``cfg_rsp_*``
      - 550 ps
-     - 652.4 ps (+102.4)
-     - +37.4 ps
+     - 632.8 ps (+82.8)
+     - +41.3 ps
    * - NACK input
      - ``nack_ready``
      - 550 ps
-     - 613.7 ps (+63.7)
-     - +49.1 ps
+     - 609.6 ps (+59.6)
+     - +59.8 ps
    * - NACK outputs
      - ``nack_*``
      - 550 ps
-     - 637.9 ps (+87.9)
-     - +42.0 ps
+     - 629.5 ps (+79.5)
+     - +45.3 ps
 
-These margins come from the Liberty views of the first cut's database, commit 491b570 (``make check-views``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives ``out_ready`` +81.9 ps of setup at the slow corner and +30.9 ps of hold at the fast corner. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
+These margins come from the Liberty views of the release database (``make check-views``, run ``release_1_1_release``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives +25.6 ps of setup at the slow corner (from ``nack_ready``) and +8.3 ps of hold at the fast corner. On the first cut's views (491b570) ``out_ready`` could arrive 523.2 ps after the edge and the egress outputs left 465.3 ps outside. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
 
 Scan
 ----
@@ -252,10 +252,8 @@ Open items
    * - item
      - figure and cause
    * - clock reference of the port budgets
-     - the top's registers come 5.2 ps after the mean over every register of the engine at the slow corner and 10.0 ps after it at the fast one (run ``release_1_1_final``). Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both pass, the flat check with +8.3 ps of hold at the fast corner. A clock edge aimed at the engine's mean gives the ports slightly less hold margin than sign-off reads
+     - the top's registers come 5.2 ps after the mean over every register of the engine at the slow corner and 10.0 ps after it at the fast one (runs ``release_1_1_final`` and ``release_1_1_release``). Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both pass, the flat check with +8.3 ps of hold at the fast corner. A clock edge aimed at the engine's mean gives the ports slightly less hold margin than sign-off reads
    * - DRC coverage
-     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289; on b983e29 the slice passed its default draw and on seeds 1 and 2; seeds 3 and 4 not run and the top its default draw; the top's further draws were not run, and the slice's five passing draws of the first cut were on an earlier layout
-   * - port margins
-     - ``make check-views`` was not run on b983e29 in a run whose output was kept, so the port margins above are those of the first cut, 491b570
+     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release layouts passed the slice's default draw and seeds 1 to 4 and the top's default draw and seeds 1 and 2 (runs ``release_1_1_final`` and ``release_1_1_release``). Each draw is independent of the others, so some windows of either level may not have been read
    * - rollback budget
-     - the slice bench spends the budget on two jobs (run ``budget``), but the protocol model's case of a loss while the budget is spent is not run, since no port shows when a walk pass starts (*Protocol models*)
+     - the slice bench spends the budget with gap rollbacks in jobs 3, 8 and 12 and, from commit af463f7, with busy rollbacks in every job (run ``budget``). Each job's budget ran out at exactly 127 rollbacks, and the run accepts 127 or more, because no port shows when a walk pass starts, so a budget one too large would pass. For the same reason the protocol model's case of a loss while the budget is spent is not run (*Protocol models*)

@@ -220,3 +220,13 @@ holds back for the detailed router.
      - 0 (deck, 490 of 2,450 windows), 0 (router)
      - 2,402
      - 18,784
+   * - ``release_1_1_release``: clean clone of the release commit, ``make signoff``, then ``--release`` and ``--record`` at each level, the extra DRC draws and the views
+     - fa13009
+     - SIGNOFF PASS are_slice (29) and are_top (30), the record compared; with ``--release`` the same; every own check passes
+     - +25.6
+     - 0
+     - +8.3
+     - none
+     - 0 (deck, every draw asked), 0 (router)
+     - 2,402
+     - 18,784
