@@ -2,8 +2,9 @@
 // word is compared in the cycle after its read and the slot word merged in the next,
 // and no table is written before the beat with in_last. Only one contribution is ever
 // between its reads and its commit, so neither table needs a bypass. A rollback of the
-// job that lands after the compare makes the commit apply the stale rule again, and
-// the rank is written in the job's epoch at the commit, rebased to its floor.
+// job that lands after the compare cancels the contribution at or above its floor, and
+// otherwise the rank and slot verdict stands, with the rank written in the new epoch and
+// rebased to the lowest floor of those rollbacks.
 module are_merge
   import are_pkg::*;
 (
@@ -71,9 +72,11 @@ module are_merge
   logic [PSN_W-1:0] oldest;
   logic rolled_back;
   logic cancelled;
+  logic [PSN_W-1:0] lowest_floor;
   logic job_rewritten;
   logic update_hits;
   logic cancel_on_update;
+  logic floor_drops;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -99,6 +102,10 @@ module are_merge
   assign update_hits = active && update_valid && update_job == parsed_job;
   assign cancel_on_update = update_floor_is_psn ? parsed_psn >= update_psn : parsed_psn >= current_floor;
 
+  // A rollback that keeps the old floor cannot lower the lowest floor, which is never
+  // above the current one, so only the request's PSN is compared.
+  assign floor_drops = update_floor_is_psn && (update_psn < lowest_floor);
+
   // epoch and floor follow every rollback of the job
   always_ff @(posedge clk) begin
     if (start_now) begin
@@ -120,6 +127,9 @@ module are_merge
         rolled_back <= 1'b1;
         // a cancel stays through later rollbacks, whatever their floor
         cancelled <= cancelled || cancel_on_update;
+      end
+      if (update_hits && (!rolled_back || floor_drops)) begin
+        lowest_floor <= update_floor;
       end
       if (jt_load && jt_load_index == parsed_job) begin
         job_rewritten <= 1'b1;
@@ -148,7 +158,6 @@ module are_merge
 
   logic compared_rank_valid;
   logic compared_pending;
-  logic [EPOCH_W-1:0] compared_epoch;
   logic [PSN_W-1:0] compared_expected;
   logic compared_below;
   logic compared_equal;
@@ -159,7 +168,6 @@ module are_merge
   always_ff @(posedge clk) begin
     compared_rank_valid <= rank_read.valid;
     compared_pending <= rank_read.pending;
-    compared_epoch <= current_epoch;
     compared_expected <= expected_rebased;
     compared_below <= use_floor ? psn_below_floor : psn_below_expected;
     compared_equal <= use_floor ? psn_equal_floor : psn_equal_expected;
@@ -174,7 +182,6 @@ module are_merge
   logic slot_full;
   logic [3:0] merged_code;
   logic merged_rank_write;
-  rank_word_t merged_rank_word;
   logic merged_slot_write;
   slot_word_t merged_slot_word;
   logic merged_valid_write;
@@ -193,10 +200,6 @@ module are_merge
   always_comb begin
     merged_code = VERDICT_DROP_ERROR;
     merged_rank_write = checks_ok;
-    merged_rank_word.valid = 1'b1;
-    merged_rank_word.pending = compared_pending;
-    merged_rank_word.epoch = compared_epoch;
-    merged_rank_word.expected = compared_expected;
     merged_slot_write = 1'b0;
     merged_slot_word = slot_read;
     merged_valid_write = 1'b0;
@@ -209,13 +212,10 @@ module are_merge
 
     if (!checks_ok) begin
       merged_code = VERDICT_DROP_ERROR;
-    end else if (compared_stale) begin
-      merged_code = VERDICT_DROP_STALE;
     end else if (compared_below) begin
       merged_code = VERDICT_DROP_DUPLICATE;
     end else if (!compared_equal) begin
       merged_code = VERDICT_DROP_GAP;
-      merged_rank_word.pending = 1'b1;
       merged_request = !compared_pending;
     end else if (slot_busy) begin
       merged_code = VERDICT_DROP_BUSY;
@@ -224,8 +224,6 @@ module are_merge
       merged_request_cause = CAUSE_BUSY;
     end else begin
       merged_accept = 1'b1;
-      merged_rank_word.pending = 1'b0;
-      merged_rank_word.expected = parsed_psn_next;
       if (slot_valid_read) begin
         merged_slot_word.count = count_next;
         if (slot_full) begin
@@ -257,8 +255,10 @@ module are_merge
   end
 
   logic [3:0] result_code;
+  logic result_stale;
   logic result_rank_write;
-  rank_word_t result_rank_word;
+  logic result_pending;
+  logic [PSN_W-1:0] result_expected;
   logic result_slot_write;
   logic result_valid_write;
   logic result_advance;
@@ -269,8 +269,10 @@ module are_merge
   always_ff @(posedge clk) begin
     if (merge_now) begin
       result_code <= merged_code;
+      result_stale <= compared_stale;
       result_rank_write <= merged_rank_write;
-      result_rank_word <= merged_rank_word;
+      result_pending <= compared_pending;
+      result_expected <= compared_expected;
       result_slot_write <= merged_slot_write;
       slot_write_word <= merged_slot_word;
       result_valid_write <= merged_valid_write;
@@ -286,37 +288,76 @@ module are_merge
   end
 
   // commit on the last beat
+  logic stale;
   logic writes_ok;
+  logic rank_ok;
 
+  // The compare judged the stale rule against the epoch and floor of its own cycle. Once
+  // a rollback has landed since, the header counts as older whatever its epoch, so the
+  // cancel alone decides, and a contribution below every new floor keeps the verdict of
+  // its rank and slot compares.
+  assign stale = cancelled || (result_stale && !rolled_back);
   assign commit = end_now && active;
-  assign writes_ok = commit && !job_rewritten && !cancelled;
+  assign writes_ok = commit && !job_rewritten && !stale;
+  assign rank_ok = commit && !job_rewritten && !cancelled;
 
   always_comb begin
     if (job_rewritten) begin
       verdict_code = VERDICT_DROP_ERROR;
-    end else if (cancelled && result_code != VERDICT_DROP_ERROR) begin
+    end else if (stale && result_code != VERDICT_DROP_ERROR) begin
       verdict_code = VERDICT_DROP_STALE;
     end else begin
       verdict_code = result_code;
     end
   end
 
-  // The rank word carries the epoch of its compare. A rollback that lands from the
-  // compare to the commit rebases it here as the walk would, so the word written never
-  // pairs the new epoch with an expected PSN above the new floor.
+  // The rank fields stay as read and rebased at the compare until the stale rule is
+  // known. Each rollback that lands before the commit rebases the expected PSN again, as
+  // the walk would have. Whether its floor lies below that PSN is decided as it lands,
+  // from compares against both candidate floors, so the commit only selects registers. A
+  // rollback in the compare cycle is compared in the merge cycle, when its floor is the
+  // current one.
+  logic [PSN_W-1:0] held_expected;
+  logic floor_below_held;
+  logic psn_below_held;
+  logic update_below_held;
   logic rank_behind;
+  logic result_gap;
 
-  assign rank_behind = (result_rank_word.epoch != current_epoch) && (result_rank_word.expected > current_floor);
+  assign held_expected = merge_now ? compared_expected : result_expected;
+  assign floor_below_held = (current_floor < held_expected);
+  assign psn_below_held = (update_psn < held_expected);
+  assign update_below_held = update_floor_is_psn ? psn_below_held : floor_below_held;
 
-  always_comb begin
-    rank_write_word = result_rank_word;
-    rank_write_word.epoch = current_epoch;
-    if (rank_behind) begin
-      rank_write_word.expected = current_floor;
+  always_ff @(posedge clk) begin
+    if (start_now) begin
+      rank_behind <= 1'b0;
+    end else if (active && !compare_now) begin
+      if ((merge_now && rolled_back && floor_below_held) || (update_hits && update_below_held)) begin
+        rank_behind <= 1'b1;
+      end
     end
   end
 
-  assign rank_write = writes_ok && result_rank_write;
+  assign result_gap = (result_code == VERDICT_DROP_GAP);
+
+  always_comb begin
+    rank_write_word.valid = 1'b1;
+    rank_write_word.pending = result_pending;
+    rank_write_word.epoch = current_epoch;
+    rank_write_word.expected = result_expected;
+    if (rank_behind) begin
+      rank_write_word.expected = lowest_floor;
+    end
+    if (!stale && result_accept) begin
+      rank_write_word.pending = 1'b0;
+      rank_write_word.expected = parsed_psn_next;
+    end else if (!stale && result_gap) begin
+      rank_write_word.pending = 1'b1;
+    end
+  end
+
+  assign rank_write = rank_ok && result_rank_write;
   assign slot_write = writes_ok && result_slot_write;
   assign valid_write = writes_ok && result_valid_write;
   assign oldest_advance = writes_ok && result_advance;
