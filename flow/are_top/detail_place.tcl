@@ -63,6 +63,22 @@ repair_timing -setup
 unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup
 set_dont_use $DONT_USE_CELLS
+
+# Timing repair may take a port's buffer away, as it did on rst_n, which then met the
+# reset synchronizer with no buffer between. Such a port gets its buffer back on the port.
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT" || $net eq "NULL"} continue
+  if {[$port getName] in $clock_ports} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $PORT_BUFFER_CELL -net [$net getName] -buffer_name port_buffer -net_name port_net \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  puts "detailed placement: port [$port getName] gets its buffer again"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
