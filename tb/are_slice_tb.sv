@@ -2252,6 +2252,57 @@ module are_slice_tb;
     for (int job = 0; job < 16; job++) setup_job(job, 2, 2 * job, 8 * job, 3, 1023, 0, 0);
   endtask
 
+  // Rank a of job 0 holds a duplicate at PSN 1 after its header while a timeout at PSN 4
+  // rolls job 0 back and a timeout at PSN 0 then rolls job 1 back. The duplicate's commit
+  // rebases a to the lowest floor of its own job's rollbacks, so a's PSN 4 of epoch 1
+  // is accepted. Had it taken job 1's floor, that PSN would be a gap. The timeouts are
+  // spaced so that job 1's comes after job 0's and before job 0's first retry.
+  task automatic test_held_duplicate_two_jobs();
+    int a = 0;
+    int b = 1;
+    int c = 2;
+    int d = 3;
+    are_contribution held;
+    ticks_on(32);
+    agent.filler_job = 15;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    setup_job(0, 2, a, 0, 3, 48, 0);
+    setup_job(1, 2, c, 8, 3, 72, 0);
+    model.jobs[0].directed = 1;
+    model.jobs[1].directed = 1;
+    retry_epoch[0] = 0;
+    retry_floor[0] = 0;
+    for (int p = 0; p < 5; p++) void'(predicted(0, 0, a, p));
+    for (int p = 0; p < 4; p++) void'(predicted(0, 0, b, p));
+    void'(predicted(1, 0, c, 0));
+    wait_directed();
+
+    // both timeouts land before the duplicate's last beat
+    model.rollback(0, 4, CAUSE_TIMEOUT, 0, cycle, model.seq++, 1);
+    model.rollback(1, 0, CAUSE_TIMEOUT, 0, cycle, model.seq++, 1);
+    held = predicted(0, 0, a, 1);
+    expect_model(held.expect_code == DROP_DUPLICATE,
+                 $sformatf("model gives %s for PSN 1 of epoch 0 after the timeouts, the rules drop-duplicate",
+                           verdict_name(held.expect_code[3:0])));
+    agent.hold_owner = held;
+    agent.hold_from = 1;
+    while (agent.current != held) step();
+    expect_predicted_nack(0, 3000);
+    expect_predicted_nack(1, 1500);
+    agent.hold_owner = null;
+
+    // the senders resend from the new floors
+    void'(predicted(0, 1, a, 4));
+    void'(predicted(0, 1, b, 4));
+    void'(predicted(1, 1, c, 0));
+    void'(predicted(1, 1, d, 0));
+    wait_directed();
+    expect_quiet(0, 600);
+    setup_job(0, 2, a, 0, 3, 48, 0, 0);
+    setup_job(1, 2, c, 8, 3, 72, 0, 0);
+  endtask
+
   // A reset of one edge, from one to twelve cycles after a gap, lands while
   // the rollback is in its pipeline. Nothing of it may come out afterwards:
   // the slice comes up with no NACK queued and takes the job as new.
@@ -2440,6 +2491,7 @@ module are_slice_tb;
       "late_duplicate": return 20000;
       "timeout_at_compare": return 6000;
       "held_duplicate_rebase": return 40000;
+      "held_duplicate_two_jobs": return 8000;
       "rewrite_floor": return 5000;
       "short_reset": return 10000;
       "budget": return 900000;
@@ -2473,6 +2525,7 @@ module are_slice_tb;
       "late_duplicate": test_late_duplicate();
       "timeout_at_compare": test_timeout_at_compare();
       "held_duplicate_rebase": test_held_duplicate_rebase();
+      "held_duplicate_two_jobs": test_held_duplicate_two_jobs();
       "rewrite_floor": test_rewrite_floor();
       "short_reset": test_short_reset();
       "budget": begin
