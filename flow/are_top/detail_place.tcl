@@ -79,6 +79,13 @@ foreach port [[ord::get_db_block] getBTerms] {
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   puts "detailed placement: port [$port getName] gets its buffer again"
 }
+
+# The reset inputs are timed by a maximum delay alone, so the repairs of later stages see
+# no reason to keep their buffers, and the tree's repair took the one on rst_n.
+foreach port_name $ASYNCHRONOUS_INPUTS {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  set_dont_touch [[[lindex [$net getITerms] 0] getInst] getName]
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -52,6 +52,9 @@ hold_scan_enable
 set PORT_HOLD_MARGIN 25.0
 set PORT_HOLD_CELL HB1xp67_ASAP7_75t_R
 set PORT_HOLD_LIMIT 8
+# A delay cell costs some 36 ps at the slow corner. On nack_ready one was put on a path with
+# less setup slack than that, and the top missed setup by 10.9 ps.
+set PORT_HOLD_SETUP_MARGIN 45.0
 unset_dont_use $PORT_HOLD_CELL
 set padded 0
 foreach port [all_inputs] {
@@ -60,7 +63,10 @@ foreach port [all_inputs] {
   for {set count 0} {$count < $PORT_HOLD_LIMIT} {incr count} {
     set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
     if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $PORT_HOLD_MARGIN} break
-    insert_buffer -buffer_cell $PORT_HOLD_CELL -load_pins [get_property [lindex $paths 0] endpoint] \
+    set endpoint [get_property [lindex $paths 0] endpoint]
+    set setup_paths [find_timing_paths -to $endpoint -path_delay max -group_path_count 1]
+    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < $PORT_HOLD_SETUP_MARGIN} break
+    insert_buffer -buffer_cell $PORT_HOLD_CELL -load_pins $endpoint \
       -buffer_name port_hold -net_name port_hold_net
     incr padded
   }
