@@ -193,6 +193,6 @@ The runs that closed release 1.0 showed five more cases, and the first cut of re
    * - CL-8
      - A timeout rollback that raises the floor between an older-epoch contribution's rank compare and its commit leaves the contribution drop-stale when its PSN lies below the new floor, where the rules handle it like a current one. Found by reading the merge, then placed by a directed run.
      - medium
-     - Judge the stale rule at the commit against the last rollback's floor, and keep the rank and slot compares for a contribution that is not cancelled.
-     - slice bench ``timeout_at_compare`` (commit af463f7)
-     - open: the run fails on release 1.1 with drop-stale for PSN 7 where the rules give accept-complete, and a second timeout NACK
+     - Commit cafe5d1 judges the stale rule at the commit: once a rollback has landed since the compare only the cancel decides, and the rank is rebased to the lowest floor of those rollbacks.
+     - slice bench ``timeout_at_compare`` (commit af463f7), ``held_duplicate_two_jobs`` (commit 240efbb)
+     - passed on the main branch: the run fails on release 1.1 (drop-stale for PSN 7 where the rules give accept-complete, and a second timeout NACK) and passes on commit cafe5d1, where both levels give SIGNOFF PASS; the own flat check fails there by 0.97 ps of hold (run ``merge_stale_at_commit``)

@@ -257,3 +257,5 @@ Open items
      - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release layouts passed the slice's default draw and seeds 1 to 4 and the top's default draw and seeds 1 and 2 (runs ``release_1_1_final`` and ``release_1_1_release``). Each draw is independent of the others, so some windows of either level may not have been read
    * - rollback budget
      - the slice bench spends the budget with gap rollbacks in jobs 3, 8 and 12 and, from commit af463f7, with busy rollbacks in every job (run ``budget``). Each job's budget ran out at exactly 127 rollbacks, and the run accepts 127 or more, because no port shows when a walk pass starts, so a budget one too large would pass. For the same reason the protocol model's case of a loss while the budget is spent is not run (*Protocol models*)
+   * - timeout rollback after a rank compare
+     - release 1.1 can give drop-stale for a contribution whose PSN lies below the floor of a timeout rollback that lands between its rank compare and its commit, where *Interface* ("Timeouts and retries") handles it like a current one. The go-back-N recovery resends, so no payload is merged wrongly. The main branch after release 1.1 fixes it (commit cafe5d1, run ``merge_stale_at_commit``)

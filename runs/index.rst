@@ -230,3 +230,13 @@ holds back for the detailed router.
      - 0 (deck, every draw asked), 0 (router)
      - 2,402
      - 18,784
+   * - ``merge_stale_at_commit``: the stale rule judged at the commit, both levels rebuilt, ``--record`` at each level, own checks
+     - 79e8672
+     - SIGNOFF PASS are_slice (28) and are_top (29), the record written; own flat check fails hold by 0.97 ps
+     - +21.0
+     - 0
+     - +7.3
+     - none
+     - 0 (deck, 490 of 2,450 windows), 0 (router)
+     - 2,536
+     - 21,936

@@ -8,34 +8,34 @@ are_slice,bench_stall_attempts,1
 are_slice,bench_sweep_cycles,6
 are_slice,bench_verdict_latency_cycles,7
 are_slice,bench_walk_probe_cycles,4400
-are_slice,cell_area_um2,5512.6
+are_slice,cell_area_um2,5490.45
 are_slice,core_area_um2,25264.3
 are_slice,die_area_um2,25955.6
 are_slice,excepted_endpoints,0
 are_slice,exceptions,2
-are_slice,hold_slack_ns,0.011104
+are_slice,hold_slack_ns,0.010034
 are_slice,period_ns,1
-are_slice,power_mw,81.7934
-are_slice,setup_slack_ns,0.04506
+are_slice,power_mw,81.2395
+are_slice,setup_slack_ns,0.043793
 are_slice,sweep_over_bound_cycles,-186
-are_slice,synth_cells,30490
-are_slice,timed_endpoints,32510
-are_slice,wire_length_um,378183
+are_slice,synth_cells,30540
+are_slice,timed_endpoints,32546
+are_slice,wire_length_um,388628
 are_top,bench_ingress_gbps,4096
 are_top,bench_slots,768
 are_top,bench_sweep_cycles,13
 are_top,bench_verdict_latency_cycles,7
-are_top,cell_area_um2,2401.81
+are_top,cell_area_um2,2535.75
 are_top,core_area_um2,240935
 are_top,die_area_um2,243379
 are_top,excepted_endpoints,16
 are_top,exceptions,10
-are_top,hold_slack_ns,0.008255
+are_top,hold_slack_ns,0.007304
 are_top,max_delays_ns,1
 are_top,period_ns,1
-are_top,power_mw,660.146
-are_top,setup_slack_ns,0.025636
+are_top,power_mw,655.986
+are_top,setup_slack_ns,0.021044
 are_top,sweep_over_bound_cycles,-179
-are_top,synth_cells,5560
+are_top,synth_cells,5557
 are_top,timed_endpoints,29404
-are_top,wire_length_um,354426
+are_top,wire_length_um,355959
