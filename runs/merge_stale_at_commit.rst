@@ -197,9 +197,9 @@ The slice's tree now ends 9.6 ps later, and the top's registers come 6.5 and 13.
 the chip's mean (5.2 and 10.0 ps on release 1.1). Sign-off counts ``nack_ready`` from the
 top's own mean and passes it; the flat check counts it from the chip's and sees 13.1 ps less
 hold, while the path has only about 25 ps of setup, so no delay cell fits both readings.
-The cause is the clock reference that stays open since release 1.1. The hold buffers rose
-from 2,497 to 1,906 in the slice (a fall) and from 1,829 to 8,319 in the top, most of them
-the ECO stage's port padding against the later top reference.
+The cause is the clock reference that stays open since release 1.1. The hold buffers fell
+from 2,497 to 1,906 in the slice and rose from 1,829 to 8,319 in the top, most of them the
+ECO stage's port padding against the later top reference.
 
 What was not run
 ----------------
