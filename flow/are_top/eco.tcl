@@ -52,9 +52,29 @@ hold_scan_enable
 set PORT_HOLD_MARGIN 25.0
 set PORT_HOLD_CELL HB1xp67_ASAP7_75t_R
 set PORT_HOLD_LIMIT 8
-# A delay cell costs some 36 ps at the slow corner. On nack_ready one was put on a path with
-# less setup slack than that, and the top missed setup by 10.9 ps.
+# A delay cell costs some 36 ps at the slow corner. On nack_ready one was put at the endpoint
+# of a path with less setup slack than that, and the top missed setup by 10.9 ps; left out
+# there, the flat check missed hold by 1.0 ps. So the cell goes on the hold path's last load
+# pin whose setup slack, over every path through it, is at least PORT_HOLD_SETUP_MARGIN: on
+# that path the short branch into the NACK merge's select, beside the critical one.
 set PORT_HOLD_SETUP_MARGIN 45.0
+# The load pin nearest the endpoint of a hold path that can take a delay cell, or none. The
+# port's own buffer keeps its place on the port.
+proc port_hold_pin {path} {
+  global PORT_HOLD_SETUP_MARGIN
+  set pins {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+    lappend pins $pin
+  }
+  foreach pin [lreverse [lrange $pins 1 end]] {
+    if {[get_property $pin slack_max] >= $PORT_HOLD_SETUP_MARGIN} {
+      return $pin
+    }
+  }
+  return {}
+}
 unset_dont_use $PORT_HOLD_CELL
 set padded 0
 foreach port [all_inputs] {
@@ -63,10 +83,12 @@ foreach port [all_inputs] {
   for {set count 0} {$count < $PORT_HOLD_LIMIT} {incr count} {
     set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
     if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $PORT_HOLD_MARGIN} break
-    set endpoint [get_property [lindex $paths 0] endpoint]
-    set setup_paths [find_timing_paths -to $endpoint -path_delay max -group_path_count 1]
-    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < $PORT_HOLD_SETUP_MARGIN} break
-    insert_buffer -buffer_cell $PORT_HOLD_CELL -load_pins $endpoint \
+    set pin [port_hold_pin [lindex $paths 0]]
+    if {![llength $pin]} {
+      puts "input ports: $name keeps [format %.1f [get_property [lindex $paths 0] slack]] ps of hold, no pin on its path has the setup slack for a delay cell"
+      break
+    }
+    insert_buffer -buffer_cell $PORT_HOLD_CELL -load_pins $pin \
       -buffer_name port_hold -net_name port_hold_net
     incr padded
   }
