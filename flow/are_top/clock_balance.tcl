@@ -51,9 +51,19 @@ proc slice_clock_pins {} {
   return $pins
 }
 
-proc balance_target {{corner slow}} {
+proc slices_mean {corner} {
   set internal [slice_internal $corner]
   mean_of [lmap pin_name [slice_clock_pins] {expr {[corner_arrival $pin_name $corner] + $internal}}]
+}
+
+# The flow's extraction reads the top's trunk and trees faster against the slices than
+# sign-off's extraction and the slices' own parasitics do. On the layout of commit 9e32840
+# the flat check read the top's registers 5.0 ps (slow) and 6.0 ps (fast) later against the
+# chip's mean than this balance did, so the trees aim that much before the slices' mean.
+set BALANCE_OFFSET {slow 5.0 fast 6.0}
+proc balance_target {{corner slow}} {
+  global BALANCE_OFFSET
+  expr {[slices_mean $corner] - [dict get $BALANCE_OFFSET $corner]}
 }
 
 # The registers behind a tap, through the buffers and clock gates of its tree.
@@ -165,7 +175,7 @@ proc balance_taps {estimate rounds {keep 0}} {
   set_dont_touch $kept_nets
 }
 
-# Sizes each tap so that its registers' mean lies nearest the slices' at both corners,
+# Sizes each tap so that its registers' mean lies nearest the aim at both corners,
 # taking the larger of the two differences.
 proc trim_taps {estimate taps} {
   global TAP_MASTERS
@@ -216,8 +226,9 @@ proc report_arrivals {} {
   }
   foreach corner {slow fast} {
     set top [expr {[dict get $sums $corner] / $count}]
-    set slices [balance_target $corner]
-    puts [format "clock tree: mean arrival at the %s corner, top %.1f ps over %d registers, slices %.1f ps, top less slices %+.1f ps" \
-      $corner $top $count $slices [expr {$top - $slices}]]
+    set slices [slices_mean $corner]
+    set aim [balance_target $corner]
+    puts [format "clock tree: mean arrival at the %s corner, top %.1f ps over %d registers, slices %.1f ps, top less slices %+.1f ps, top less aim %+.1f ps" \
+      $corner $top $count $slices [expr {$top - $slices}] [expr {$top - $aim}]]
   }
 }

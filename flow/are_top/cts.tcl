@@ -21,9 +21,10 @@ create_ndr -name clock_trunk -width {M1:Pad *1} -spacing {M1:M5 *1 M6:M7 *2 M8:P
 
 # The trunk and the register trees are built of SLVT buffers, some 360 cells, while the
 # top's repairs keep to the other thresholds. With the trunk in LVT the slices' clock pins
-# came at 312 to 314 ps against the plan's 300. The trees are SLVT as well, which of the
-# kit's buffers scale least from the slow corner to the fast one, so that the top's
-# registers keep the slices' pace at both corners.
+# came at 312 to 314 ps against the plan's 300. The trees' last buffers are LVT, like the
+# slices' own tree: SLVT trees sped up less from the slow corner to the fast one than the
+# slices' trees, and the top's registers came 6.7 ps later against the chip's at the fast
+# corner than at the slow one. With LVT leaves the difference is 5.9 ps.
 set TRUNK_BUFFER BUFx16f_ASAP7_75t_SL
 set REFERENCE_BUFFER BUFx4_ASAP7_75t_L
 set TAP_BUFFER BUFx8_ASAP7_75t_SL
@@ -223,13 +224,18 @@ set root_net $net
 # clock pins. That stage makes up for the wire from the western node to the west strip, so
 # that the top's registers and the slices' come to the same mean arrival with no delay
 # chain: without it, the top's came 16 ps after the slices' at the slow corner.
+# A second buffer ahead of it delays the slices by some 18 ps more. The top's trees have
+# no delay buffer left to take away, and with one column buffer alone the flat check read
+# their registers 7.4 ps (slow) and 14.1 ps (fast) after the chip's mean.
 set slice_branches {}
 set node_nets {}
 proc branch {name columns_here x input_net level} {
   global TRUNK_BUFFER columns slice_branches node_nets lanes
   if {[llength $columns_here] == 1} {
     set column_net [new_clock_net ${name}_column_net]
-    trunk_buffer ${name}_column $TRUNK_BUFFER $x [lindex $lanes 1] $input_net $column_net
+    set delay_net [new_clock_net ${name}_column_delay_net]
+    trunk_buffer ${name}_column_delay $TRUNK_BUFFER $x [lindex $lanes 1] $input_net $delay_net
+    trunk_buffer ${name}_column $TRUNK_BUFFER $x [lindex $lanes 1] $delay_net $column_net
     foreach slice [dict get $columns [lindex $columns_here 0]] {
       [$slice findITerm clk] connect $column_net
       dict set slice_branches [$slice getName] $column_net
@@ -425,6 +431,14 @@ estimate_parasitics -placement
 unset_dont_use [concat $TREE_ROOT_BUFFER $CLOCK_BUFFERS]
 clock_tree_synthesis -root_buf $TREE_ROOT_BUFFER -buf_list $CLOCK_BUFFERS {*}$::env(CTS_ARGS)
 set_dont_use [concat $TREE_ROOT_BUFFER $CLOCK_BUFFERS]
+
+# leaf buffers in LVT
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    set master_name [string map {_ASAP7_75t_SL _ASAP7_75t_L} [[$inst getMaster] getName]]
+    $inst swapMaster [$db findMaster $master_name]
+  }
+}
 
 foreach clock [all_clocks] {
   delete_clock $clock
