@@ -33,7 +33,7 @@
       "+test=reset,short_reset",
       "+test=window",
       "+test=scrub,starve,crowded_timeout",
-      "+test=silent,held_duplicate_two_jobs",
+      "+test=silent,held_duplicate_two_jobs,held_duplicate_epoch_wrap",
       "+test=floor,walk",
       "+test=reuse,egress_toggle,egress_hold,rewrite_floor",
       "+test=retry,stall,late_duplicate,held_duplicate_rebase",

@@ -2303,6 +2303,187 @@ module are_slice_tb;
     setup_job(1, 2, c, 8, 3, 72, 0, 0);
   endtask
 
+  // Jobs that only shape the walk's pass: they share ranks 32 to 255 and slot 8 and see
+  // no traffic. A write of one with 224 ranks keeps the walk off the rank table for at
+  // least 224 cycles while it initializes them.
+  int walk_holder = -1;
+  int holder_writing = -1;
+
+  task automatic setup_walk_job(int job, int ranks, bit enable);
+    setup_job(job, ranks, 32, 8, 0, 1023, 0, enable);
+  endtask
+
+  // one cycle, with the holder's next write issued as soon as the last one is done
+  task automatic step_walk_held();
+    if (holder_writing >= 0 && !jt_pending) begin
+      model.job_write_done(holder_writing, cycle);
+      holder_writing = -1;
+    end
+    if (walk_holder >= 0 && holder_writing < 0) begin
+      are_job_config entry = new(1, 224, 32, 8, 0, 1023);
+      jt_request = 1;
+      jt_request_job = walk_holder;
+      jt_request_entry = entry.encode();
+      holder_writing = walk_holder;
+    end
+    step();
+  endtask
+
+  task automatic release_walk();
+    walk_holder = -1;
+    while (holder_writing >= 0) step_walk_held();
+  endtask
+
+  task automatic wait_directed_walk_held(longint limit = 2000);
+    longint start = cycle;
+    while (agent.plan.size() > 0 || agent.beat_data.size() > 0 || agent.current != null ||
+           agent.expect_queue.size() > 0) begin
+      step_walk_held();
+      if (cycle - start > limit) begin
+        fail($sformatf("directed traffic not done within %0d cycles", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // The gap NACK of a rank at floor 5 once the verdicts are out, or none within 32 cycles
+  // when the job has spent its rollback budget.
+  task automatic wait_gap_nack(int job, int epoch, int rank, output bit rolled);
+    longint start;
+    wait_directed_walk_held();
+    start = cycle;
+    rolled = 0;
+    while (!rolled && cycle - start < 32) begin
+      while (model.directed_nacks.size() > 0) begin
+        are_nack nack = model.directed_nacks.pop_front();
+        if (nack.job != job || nack.cause != CAUSE_GAP || nack.epoch != epoch || nack.psn != 5 ||
+            nack.rank != rank)
+          fail($sformatf("epoch wrap: NACK %s at cycle %0d, expected a gap of rank %0d at PSN 5 in epoch %0d",
+                         nack.show(), nack.t_seen, rank, epoch));
+        rolled = 1;
+      end
+      if (!rolled) step_walk_held();
+    end
+  endtask
+
+  // Rank a of job 1 (fan-in 32, eight slots) holds a duplicate of PSN 5 from epoch 0
+  // after its header while timeouts at PSNs 8 and 6 roll the job into epoch 2. The
+  // commit must write a in epoch 2 with expected PSN 6. Slot 5 times out once the hold
+  // ends (floor 5, epoch 3). Rank b then accepts PSN 5 and gaps at 6 again and again,
+  // and the floor stays at 5 because a is never rebased, until the job has taken 256
+  // rollbacks since the header and is back in epoch 0. The rules rebase a to 5, so its
+  // PSN 5 in epoch 0 is accepted. Had the commit written a in epoch 0, a would read as
+  // current with expected PSN 6, and PSN 5 would be a duplicate.
+  //
+  // Only the walk can rebase a meanwhile, and then both cases agree, so the run keeps
+  // the walk away from a. The budget allows 127 rollbacks a pass, so the 254 after the
+  // commit need the commit in a pass that has had none of the job's rollbacks and that
+  // the walk has already taken past a, and then exactly one new pass before the walk
+  // reaches a again. The hold therefore lasts over a pass, and jobs 2 to 12 make the
+  // part of the pass after a long. While the rollbacks run, writes of job 13 hold the
+  // walk. When the budget is spent, jobs 2 to 13 are disabled so that the walk ends its
+  // pass quickly, ranks 0 to 29 each try one gap until a rollback shows the new pass,
+  // and the writes resume while the walk is still in job 0 or below a in job 1. The
+  // walk cannot be seen from the ports, so each round holds a different time, and each
+  // must give accept-first whatever the walk did.
+  task automatic test_held_duplicate_epoch_wrap();
+    int job = 1;
+    int a = 31;
+    int b = 30;
+    ticks_off();
+    agent.filler_job = 15;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    setup_walk_job(0, 96, 1);
+    for (int other = 2; other <= 12; other++) setup_walk_job(other, 224, 1);
+    for (int round = 0; round < 3; round++) begin
+      are_contribution held;
+      int epoch;
+      int next_b;
+      int next_trier = 0;
+      int rollbacks;
+      int spent_at = -1;
+      bit rolled;
+
+      // PSNs 0 to 4 complete, a opens 5 to 8 in one tick
+      ticks_on(64);
+      setup_job(job, 32, 0, 0, 3, 2, 0);
+      model.jobs[job].directed = 1;
+      retry_epoch[job] = 0;
+      retry_floor[job] = 0;
+      for (int p = 0; p < 5; p++)
+        for (int r = 0; r < 32; r++) begin
+          while (agent.plan.size() >= 8) step();
+          void'(directed(job, 0, r, p, (r == 0) ? ACCEPT_FIRST : (r == 31) ? ACCEPT_COMPLETE : ACCEPT_MERGE));
+        end
+      wait_directed();
+      begin
+        int ticks = timebase.ticks.size();
+        while (timebase.ticks.size() == ticks) step();
+      end
+      run(4);
+      for (int p = 5; p < 9; p++) void'(directed(job, 0, a, p, ACCEPT_FIRST));
+      wait_directed();
+
+      // The scrubber takes the lower bank of row 0 first, so PSN 8 times out before 6.
+      // The held duplicate keeps slot 5 from timing out.
+      held = directed(job, 0, a, 5, DROP_DUPLICATE);
+      agent.hold_owner = held;
+      agent.hold_from = 1;
+      while (agent.current != held) step();
+      expect_nack(job, CAUSE_TIMEOUT, 1, 8, 0, 1000);
+      expect_nack(job, CAUSE_TIMEOUT, 2, 6, 0, 1000);
+      ticks_off();
+      run(5600 + 1000 * round);
+      agent.hold_owner = null;
+      walk_holder = 13;
+      wait_directed_walk_held();
+      expect_nack(job, CAUSE_TIMEOUT, 3, 5, 0, 1000);
+      epoch = 3;
+      rollbacks = 1;
+
+      // rank b accepts at the floor and gaps above it
+      next_b = 5;
+      while (rollbacks < 254) begin
+        void'(directed(job, epoch, b, next_b, ACCEPT_FIRST));
+        void'(directed(job, epoch, b, next_b + 2, DROP_GAP));
+        wait_gap_nack(job, (epoch + 1) % 256, b, rolled);
+        if (!rolled) begin
+          if (spent_at < 0) spent_at = rollbacks;
+          next_b++;
+          release_walk();
+          for (int other = 2; other <= 13; other++) setup_walk_job(other, 224, 0);
+          while (!rolled) begin
+            if (next_trier >= 30) begin
+              fail("epoch wrap: no rollback from 30 ranks after the budget was spent");
+              finish_run();
+            end
+            void'(directed(job, epoch, next_trier, 6, DROP_GAP));
+            wait_gap_nack(job, (epoch + 1) % 256, next_trier, rolled);
+            next_trier++;
+            if (!rolled) run(16);
+          end
+          walk_holder = 13;
+        end
+        epoch = (epoch + 1) % 256;
+        rollbacks++;
+        next_b = 5;
+      end
+      release_walk();
+      expect_model(epoch == 0, $sformatf("epoch wrap: epoch %0d after 256 rollbacks", epoch));
+      $display("held duplicate epoch wrap: round %0d, budget spent after %0d of the commit's rollbacks",
+               round, spent_at);
+
+      void'(directed(job, epoch, a, 5, ACCEPT_FIRST));
+      wait_directed();
+      setup_walk_job(13, 224, 0);
+      for (int other = 2; other <= 12; other++) setup_walk_job(other, 224, 1);
+    end
+    setup_job(job, 32, 0, 0, 3, 2, 0, 0);
+    setup_walk_job(0, 96, 0);
+    for (int other = 2; other <= 12; other++) setup_walk_job(other, 224, 0);
+  endtask
+
   // A reset of one edge, from one to twelve cycles after a gap, lands while
   // the rollback is in its pipeline. Nothing of it may come out afterwards:
   // the slice comes up with no NACK queued and takes the job as new.
@@ -2492,6 +2673,7 @@ module are_slice_tb;
       "timeout_at_compare": return 6000;
       "held_duplicate_rebase": return 40000;
       "held_duplicate_two_jobs": return 8000;
+      "held_duplicate_epoch_wrap": return 90000;
       "rewrite_floor": return 5000;
       "short_reset": return 10000;
       "budget": return 900000;
@@ -2526,6 +2708,7 @@ module are_slice_tb;
       "timeout_at_compare": test_timeout_at_compare();
       "held_duplicate_rebase": test_held_duplicate_rebase();
       "held_duplicate_two_jobs": test_held_duplicate_two_jobs();
+      "held_duplicate_epoch_wrap": test_held_duplicate_epoch_wrap();
       "rewrite_floor": test_rewrite_floor();
       "short_reset": test_short_reset();
       "budget": begin
