@@ -16,8 +16,8 @@ SLICE_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_slice_
 TOP_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_top_tb.sv tb/are_top_probe.sv
 
 SLICE_RUNS := workload backpressure framing reset,short_reset window scrub,starve,crowded_timeout \
-  silent,held_duplicate_two_jobs floor,walk reuse,egress_toggle,egress_hold,rewrite_floor \
-  retry,stall,late_duplicate,held_duplicate_rebase \
+  silent,held_duplicate_two_jobs,held_duplicate_epoch_wrap floor,walk \
+  reuse,egress_toggle,egress_hold,rewrite_floor retry,stall,late_duplicate,held_duplicate_rebase \
   single,egress_land,egress_skid,egress_edges,budget model timeout_at_compare
 TOP_RUNS := workload config,cfg_port_stream reset_core reset_ref backpressure,nack_port_hold \
   latency,cfg_port_gaps,nack_port_edges rollback,nack_port_toggle quiet_timeout first_write
