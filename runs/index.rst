@@ -240,3 +240,13 @@ holds back for the detailed router.
      - 0 (deck, 490 of 2,450 windows), 0 (router)
      - 2,536
      - 21,936
+   * - ``held_duplicate_epoch_wrap``: a slice run that catches survivor 104, sign-off's function checks on the sources
+     - 1547e1b
+     - sign-off ``--only design,bench,coverage,mutants`` of are_slice: 4 passed, control draw 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -

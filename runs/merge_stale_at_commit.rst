@@ -114,6 +114,8 @@ again before the rank is rebased could show it, and by the rollback budget at mo
 rollbacks fit where 256 are needed. This is reasoning, not a proof, and the survivor stands
 as an open item. A replay run that places a late duplicate's compare on a timeout passed on
 this mutant and failed on one that freezes the floor as well, and was not added.
+Run ``held_duplicate_epoch_wrap`` later found the bound wrong, because the hold can span
+a walk pass, and its run catches the survivor.
 
 The top needed three layouts:
 
