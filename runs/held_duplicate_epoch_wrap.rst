@@ -37,7 +37,7 @@ old expected PSN, where the rules rebase it to the floor.
 The run
 -------
 
-The slice run ``held_duplicate_epoch_wrap`` (commit 903dcf7) builds that case three times.
+The slice run ``held_duplicate_epoch_wrap`` (commit a13b8d0) builds that case three times.
 Job 1 has 32 ranks and eight slots, and PSNs 0 to 4 complete. Rank 31 opens PSNs 5 to 8 in
 one tick and holds a duplicate of PSN 5 after its header, while timeouts at PSNs 8 and 6 take
 the job into epoch 2. The hold lasts over a walk pass, and the commit writes rank 31 with
@@ -63,7 +63,7 @@ the survivor's change, and the bench was built against the copy.
    :header-rows: 1
 
    * - check
-     - RTL (commit 1547e1b)
+     - RTL (commit 3a8523e)
      - survivor 104 applied
    * - ``held_duplicate_epoch_wrap``, Verilator, seeds 1 to 4
      - BENCH PASS

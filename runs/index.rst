@@ -241,7 +241,7 @@ holds back for the detailed router.
      - 2,536
      - 21,936
    * - ``held_duplicate_epoch_wrap``: a slice run that catches survivor 104, sign-off's function checks on the sources
-     - 1547e1b
+     - 3a8523e
      - sign-off ``--only design,bench,coverage,mutants`` of are_slice: 4 passed, control draw 20 of 20
      -
      -
