@@ -250,3 +250,13 @@ holds back for the detailed router.
      -
      -
      -
+   * - ``top_clock_aim``: an input's hold delay cell on its branch pin, then the top's clock aimed at the chip's mean with a second column stage and LVT leaves
+     - 664f96d
+     - SIGNOFF PASS are_top (29), the record written; every own check passes
+     - +29.7
+     - 0
+     - +7.8
+     - none
+     - 0 (deck, 490 of 2,450 windows), 0 (router)
+     - 2,673
+     - 23,355
