@@ -143,9 +143,9 @@ proof answers. The own checks, on the slice's sign-off of that run and this top:
    * - setup (SS), hold (FF)
      - +21.0 ps, +7.3 ps
      - +29.7 ps, +7.8 ps
-   * - IR drop, VDD and VSS
-     - 1.79%, 1.67%
-     - 1.80%, 1.68%
+   * - IR drop, the larger rail
+     - 1.79%
+     - 1.80% (VDD; VSS 1.68%)
    * - cell area, wire length
      - 2,535.8 um2, 355,959 um
      - 2,673.4 um2, 359,006 um
