@@ -1,6 +1,6 @@
 # Schwerin-ARE: aggregation reliability engine, ASAP7
 
-VERSION := 1.1
+VERSION := 1.2
 
 THREADS ?= 8
 KIT ?= $(FLOW_HOME)/platforms/asap7
