@@ -38,7 +38,7 @@ The last column gives the result of the run that covers the case, or says what i
      - high
      - 300 ps to the slice pins and 250 ps inside, 578 ps derated. The top's registers that face a slice are clocked from that slice's branch.
      - flat clock report through the hierarchy at the slow corner, with derates
-     - passed: the flat clock report (make checks, flat_timing, on both levels' sign-off parasitics, run ``ports_and_clock_reference``) reads 576.0 ps of insertion with the derate and 88.3 ps of spread, and the trunk reaches the slice pins in 297.2 to 299.2 ps; flat setup and hold pass
+     - passed for the limit: the flat clock report (make checks, flat_timing, on both levels' sign-off parasitics, run ``top_clock_aim``) reads 586.6 ps of insertion with the derate and 81.4 ps of spread, and flat setup and hold pass. The split is not kept: by sign-off's extraction the trunk reaches the slice pins in 352.2 to 360.9 ps, past the 300 ps, and the slices take 210.7 ps of their 250 ps (see CL-10)
    * - DR-5
      - The slot cluster draws about 4.2 W/mm2. A bump pitch sized on the die average of 2.5 W/mm2 drops about 3.4% over it, past the whole 3% limit.
      - high
@@ -136,7 +136,7 @@ Each counterexample of the protocol models also becomes a case of the slice benc
 Cases from the closing runs
 ---------------------------
 
-The runs that closed release 1.0 showed five more cases, and the first cut of release 1.1 two more (CL-6's further draws and CL-7). Each row gives the failing case as a run measured it, and the run that closes it.
+The runs that closed release 1.0 showed five more cases, the first cut of release 1.1 two more (CL-6's further draws and CL-7), and the runs after release 1.1 three (CL-8 to CL-10). Each row gives the failing case as a run measured it, and the run that closes it.
 
 .. list-table::
    :header-rows: 1
@@ -165,13 +165,13 @@ The runs that closed release 1.0 showed five more cases, and the first cut of re
      - high
      - The top's registers hang where the slices' last trunk wires start and aim at the slices' mean arrival at both corners, and input paths keep hold slack for the rest of the gap (run ``ports_and_clock_reference``).
      - flat timing with the two means printed; top sign-off
-     - open: on release 1.1 (fa13009, run ``release_1_1_release``, as on b983e29 in run ``release_1_1_final``) the means differ by 5.2 ps (slow) and 10.0 ps (fast), from 12.5 and 19.2 ps on the first cut and -15.4 and -25.0 ps in release 1.0; both readings are met, flat timing +31.1 ps of setup and +8.3 ps of hold
+     - open: on the main branch (run ``top_clock_aim``) the means differ by -0.8 ps (slow) and +5.1 ps (fast), from 5.2 and 10.0 ps on release 1.1 (run ``release_1_1_release``), 12.5 and 19.2 ps on its first cut and -15.4 and -25.0 ps in release 1.0; both readings are met, flat timing +27.3 ps of setup and +7.8 ps of hold
    * - CL-4
      - Eight of the slice's drawn mutants and three of the top's survived the benches.
      - medium
      - A directed run for each, or a proof where no port sequence can tell the mutant apart.
      - the runs and proof in ``ports_and_clock_reference``
-     - passed: every survivor of the release 1.0 draws and of the first cut's draws is caught by a run on the draw's build (commit 5432bb4 for the slice's 4 and 108 and the top's 22 and 110) or proved (``make formal``, run again in run ``release_1_1_final``); on b983e29 the default draws catch 29 of 30 and 20 of 20 at each level, and the survivors, the slice's 11 and the top's 17, are the two that the proof answers
+     - passed: every survivor of the release 1.0 draws and of the first cut's draws is caught by a run on the draw's build (commit 5432bb4 for the slice's 4 and 108 and the top's 22 and 110) or proved (``make formal``, run again in run ``release_1_1_final``); on b983e29 the default draws catch 29 of 30 and 20 of 20 at each level, and the survivors, the slice's 11 and the top's 17, are the two that the proof answers. After the merge fix the slice's control draw left 93 and 104, caught by the slice runs ``held_duplicate_two_jobs`` and ``held_duplicate_epoch_wrap`` (runs ``merge_stale_at_commit`` and ``held_duplicate_epoch_wrap``), so the control draws catch 20 of 20 at both levels again
    * - CL-5
      - A rollback that lands in a contribution's compare cycle writes its rank in the new epoch without the rebase, so a resent PSN at the floor is dropped as a duplicate. A test for a surviving mutant found it.
      - high
@@ -195,4 +195,16 @@ The runs that closed release 1.0 showed five more cases, and the first cut of re
      - medium
      - Commit cafe5d1 judges the stale rule at the commit: once a rollback has landed since the compare only the cancel decides, and the rank is rebased to the lowest floor of those rollbacks.
      - slice bench ``timeout_at_compare`` (commit af463f7), ``held_duplicate_two_jobs`` (commit 240efbb)
-     - passed on the main branch: the run fails on release 1.1 (drop-stale for PSN 7 where the rules give accept-complete, and a second timeout NACK) and passes on commit cafe5d1, where both levels give SIGNOFF PASS; the own flat check fails there by 0.97 ps of hold (run ``merge_stale_at_commit``)
+     - passed on the main branch: the run fails on release 1.1 (drop-stale for PSN 7 where the rules give accept-complete, and a second timeout NACK) and passes on commit cafe5d1, where both levels give SIGNOFF PASS (run ``merge_stale_at_commit``); with CL-9 every own check passes as well (run ``top_clock_aim``)
+   * - CL-9
+     - The ECO stage left out an input's hold delay cell where its endpoint had less than 45 ps of setup. On ``nack_ready`` into the NACK merge's read select that left the flat check 0.97 ps short of hold at the fast corner, with the top's registers 13.1 ps after the chip's mean (run ``merge_stale_at_commit``).
+     - medium
+     - The delay cell goes on the last load pin of the hold path whose setup slack, over every path through it, is at least 45 ps, here the short branch into the select's AO33 gate (commit 9e32840).
+     - own check ``flat_timing``; top sign-off
+     - passed: flat hold +6.4 ps on the first layout with the change and +7.8 ps with CL-10's clock, sign-off setup +18.2 and +29.7 ps (run ``top_clock_aim``)
+   * - CL-10
+     - The flow's extraction reads some 18% less capacitance on the clock trunk's nets than sign-off's. The balance of the top's trees read their registers 2.4 ps (slow) and 8.1 ps (fast) after the slices', where the flat check read 7.4 and 14.1 ps, and the documents gave the trunk's 300 ps as met by the flow's figure, where sign-off's extraction reads 333 to 344 ps.
+     - medium
+     - The balance aims by the offset measured between its reading and the flat check's, and a second column buffer delays the slices so that the top's trees, which have no delay left to give up, can reach them (commit 664f96d). The documents give the trunk by sign-off's extraction.
+     - own check ``flat_timing`` with both means; the balance's reading against its aim in the ECO log
+     - open: the balance now agrees with the flat check within 1.5 ps, and the trunk misses the plan's split at 352.2 to 360.9 ps, within the 595 ps insertion limit (run ``top_clock_aim``)

@@ -51,24 +51,26 @@ Both clocks enter at the southwest corner on the west edge, ``clk`` at y = 2.03 
      - measured
    * - ``clk`` port to the slice clock pins
      - 300 ps (plan)
-     - 297.2 to 299.2 ps (the flow's extraction)
+     - 352.2 to 360.9 ps (sign-off's extraction; 313.0 to 317.4 ps by the flow's)
    * - mean arrival at the top's registers (flat, with derate)
      -
-     - 518.3 ps (383.5 ps at the fast corner)
+     - 524.8 ps (383.3 ps at the fast corner)
    * - mean arrival at the slices' registers (flat, with derate)
      -
-     - 505.2 ps (363.3 ps at the fast corner)
+     - 525.7 ps (378.0 ps at the fast corner)
    * - mean arrival at a slice's registers, from its pin
-     -
-     - 210.4 ps (119.8 ps at the fast corner)
+     - 250 ps (plan)
+     - 210.7 ps (121.3 ps at the fast corner), slice sign-off
    * - largest insertion through the hierarchy, with derate
      - 595 ps
-     - 576.0 ps, at a job table register of the top
+     - 586.6 ps, at a rollback register of slice 5
    * - spread over all registers
      - 100 ps
-     - 88.3 ps over 58,844 registers
+     - 81.4 ps over 58,916 registers
 
-The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them. The flat check reads the mean arrival at the top's own registers 493.4 ps after the port at the slow corner (362.7 ps at the fast corner), and the mean over every register of the engine 488.1 ps (352.7 ps), because the slices hold 56,080 of its 58,844 registers; sign-off counts the port budgets from the former. The two differ by 5.2 and 10.0 ps (see Open items). The top's input paths keep the hold slack to meet either reading. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
+The figures come from run ``top_clock_aim``. The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them. The flat check reads the mean arrival at the top's own registers 524.8 ps after the port at the slow corner (383.3 ps at the fast corner), and the mean over every register of the engine 525.6 ps (378.2 ps), because the slices hold 56,152 of its 58,916 registers. Sign-off counts the port budgets from the former. The two differ by -0.8 and +5.1 ps (see Open items). The top's input paths keep the hold slack to meet either reading. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
+
+The trunk misses the plan's 300 ps to the slice pins. Each column of two slices has two buffers in series, the second added to bring the slices' registers to the top's, whose trees have no delay left to give up. The slices' trees stay well inside their 250 ps, so the insertion limit holds, with 8.4 ps to spare.
 
 Resets
 ------
@@ -252,7 +254,7 @@ Open items
    * - item
      - figure and cause
    * - clock reference of the port budgets
-     - the top's registers come 5.2 ps after the mean over every register of the engine at the slow corner and 10.0 ps after it at the fast one (runs ``release_1_1_final`` and ``release_1_1_release``). Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both pass, the flat check with +8.3 ps of hold at the fast corner. A clock edge aimed at the engine's mean gives the ports slightly less hold margin than sign-off reads
+     - the top's registers come 0.8 ps before the mean over every register of the engine at the slow corner and 5.1 ps after it at the fast one (run ``top_clock_aim``; 5.2 and 10.0 ps after it on release 1.1). The top's register trees are SLVT above their LVT leaves and speed up less from the slow corner to the fast one than the slices' LVT trees. Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both pass, the flat check with +7.8 ps of hold at the fast corner. A clock edge aimed at the engine's mean gives the ports slightly less hold margin than sign-off reads
    * - DRC coverage
      - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release layouts passed the slice's default draw and seeds 1 to 4 and the top's default draw and seeds 1 and 2 (runs ``release_1_1_final`` and ``release_1_1_release``). Each draw is independent of the others, so some windows of either level may not have been read
    * - rollback budget
