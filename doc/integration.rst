@@ -3,7 +3,7 @@ Integration notes
 
 The engine is delivered as one hard block, ``are_top``, which holds eight hardened slices (``are_slice``) and the shared top logic. It takes contributions from the switch's packet pipeline on eight ingress buses and hands each one to the reduction ALUs with its verdict on eight egress buses. It also has a configuration port and one merged NACK port. The ports and their rules are specified in *Interface*, and the design behind them in *Aggregation reliability engine: specification*.
 
-Release 1.1 is commit fa13009. In a clean clone of it ``make signoff`` gives SIGNOFF PASS at both levels and every own check passes, the four-state reset check included, and ``signoff run --release`` gives SIGNOFF PASS at both levels. The figures below come from that run, ``release_1_1_release``, unless a row names another run. Its figures equal those of run ``release_1_1_final`` on b983e29, which has the same RTL and layout.
+Release 1.2 is commit cc09a81. In a clean clone of it ``make signoff`` gives SIGNOFF PASS at both levels and every own check passes, the four-state reset check included, and ``signoff run --release`` gives SIGNOFF PASS at both levels. The figures below come from that run, ``release_1_2``, unless a row names another run. Its layouts are byte for byte those of run ``top_clock_aim``.
 
 Outline and slices
 ------------------
@@ -107,45 +107,45 @@ A budget is the external delay that the engine allows on an interface, on its in
    * - ingress inputs
      - ``s<k>_in_valid``, ``s<k>_in_data``, ``s<k>_in_last``
      - 350 ps
-     - 655.3 ps (+305.3)
-     - +52.0 ps
+     - 628.6 ps (+278.6)
+     - +47.7 ps
    * - ingress output
      - ``s<k>_in_ready``
      - 350 ps
-     - 649.0 ps (+299.0)
-     - +76.2 ps
+     - 622.8 ps (+272.8)
+     - +90.2 ps
    * - egress outputs
      - ``s<k>_out_valid``, ``_data``, ``_first``, ``_last``, ``_verdict``
      - 400 ps
-     - 508.7 ps (+108.7)
-     - +49.9 ps
+     - 466.5 ps (+66.5)
+     - +53.0 ps
    * - egress input
      - ``s<k>_out_ready``
      - 400 ps
-     - 505.5 ps (+105.5)
-     - +62.8 ps
+     - 486.3 ps (+86.3)
+     - +49.8 ps
    * - configuration inputs
      - ``cfg_valid``, ``cfg_data``, ``cfg_last``, ``cfg_rsp_ready``
      - 550 ps
-     - 626.6 ps (+76.6)
-     - +51.8 ps
+     - 629.6 ps (+79.6)
+     - +47.5 ps
    * - configuration outputs
      - ``cfg_ready``, ``cfg_rsp_*``
      - 550 ps
-     - 632.8 ps (+82.8)
-     - +41.3 ps
+     - 624.2 ps (+74.2)
+     - +47.2 ps
    * - NACK input
      - ``nack_ready``
      - 550 ps
-     - 609.6 ps (+59.6)
-     - +59.8 ps
+     - 616.9 ps (+66.9)
+     - +54.1 ps
    * - NACK outputs
      - ``nack_*``
      - 550 ps
-     - 629.5 ps (+79.5)
-     - +45.3 ps
+     - 610.5 ps (+60.5)
+     - +49.6 ps
 
-These margins come from the Liberty views of the release database (``make check-views``, run ``release_1_1_release``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives +25.6 ps of setup at the slow corner (from ``nack_ready``) and +8.3 ps of hold at the fast corner. On the first cut's views (491b570) ``out_ready`` could arrive 523.2 ps after the edge and the egress outputs left 465.3 ps outside. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
+These margins come from the Liberty views of the release database (``make check-views``, run ``release_1_2``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives +29.7 ps of setup at the slow corner (from ``nack_ready``) and +7.8 ps of hold at the fast corner. Against release 1.1 the bus ports' setup margins at the slow corner fell by 19 to 42 ps, the configuration and NACK ports' moved by -19 to +7 ps, and the hold margins moved by -13 to +14 ps. Every margin stays positive. The cause of the bus ports' loss was not traced. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
 
 Scan
 ----
@@ -256,8 +256,8 @@ Open items
    * - clock reference of the port budgets
      - the top's registers come 0.8 ps before the mean over every register of the engine at the slow corner and 5.1 ps after it at the fast one (run ``top_clock_aim``; 5.2 and 10.0 ps after it on release 1.1). The top's register trees are SLVT above their LVT leaves and speed up less from the slow corner to the fast one than the slices' LVT trees. Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both pass, the flat check with +7.8 ps of hold at the fast corner. A clock edge aimed at the engine's mean gives the ports slightly less hold margin than sign-off reads
    * - DRC coverage
-     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release layouts passed the slice's default draw and seeds 1 to 4 and the top's default draw and seeds 1 and 2 (runs ``release_1_1_final`` and ``release_1_1_release``). Each draw is independent of the others, so some windows of either level may not have been read
+     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release layouts passed the slice's default draw and seeds 1 to 4 and the top's default draw and seeds 1 and 2 (runs ``release_1_1_release`` and ``release_1_2``). Each draw is independent of the others, so some windows of either level may not have been read
    * - rollback budget
      - the slice bench spends the budget with gap rollbacks in jobs 3, 8 and 12 and, from commit af463f7, with busy rollbacks in every job (run ``budget``). Each job's budget ran out at exactly 127 rollbacks, and the run accepts 127 or more, because no port shows when a walk pass starts, so a budget one too large would pass. For the same reason the protocol model's case of a loss while the budget is spent is not run (*Protocol models*)
    * - timeout rollback after a rank compare
-     - release 1.1 can give drop-stale for a contribution whose PSN lies below the floor of a timeout rollback that lands between its rank compare and its commit, where *Interface* ("Timeouts and retries") handles it like a current one. The go-back-N recovery resends, so no payload is merged wrongly. The main branch after release 1.1 fixes it (commit cafe5d1, run ``merge_stale_at_commit``)
+     - release 1.1 can give drop-stale for a contribution whose PSN lies below the floor of a timeout rollback that lands between its rank compare and its commit, where *Interface* ("Timeouts and retries") handles it like a current one. The go-back-N recovery resends, so no payload is merged wrongly. Release 1.2 fixes it (commit cafe5d1, run ``merge_stale_at_commit``), so only a chip built on release 1.1 is affected

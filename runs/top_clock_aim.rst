@@ -156,6 +156,10 @@ proof answers. The own checks, on the slice's sign-off of that run and this top:
      - -1.0 ps
      - +7.8 ps
 
+The flow's own timing of the finished database gives +30.9 ps of setup and +8.5 ps of hold,
+so sign-off reads 1.2 ps less setup and 0.7 ps less hold than the flow's extraction, which
+the top's margins cover several times over.
+
 ``runs/signoff.csv`` holds the top's figures of this run and the slice's of run
 ``merge_stale_at_commit``.
 
