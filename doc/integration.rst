@@ -145,7 +145,7 @@ A budget is the external delay that the engine allows on an interface, on its in
      - 610.5 ps (+60.5)
      - +49.6 ps
 
-These margins come from the Liberty views of the release database (``make check-views``, run ``release_1_2``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives +29.7 ps of setup at the slow corner (from ``nack_ready``) and +7.8 ps of hold at the fast corner. Against release 1.1 the bus ports' setup margins at the slow corner fell by 19 to 42 ps, the configuration and NACK ports' moved by -19 to +7 ps, and the hold margins moved by -13 to +14 ps. Every margin stays positive. The budgets now count from 478.7 ps instead of 463.8 ps at the slow corner, since the top's registers follow the slices' later clock, and at the slice pins the ingress data must arrive 11.9 ps earlier and the egress data leaves 57.1 ps later than on release 1.1. The slices' clock pins, some 20 ps later, explain part of that. The rest lies in the slice's views after the merge fix and was not traced further. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
+These margins come from the Liberty views of the release database (``make check-views``, run ``release_1_2``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives +29.7 ps of setup at the slow corner (from ``nack_ready``) and +7.8 ps of hold at the fast corner. Against release 1.1 the bus ports' setup margins at the slow corner fell by 19 to 42 ps, the configuration and NACK ports' moved by -19 to +7 ps, and the hold margins moved by -13 to +14 ps. Every margin stays positive. The budgets now count from 478.7 ps instead of 463.8 ps at the slow corner, since the top's registers follow the slices' later clock, and at the slice pins the ingress data must arrive 11.9 ps earlier and the egress data leaves 57.1 ps later than on release 1.1. The slices' clock pins come some 20 ps later, which accounts for part of the egress change and works against the ingress one. The rest lies in the slice's views after the merge fix and was not traced further. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
 
 Scan
 ----
