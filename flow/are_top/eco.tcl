@@ -48,8 +48,12 @@ hold_scan_enable
 # the top's registers 19.2 ps after the chip's mean at the fast corner and failed hold by
 # 9.3 ps on configuration inputs that sign-off passed by 9.0 ps. So every input path with
 # less hold slack than PORT_HOLD_MARGIN takes delay cells at its register, and both readings
-# are met.
-set PORT_HOLD_MARGIN 25.0
+# are met. With the top's registers within 5.1 ps of the chip's mean (layout of commit
+# 664f96d), a margin of 15 ps left the flat check 0.5 ps of hold on the configuration inputs,
+# so it reads those paths some 14.5 ps below this stage. A margin of 20 ps leaves them 7.4 ps
+# there, above the 4 to 6 ps by which flat hold inside a block can fall short of its own, with
+# 2,442 delay cells, where 25 ps took 3,459 (run hold_margin).
+set PORT_HOLD_MARGIN 20.0
 set PORT_HOLD_CELL HB1xp67_ASAP7_75t_R
 set PORT_HOLD_LIMIT 8
 # A delay cell costs some 36 ps at the slow corner. On nack_ready one was put at the endpoint
