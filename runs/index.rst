@@ -270,3 +270,23 @@ holds back for the detailed router.
      - 0 (deck, every draw asked), 0 (router)
      - 2,673
      - 23,355
+   * - ``top_clock_trim``: a repeater on the west strip's feed, then the chains' last buffer trimmed by master with the balance's aim calibrated again (fifth attempt at the clock reference, not kept)
+     - trials on 664f96d
+     - the flow's ECO stage; sign-off ``--only slack`` and the flat check for the second change
+     - +14.6
+     - 0
+     - +7.8
+     - none
+     -
+     -
+     -
+   * - ``hold_margin``: the ECO stage's input hold margin at 20 ps, from 25
+     - 2c6dc5d
+     - SIGNOFF PASS are_top (29), the record written; every own check passes
+     - +27.9
+     - 0
+     - +7.8
+     - none
+     - 0 (deck, 490 of 2,450 windows), 0 (router)
+     - 2,614
+     - 22,338

@@ -25,7 +25,7 @@ are_top,bench_ingress_gbps,4096
 are_top,bench_slots,768
 are_top,bench_sweep_cycles,13
 are_top,bench_verdict_latency_cycles,7
-are_top,cell_area_um2,2673.45
+are_top,cell_area_um2,2614.14
 are_top,core_area_um2,240935
 are_top,die_area_um2,243379
 are_top,excepted_endpoints,16
@@ -33,9 +33,9 @@ are_top,exceptions,10
 are_top,hold_slack_ns,0.007766
 are_top,max_delays_ns,1
 are_top,period_ns,1
-are_top,power_mw,656.35
-are_top,setup_slack_ns,0.029691
+are_top,power_mw,656.195
+are_top,setup_slack_ns,0.027903
 are_top,sweep_over_bound_cycles,-179
 are_top,synth_cells,5557
 are_top,timed_endpoints,29404
-are_top,wire_length_um,359006
+are_top,wire_length_um,357258
