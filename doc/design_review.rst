@@ -56,7 +56,7 @@ The last column gives the result of the run that covers the case, or says what i
      - medium
      - The SRAM clock pins hang on an early branch so that skew covers most of the hold. Port and hold buffers are counted in the planned size, which is checked again after the clock tree.
      - cell count by class after the clock tree
-     - run: the routed slice has 2,444 hold buffers, 1,125 port buffers and 296 clock buffers among 35,192 cells besides taps and fill (run ``function_misses``), and the routed top 6,855 hold buffers, 8,691 port buffers and 388 clock buffers among 23,363, against 15,606 hold buffers before hold repair took the kit's delay cells (make checks, cell_classes, run ``are_top_clock_tree``)
+     - run: the routed slice has 2,444 hold buffers, 1,125 port buffers and 296 clock buffers among 35,192 cells besides taps and fill (run ``function_misses``), and the routed top 6,855 hold buffers, 8,691 port buffers and 388 clock buffers among 23,363, against 15,606 hold buffers before hold repair took the kit's delay cells (make checks, cell_classes, run ``are_top_clock_tree``); on commit 2c6dc5d the slice has 1,906 hold buffers and 1,130 port buffers among 36,337 cells, and the top 7,674 hold buffers, 6,233 port buffers and 409 clock buffers among 22,338 (run ``hold_margin``)
    * - DR-8
      - The header is accepted at edge 0, the egress register is loaded at edge 6 and the first beat is accepted at edge 7. The latency is 7, not the planned 6, and the ALUs schedule on it.
      - medium
@@ -165,7 +165,7 @@ The runs that closed release 1.0 showed five more cases, the first cut of releas
      - high
      - The top's registers hang where the slices' last trunk wires start and aim at the slices' mean arrival at both corners, and input paths keep hold slack for the rest of the gap (run ``ports_and_clock_reference``).
      - flat timing with the two means printed; top sign-off
-     - open: on the main branch (run ``top_clock_aim``) the means differ by -0.8 ps (slow) and +5.1 ps (fast), from 5.2 and 10.0 ps on release 1.1 (run ``release_1_1_release``), 12.5 and 19.2 ps on its first cut and -15.4 and -25.0 ps in release 1.0; both readings are met, flat timing +27.3 ps of setup and +7.8 ps of hold
+     - open after five attempts: on the main branch (runs ``top_clock_aim`` and ``hold_margin``) the means differ by -0.8 ps (slow) and +5.1 ps (fast), from 5.2 and 10.0 ps on release 1.1 (run ``release_1_1_release``), 12.5 and 19.2 ps on its first cut and -15.4 and -25.0 ps in release 1.0; both readings are met, flat timing +26.2 ps of setup and +7.4 ps of hold (run ``hold_margin``). The fifth attempt, a repeater on the west strip's feed and a trim of the chains' last buffer, read -1.5 and +5.2 ps and was not kept (run ``top_clock_trim``)
    * - CL-4
      - Eight of the slice's drawn mutants and three of the top's survived the benches.
      - medium
@@ -207,4 +207,10 @@ The runs that closed release 1.0 showed five more cases, the first cut of releas
      - medium
      - The balance aims by the offset measured between its reading and the flat check's, and a second column buffer delays the slices so that the top's trees, which have no delay left to give up, can reach them (commit 664f96d). The documents give the trunk by sign-off's extraction.
      - own check ``flat_timing`` with both means; the balance's reading against its aim in the ECO log
-     - open: the balance now agrees with the flat check within 1.5 ps, and the trunk misses the plan's split at 352.2 to 360.9 ps, within the 595 ps insertion limit (run ``top_clock_aim``)
+     - open: the balance agreed with the flat check within 1.5 ps on layout 6, and its calibration, taken again there, missed the next layout's flat reading by 1.8 ps (slow) and 1.2 ps (fast) (run ``top_clock_trim``); the trunk misses the plan's split at 352.2 to 360.9 ps, within the 595 ps insertion limit (run ``top_clock_aim``)
+   * - CL-11
+     - The ECO stage put delay cells on every input path of the top with less than 25 ps of hold, a margin set while the flat check read the top's registers 13 to 19 ps after the chip's mean at the fast corner. With them 5.1 ps after it, the margin still took 3,459 of the top's 8,691 hold buffers (run ``top_clock_aim``).
+     - low
+     - The margin is 20 ps (commit 2c6dc5d), the smallest of the three tried that leaves the flat check more than the 4 to 6 ps by which flat hold can fall short of a block's own (15 ps left it 0.5 ps).
+     - own checks ``flat_timing`` and ``cell_classes_top``; top sign-off
+     - passed: 2,442 port delay cells and 7,674 hold buffers, flat hold +7.4 ps, sign-off setup +27.9 ps and hold +7.8 ps (run ``hold_margin``)
