@@ -3,7 +3,7 @@ Integration notes
 
 The engine is delivered as one hard block, ``are_top``, which holds eight hardened slices (``are_slice``) and the shared top logic. It takes contributions from the switch's packet pipeline on eight ingress buses and hands each one to the reduction ALUs with its verdict on eight egress buses. It also has a configuration port and one merged NACK port. The ports and their rules are specified in *Interface*, and the design behind them in *Aggregation reliability engine: specification*.
 
-Release 1.2 is commit cc09a81. In a clean clone of it ``make signoff`` gives SIGNOFF PASS at both levels and every own check passes, the four-state reset check included, and ``signoff run --release`` gives SIGNOFF PASS at both levels. The figures below come from that run, ``release_1_2``, unless a row names another run. Its layouts are byte for byte those of run ``top_clock_aim``.
+Release 1.3 is commit 052eff5. In a clean clone of it ``make signoff`` gives SIGNOFF PASS at both levels and every own check passes, the four-state reset check included, and ``signoff run --release`` gives SIGNOFF PASS at both levels. The figures below come from that run, ``release_1_3``, unless a row names another run. Its layouts are byte for byte those of run ``hold_margin``; the slice's and the clock tree are those of release 1.2, and the top has 1,017 fewer hold delay cells on its input paths.
 
 Outline and slices
 ------------------
@@ -68,7 +68,7 @@ Both clocks enter at the southwest corner on the west edge, ``clk`` at y = 2.03 
      - 100 ps
      - 81.4 ps over 58,916 registers
 
-The figures come from run ``top_clock_aim``. The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them. The flat check reads the mean arrival at the top's own registers 524.8 ps after the port at the slow corner (383.3 ps at the fast corner), and the mean over every register of the engine 525.6 ps (378.2 ps), because the slices hold 56,152 of its 58,916 registers. Sign-off counts the port budgets from the former. The two differ by -0.8 and +5.1 ps (see Open items). The top's input paths keep the hold slack to meet either reading. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
+The figures come from run ``top_clock_aim``, and the flat check of run ``release_1_3`` read the same means. The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them. The flat check reads the mean arrival at the top's own registers 524.8 ps after the port at the slow corner (383.3 ps at the fast corner), and the mean over every register of the engine 525.6 ps (378.2 ps), because the slices hold 56,152 of its 58,916 registers. Sign-off counts the port budgets from the former. The two differ by -0.8 and +5.1 ps (see Open items). The top's input paths keep the hold slack to meet either reading. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
 
 The trunk misses the plan's 300 ps to the slice pins. Each column of two slices has two buffers in series, the second added to bring the slices' registers to the top's, whose trees have no delay left to give up. The slices' trees stay well inside their 250 ps, so the insertion limit holds, with 8.4 ps to spare.
 
@@ -107,8 +107,8 @@ A budget is the external delay that the engine allows on an interface, on its in
    * - ingress inputs
      - ``s<k>_in_valid``, ``s<k>_in_data``, ``s<k>_in_last``
      - 350 ps
-     - 628.6 ps (+278.6)
-     - +47.7 ps
+     - 653.4 ps (+303.4)
+     - +42.3 ps
    * - ingress output
      - ``s<k>_in_ready``
      - 350 ps
@@ -122,30 +122,30 @@ A budget is the external delay that the engine allows on an interface, on its in
    * - egress input
      - ``s<k>_out_ready``
      - 400 ps
-     - 486.3 ps (+86.3)
-     - +49.8 ps
+     - 486.7 ps (+86.7)
+     - +49.4 ps
    * - configuration inputs
      - ``cfg_valid``, ``cfg_data``, ``cfg_last``, ``cfg_rsp_ready``
      - 550 ps
-     - 629.6 ps (+79.6)
-     - +47.5 ps
+     - 629.5 ps (+79.5)
+     - +43.7 ps
    * - configuration outputs
      - ``cfg_ready``, ``cfg_rsp_*``
      - 550 ps
      - 624.2 ps (+74.2)
-     - +47.2 ps
+     - +46.9 ps
    * - NACK input
      - ``nack_ready``
      - 550 ps
-     - 616.9 ps (+66.9)
-     - +54.1 ps
+     - 615.6 ps (+65.6)
+     - +54.7 ps
    * - NACK outputs
      - ``nack_*``
      - 550 ps
-     - 610.5 ps (+60.5)
-     - +49.6 ps
+     - 612.1 ps (+62.1)
+     - +48.8 ps
 
-These margins come from the Liberty views of the release database (``make check-views``, run ``release_1_2``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives +29.7 ps of setup at the slow corner (from ``nack_ready``) and +7.8 ps of hold at the fast corner. Against release 1.1 the bus ports' setup margins at the slow corner fell by 19 to 42 ps, the configuration and NACK ports' moved by -19 to +7 ps, and the hold margins moved by -13 to +14 ps. Every margin stays positive. The budgets now count from 478.7 ps instead of 463.8 ps at the slow corner, since the top's registers follow the slices' later clock, and at the slice pins the ingress data must arrive 11.9 ps earlier and the egress data leaves 57.1 ps later than on release 1.1. The slices' clock pins come some 20 ps later, which accounts for part of the egress change and works against the ingress one. The rest lies in the slice's views after the merge fix and was not traced further. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
+These margins come from the Liberty views of the release database (``make check-views``, run ``release_1_3``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives +27.9 ps of setup at the slow corner (from ``nack_ready``) and +7.8 ps of hold at the fast corner. Against release 1.2, whose top put a delay cell on every input path with less than 25 ps of hold where release 1.3 takes 20 ps, the ingress inputs' hold margin at the fast corner fell from +47.7 to +42.3 ps and the configuration inputs' from +47.5 to +43.7 ps, the ingress inputs' setup margin rose from +278.6 to +303.4 ps, and the other margins moved by less than 2 ps. Against release 1.1 the bus ports' setup margins at the slow corner fell by 19 to 42 ps, the configuration and NACK ports' moved by -19 to +7 ps, and the hold margins moved by -13 to +14 ps. Every margin stays positive. The budgets now count from 478.7 ps instead of 463.8 ps at the slow corner, since the top's registers follow the slices' later clock, and at the slice pins the ingress data must arrive 11.9 ps earlier and the egress data leaves 57.1 ps later than on release 1.1. The slices' clock pins come some 20 ps later, which accounts for part of the egress change and works against the ingress one. The rest lies in the slice's views after the merge fix and was not traced further. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
 
 Scan
 ----
@@ -189,22 +189,22 @@ The specification's 3% static drop is shared out as 1% inside a slice and 2% in 
      - measured
    * - power of one slice (sign-off workload)
      -
-     - 81.3 mW, 62.5 mW of it in the SRAMs
+     - 81.24 mW
    * - current of one slice at its M6 straps
      -
      - about 116 mA
    * - power of the chip
      -
-     - 656.7 mW
+     - 656.2 mW
    * - static drop inside a slice
      - 1%
-     - 0.59% VDD, 0.51% VSS
+     - 0.47% VDD, 0.48% VSS
    * - static drop in the top
      - 2%
      - 1.80% VDD, 1.68% VSS
    * - static drop, slice and top together
      - 3%
-     - 2.39% VDD, 2.18% VSS (own check ``ir_sum``)
+     - 2.26% VDD, 2.15% VSS (own check ``ir_sum``)
 
 The SRAM powers are the specification's figures (1.5 mW for each 128x64, 1.2 mW for each 256x34 and 3 mW for each 64x256), not a model's, so every power and drop figure is an estimate.
 
@@ -254,9 +254,9 @@ Open items
    * - item
      - figure and cause
    * - clock reference of the port budgets
-     - the top's registers come 0.8 ps before the mean over every register of the engine at the slow corner and 5.1 ps after it at the fast one (run ``top_clock_aim``; 5.2 and 10.0 ps after it on release 1.1). The top's register trees are SLVT above their LVT leaves and speed up less from the slow corner to the fast one than the slices' LVT trees. Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both pass, the flat check with +7.8 ps of hold at the fast corner. A clock edge aimed at the engine's mean gives the ports slightly less hold margin than sign-off reads
+     - the top's registers come 0.8 ps before the mean over every register of the engine at the slow corner and 5.1 ps after it at the fast one (runs ``top_clock_aim`` and ``release_1_3``; 5.2 and 10.0 ps after it on release 1.1; a fifth attempt, run ``top_clock_trim``, was not kept). The top's register trees are SLVT above their LVT leaves and speed up less from the slow corner to the fast one than the slices' LVT trees. Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both pass, the flat check with +7.4 ps of hold at the fast corner. A clock edge aimed at the engine's mean gives the ports slightly less hold margin than sign-off reads
    * - DRC coverage
-     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release layouts passed the slice's default draw and seeds 1 to 4 and the top's default draw and seeds 1 and 2 (runs ``release_1_1_release`` and ``release_1_2``). Each draw is independent of the others, so some windows of either level may not have been read
+     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release layouts passed the slice's default draw and seeds 1 to 4 and the top's default draw and seeds 1 and 2 (runs ``release_1_1_release``, ``release_1_2`` and, for the top, ``release_1_3``; the slice's release 1.3 GDS is that of release 1.2). Each draw is independent of the others, so some windows of either level may not have been read
    * - rollback budget
      - the slice bench spends the budget with gap rollbacks in jobs 3, 8 and 12 and, from commit af463f7, with busy rollbacks in every job (run ``budget``). Each job's budget ran out at exactly 127 rollbacks, and the run accepts 127 or more, because no port shows when a walk pass starts, so a budget one too large would pass. For the same reason the protocol model's case of a loss while the budget is spent is not run (*Protocol models*)
    * - timeout rollback after a rank compare

@@ -290,3 +290,13 @@ holds back for the detailed router.
      - 0 (deck, 490 of 2,450 windows), 0 (router)
      - 2,614
      - 22,338
+   * - ``release_1_3``: clean clone of the release commit, ``make signoff``, then ``--release`` at each level, the top's extra DRC draws and the views
+     - 052eff5
+     - SIGNOFF PASS are_slice (29) and are_top (30), the record compared; with ``--release`` the same; every own check passes
+     - +27.9
+     - 0
+     - +7.8
+     - none
+     - 0 (deck, every draw asked), 0 (router)
+     - 2,614
+     - 22,338
