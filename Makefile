@@ -265,6 +265,11 @@ check-floorplan-top: build/are_top/7_place.odb
 # testbench runs outside sign-off
 include tools/bench.mk
 
+# the top's hold buffers sorted by cause (a report, not a check)
+.PHONY: hold-causes
+hold-causes: $(TOP)/final.odb
+	HOLD_DB=$(TOP)/final.odb $(PLACE_AND_ROUTE) scripts/hold_causes.tcl | grep '^hold_causes:'
+
 # hand-off views
 # Everything under build/handoff comes from the routed databases of both levels: GDS, netlist,
 # SPEF, LEF, a Liberty view for each corner and the SDC of each mode. The slice's LEF and

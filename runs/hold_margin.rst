@@ -102,3 +102,33 @@ The own checks (``make checks``) on the slice's record run and this one::
    :alt: the routed top of layout 7
 
 The other 5,232 hold buffers of the top were not sorted by cause.
+
+Hold buffers by cause
+---------------------
+
+``make hold-causes`` (``scripts/hold_causes.tcl``, added after this run) traces every cell of
+the hold class in the routed top through buffers to where its path starts and ends. On layout
+7::
+
+    hold_causes: 7674 cells of the hold class
+    hold_causes:   5013 hold repair, input port to slice pin
+    hold_causes:   2434 port delay cell, input port to slice pin
+    hold_causes:    121 hold repair, register to register SI
+    hold_causes:     60 hold repair, input port to register D
+    hold_causes:     22 hold repair, input port to register SE
+    hold_causes:   4986   from the ports hold repair, s<k>_in_data
+    hold_causes:   2420   from the ports port delay cell, s<k>_in_data
+    hold_causes:     59   from the ports hold repair, cfg_data
+
+7,406 of the 7,674 cells, 1.8 for each of the 4,096 ingress data bits, lie between the
+``s<k>_in_data`` ports and the slice pins. One such path at the fast corner, read on the
+routed top with the flow's parasitics (``s0_in_data[100]``): the input delay of 0 counts from
+the early arrival of the register nearest the mean, 317.4 ps, with the 5% early derate on
+its whole clock path; the slice pin's clock comes at 246.9 ps with the late derate, and the
+slice's view asks 75.6 ps of hold behind it, plus 8 ps of uncertainty. The two clock paths
+share the trunk up to ``clock_trunk_2`` (92.9 ps early, 106.0 ps late), and the timer
+removes no pessimism there for a port's reference pin. So the data must take some 13 ps
+through the port buffer and delay cells before it reaches the pin; it takes 40.9 ps, and
+the path keeps 27.8 ps of hold. The derates on the two clock paths are what most of the
+ingress delay cells pay for. The constraints count the budgets as the specification states
+them, so nothing here was changed.
