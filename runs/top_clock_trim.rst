@@ -1,5 +1,5 @@
 Top clock: a feed repeater and a trim of the chains' last buffer (fifth attempt, not kept)
-=========================================================================================
+==========================================================================================
 
 Run ``top_clock_aim`` (layout 6, commit 664f96d) left the top's registers 0.8 ps before the
 chip's mean clock arrival at the slow corner and 5.1 ps after it at the fast one, by the own
