@@ -1,5 +1,5 @@
 Top input ports: hold margin of the ECO stage at 20 ps
-=====================================================
+======================================================
 
 The ECO stage gives every input path of the top with less hold slack than
 ``PORT_HOLD_MARGIN`` delay cells at its register, so that the flat check, which counts the
