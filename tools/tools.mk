@@ -15,6 +15,9 @@ export STAGE_HOOK := tools/stage_checks.tcl
 # skew budget, the rest left for routing.
 export CTS_ARGS := -max_skew 40
 
+# Extraction for timing in the router's stages: OpenROAD's, as sign-off extracts (flow/extract.tcl)
+export EXTRACT_COMMAND := openroad -no_splash -no_init -exit -threads $(THREADS)
+
 # equivalence
 EQUIV_REFERENCE = gatesyn ref
 EQUIV_CHECK = eqcheck
