@@ -15,8 +15,12 @@ SLICE_FUNC_SDC := constraints/are_slice.func.sdc
 SLICE_SETTINGS := flow/settings/are_slice.tcl flow/load.tcl
 
 export PLATFORM THREADS TECH_LEF CELL_LEFS MEMORY_LEFS MEMORY_LIBS SS_LIBS TT_LIBS FF_LIBS
+EXTRACT_RULES := $(PLATFORM)/rcx_patterns.rules
+# The extraction's scripts and the command that runs them, which stamp each stage that extracts.
+SLICE_EXTRACT := flow/extract.tcl flow/extract_rc.tcl tools/tools.mk
+export EXTRACT_RULES
 slice_stage = DESIGN=are_slice STAGE=$(2) RESULTS=$(SLICE) SETTINGS=flow/settings/are_slice.tcl \
-  LEVEL_DIR=flow/are_slice SDC=$(SLICE_FUNC_SDC) $(PLACE_AND_ROUTE_STAGE) $(1) > $(SLICE)/logs/$(2).log 2>&1 \
+  LEVEL_DIR=flow/are_slice SDC=$(SLICE_FUNC_SDC) EXTRACT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" $(PLACE_AND_ROUTE_STAGE) $(1) > $(SLICE)/logs/$(2).log 2>&1 \
   || { tail -20 $(SLICE)/logs/$(2).log; exit 1; }
 
 .PHONY: all setup formal synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice finish-slice gds-slice \
@@ -98,7 +102,7 @@ $(SLICE)/7_place.odb: $(SLICE)/7_place.sha $(SLICE)/6_scan_stitch.odb
 # clock tree with the memory branch, repair at both corners
 cts-slice: $(SLICE)/8_cts.odb
 $(SLICE)/8_cts.sha: $(SLICE)/7_place.sha FORCE
-	$(call stamp,$@,$< flow/cts.tcl flow/load_corners.tcl tools/tools.mk $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
+	$(call stamp,$@,$< flow/cts.tcl flow/load_corners.tcl flow/are_slice/hold_margins.tcl tools/tools.mk $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
 $(SLICE)/8_cts.odb: $(SLICE)/8_cts.sha $(SLICE)/7_place.odb
 	$(call slice_stage,flow/cts.tcl,8_cts)
 	@grep -h "^memory clock branch: mean\|^scan_en:\|^cells:\|^worst slack\|^tns" $(SLICE)/logs/8_cts.log
@@ -106,7 +110,7 @@ $(SLICE)/8_cts.odb: $(SLICE)/8_cts.sha $(SLICE)/7_place.odb
 # global and detailed route
 route-slice: $(SLICE)/9_route.odb
 $(SLICE)/9_route.sha: $(SLICE)/8_cts.sha FORCE
-	$(call stamp,$@,$< flow/route.tcl flow/load_corners.tcl $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
+	$(call stamp,$@,$< flow/route.tcl flow/load_corners.tcl flow/are_slice/hold_margins.tcl $(SLICE_EXTRACT) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
 $(SLICE)/9_route.odb: $(SLICE)/9_route.sha $(SLICE)/8_cts.odb
 	$(call slice_stage,flow/route.tcl,9_route)
 	@grep -h "^\[INFO GRT-0096\]\|^Total  \|^\[INFO DRT-.*violations\|^worst slack\|^tns" $(SLICE)/logs/9_route.log
@@ -116,7 +120,7 @@ $(SLICE)/9_route.odb: $(SLICE)/9_route.sha $(SLICE)/8_cts.odb
 # detailed route costs hold slack that the earlier estimates do not see.
 eco-slice: $(SLICE)/9_eco.odb
 $(SLICE)/9_eco.sha: $(SLICE)/9_route.sha FORCE
-	$(call stamp,$@,$< flow/eco.tcl flow/load_corners.tcl $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
+	$(call stamp,$@,$< flow/eco.tcl flow/load_corners.tcl flow/hold_repair.tcl flow/are_slice/hold_margins.tcl $(SLICE_EXTRACT) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
 $(SLICE)/9_eco.odb: $(SLICE)/9_eco.sha $(SLICE)/9_route.odb
 	$(call slice_stage,flow/eco.tcl,9_eco)
 	@grep -h "^worst slack\|^tns" $(SLICE)/logs/9_eco.log
@@ -125,7 +129,7 @@ $(SLICE)/9_eco.odb: $(SLICE)/9_eco.sha $(SLICE)/9_route.odb
 SLICE_ROUTED ?= 9_eco
 finish-slice: $(SLICE)/final.odb
 $(SLICE)/final.sha: $(SLICE)/$(SLICE_ROUTED).sha FORCE
-	$(call stamp,$@,$< flow/finish.tcl flow/load_corners.tcl $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
+	$(call stamp,$@,$< flow/finish.tcl flow/load_corners.tcl $(SLICE_EXTRACT) $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
 $(SLICE)/final.odb: $(SLICE)/final.sha $(SLICE)/$(SLICE_ROUTED).odb
 	ROUTED=$(SLICE_ROUTED) $(call slice_stage,flow/finish.tcl,10_finish)
 	@grep -h "^worst slack\|^tns" $(SLICE)/logs/10_finish.log
@@ -265,10 +269,26 @@ check-floorplan-top: build/are_top/7_place.odb
 # testbench runs outside sign-off
 include tools/bench.mk
 
-# the top's hold buffers sorted by cause (a report, not a check)
+# the hold class of both levels sorted by cause, at the end of each stage that places hold
+# cells, each read on that stage's own parasitics (a report, not a check)
+HOLD_STAGES := 8_cts:placement 9_route:9_route.spef 9_eco:9_eco.spef final:final.spef
 .PHONY: hold-causes
 hold-causes: $(TOP)/final.odb
-	HOLD_DB=$(TOP)/final.odb $(PLACE_AND_ROUTE) scripts/hold_causes.tcl | grep '^hold_causes:'
+	@for entry in $(HOLD_STAGES); do stage=$${entry%%:*}; spef=$${entry#*:}; \
+	  test $$spef = placement || spef=$(SLICE)/$$spef; \
+	  echo "=== are_slice $$stage"; \
+	  HOLD_DB=$(SLICE)/$$stage.odb HOLD_SPEF=$$spef DESIGN=are_slice RESULTS=$(SLICE) SETTINGS=flow/settings/are_slice.tcl \
+	    LEVEL_DIR=flow/are_slice SDC=$(SLICE_FUNC_SDC) $(PLACE_AND_ROUTE) scripts/hold_causes.tcl > $(SLICE)/logs/hold_causes.$$stage.log 2>&1; \
+	  grep '^hold_causes:' $(SLICE)/logs/hold_causes.$$stage.log || { tail -5 $(SLICE)/logs/hold_causes.$$stage.log; exit 1; }; \
+	done
+	@for entry in $(HOLD_STAGES); do stage=$${entry%%:*}; spef=$${entry#*:}; \
+	  test $$spef = placement || spef=$(TOP)/$$spef; \
+	  echo "=== are_top $$stage"; \
+	  HOLD_DB=$(TOP)/$$stage.odb HOLD_SPEF=$$spef DESIGN=are_top RESULTS=$(TOP) SETTINGS=flow/settings/are_top.tcl \
+	    LEVEL_DIR=flow/are_top SDC=$(TOP_FUNC_SDC) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+	    $(PLACE_AND_ROUTE) scripts/hold_causes.tcl > $(TOP)/logs/hold_causes.$$stage.log 2>&1; \
+	  grep '^hold_causes:' $(TOP)/logs/hold_causes.$$stage.log || { tail -5 $(TOP)/logs/hold_causes.$$stage.log; exit 1; }; \
+	done
 
 # hand-off views
 # Everything under build/handoff comes from the routed databases of both levels: GDS, netlist,

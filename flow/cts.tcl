@@ -116,7 +116,11 @@ unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
 set_input_delay {*}[at_mean_arrival clk] $SCAN_ENABLE_DELAY [get_ports $SCAN_ENABLE_PORT]
 estimate_parasitics -placement
 repair_timing -setup
+# The ingress inputs are left to the ECO stage (hold_margins.tcl).
+source $::env(LEVEL_DIR)/hold_margins.tcl
+set_false_path -hold -from [get_ports $INGRESS_INPUTS]
 repair_timing -hold -hold_margin 10
+unset_path_exceptions -hold -from [get_ports $INGRESS_INPUTS]
 detailed_placement
 check_placement -verbose
 global_connect

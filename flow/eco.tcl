@@ -9,10 +9,12 @@ set_propagated_clock [all_clocks]
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 
+source flow/extract.tcl
+source flow/hold_repair.tcl
+source $::env(LEVEL_DIR)/hold_margins.tcl
+
 # parasitics of the routes
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $::env(RESULTS)/9_eco_routed.spef
-read_spef $::env(RESULTS)/9_eco_routed.spef
+extract_spef 9_eco_routed
 
 # scan_en is freed for hold repair of the shift paths, as in the earlier stages.
 unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
@@ -21,14 +23,22 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair
-# Sign-off has read the ingress ports' hold up to 8 ps worse than this session does, since
-# each session takes another register as the mean clock arrival. The margins keep the usual
-# part of that in hand without padding every ingress bit again.
+# Hold cells that the earlier stages placed on their estimates and whose paths keep the
+# margin without them are taken back first (trim_hold_cells, hold_repair.tcl). Then setup,
+# then hold at ECO_HOLD_MARGIN on every path but the ingress inputs', which take delay cells
+# sized to what each lacks below PORT_HOLD_MARGIN (hold_margins.tcl).
 set ECO_SETUP_MARGIN 5
-set ECO_HOLD_MARGIN 5
 global_route -start_incremental
+trim_hold_cells 0.0
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+set ingress [get_ports $INGRESS_INPUTS]
+set_false_path -hold -from $ingress
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+unset_path_exceptions -hold -from $ingress
+# The repair also pads paths that meet the margin narrowly (RSZ-9495), some 400 cells whose
+# paths kept over 20 ps above the margin once routed: those are taken back again.
+trim_hold_cells 0.0
+pad_input_hold $ingress $PORT_HOLD_MARGIN $PORT_HOLD_CELLS 45.0 15.0 4
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
@@ -36,13 +46,20 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 # route of the changed nets
 detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
   -output_drc $reports/eco_drc.rpt -verbose 1
+
+# The routes of the new cells move the slacks by a few ps, so hold cells that the routed
+# paths no longer need are taken back once more, and their nets routed again.
+extract_spef 9_eco_trim
+global_route -start_incremental
+trim_hold_cells 0.0
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_trim.rpt
+detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+  -output_drc $reports/eco_trim_drc.rpt -verbose 1
 save_checkpoint 9_eco
 
 # reports on the routes
 set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $::env(RESULTS)/9_eco.spef
-read_spef $::env(RESULTS)/9_eco.spef
+extract_spef 9_eco
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

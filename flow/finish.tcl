@@ -28,9 +28,8 @@ save_checkpoint final
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $::env(RESULTS)/final.v
 
 # parasitics and timing
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $::env(RESULTS)/final.spef
-read_spef $::env(RESULTS)/final.spef
+source flow/extract.tcl
+extract_spef final
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

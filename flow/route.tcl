@@ -26,7 +26,11 @@ set_input_delay {*}[at_mean_arrival clk] $SCAN_ENABLE_DELAY [get_ports $SCAN_ENA
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup
+# The ingress inputs are left to the ECO stage (hold_margins.tcl).
+source $::env(LEVEL_DIR)/hold_margins.tcl
+set_false_path -hold -from [get_ports $INGRESS_INPUTS]
 repair_timing -hold -hold_margin 10
+unset_path_exceptions -hold -from [get_ports $INGRESS_INPUTS]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
@@ -46,9 +50,8 @@ save_checkpoint 9_route
 
 # reports on the routes
 set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $::env(RESULTS)/9_route.spef
-read_spef $::env(RESULTS)/9_route.spef
+source flow/extract.tcl
+extract_spef 9_route
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -113,14 +113,14 @@ SLICE_FAST_LIB := $(SLICE_VIEWS)/are_slice_fast.lib
 top_corner_stage = DESIGN=are_top STAGE=$(2) RESULTS=$(TOP) SETTINGS=flow/settings/are_top.tcl LEVEL_DIR=flow/are_top \
   SDC=$(TOP_FUNC_SDC) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) CTS_ARGS="$(TOP_CTS_ARGS)" \
   SLICE_ARRIVAL_SLOW=$(SLICE_VIEWS)/internal_arrival.slow.txt SLICE_ARRIVAL_FAST=$(SLICE_VIEWS)/internal_arrival.fast.txt \
-  ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(PLACE_AND_ROUTE_STAGE) $(TOP_STAGE_ALLOW) $(1) > $(TOP)/logs/$(2).log 2>&1 \
+  EXTRACT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF)" ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(PLACE_AND_ROUTE_STAGE) $(TOP_STAGE_ALLOW) $(1) > $(TOP)/logs/$(2).log 2>&1 \
   || { tail -20 $(TOP)/logs/$(2).log; exit 1; }
 
 .PHONY: cts-top route-top finish-top gds-top picture-routed-top picture-west-top
 
 cts-top: $(TOP)/8_cts.odb
 $(TOP)/8_cts.sha: $(TOP)/7_place.sha $(SLICE_ARRIVAL_FILES) FORCE
-	$(call stamp,$@,$< flow/are_top/cts.tcl flow/are_top/clock_balance.tcl flow/are_top/load_corners.tcl tools/top.mk $(TOP_SETTINGS) \
+	$(call stamp,$@,$< flow/are_top/cts.tcl flow/are_top/clock_balance.tcl flow/are_top/load_corners.tcl flow/are_top/hold_margins.tcl tools/top.mk $(TOP_SETTINGS) \
 	  $(TOP_FUNC_SDC) $(SLICE_VIEW_FILES) $(SLICE_ARRIVAL_FILES))
 $(TOP)/8_cts.odb: $(TOP)/8_cts.sha $(TOP)/7_place.odb
 	$(call top_corner_stage,flow/are_top/cts.tcl,8_cts)
@@ -128,7 +128,7 @@ $(TOP)/8_cts.odb: $(TOP)/8_cts.sha $(TOP)/7_place.odb
 
 route-top: $(TOP)/9_route.odb
 $(TOP)/9_route.sha: $(TOP)/8_cts.sha FORCE
-	$(call stamp,$@,$< flow/are_top/route.tcl flow/are_top/load_corners.tcl $(TOP_ROUTE_HOOK) $(TOP_SETTINGS) $(TOP_FUNC_SDC))
+	$(call stamp,$@,$< flow/are_top/route.tcl flow/are_top/load_corners.tcl $(SLICE_EXTRACT) $(TOP_ROUTE_HOOK) $(TOP_SETTINGS) $(TOP_FUNC_SDC))
 $(TOP)/9_route.odb: $(TOP)/9_route.sha $(TOP)/8_cts.odb
 	$(call top_corner_stage,flow/are_top/route.tcl,9_route)
 	@grep -h "^\[INFO GRT-0096\]\|^Total  \|^\[INFO DRT-.*violations\|^worst slack\|^tns" $(TOP)/logs/9_route.log | tail -8
@@ -136,7 +136,7 @@ $(TOP)/9_route.odb: $(TOP)/9_route.sha $(TOP)/8_cts.odb
 TOP_ROUTED := 9_eco
 finish-top: $(TOP)/final.odb
 $(TOP)/final.sha: $(TOP)/$(TOP_ROUTED).sha FORCE
-	$(call stamp,$@,$< flow/are_top/finish.tcl flow/are_top/load_corners.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC))
+	$(call stamp,$@,$< flow/are_top/finish.tcl flow/are_top/load_corners.tcl $(SLICE_EXTRACT) $(TOP_SETTINGS) $(TOP_FUNC_SDC))
 $(TOP)/final.odb: $(TOP)/final.sha $(TOP)/$(TOP_ROUTED).odb
 	ROUTED=$(TOP_ROUTED) $(call top_corner_stage,flow/are_top/finish.tcl,10_finish)
 	@grep -h "^worst slack\|^tns" $(TOP)/logs/10_finish.log
@@ -167,6 +167,7 @@ picture-routed-top: $(TOP)/final.def
 eco-top: $(TOP)/9_eco.odb
 $(TOP)/9_eco.sha: $(TOP)/9_route.sha $(SLICE_ARRIVAL_FILES) FORCE
 	$(call stamp,$@,$< flow/are_top/eco.tcl flow/are_top/clock_balance.tcl flow/are_top/load_corners.tcl \
+	  flow/hold_repair.tcl flow/are_top/hold_margins.tcl $(SLICE_EXTRACT) \
 	  $(TOP_ROUTE_HOOK) $(TOP_SETTINGS) $(TOP_FUNC_SDC) $(SLICE_ARRIVAL_FILES))
 $(TOP)/9_eco.odb: $(TOP)/9_eco.sha $(TOP)/9_route.odb
 	$(call top_corner_stage,flow/are_top/eco.tcl,9_eco)

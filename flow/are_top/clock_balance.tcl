@@ -56,14 +56,13 @@ proc slices_mean {corner} {
   mean_of [lmap pin_name [slice_clock_pins] {expr {[corner_arrival $pin_name $corner] + $internal}}]
 }
 
-# The flow's extraction reads the top's trunk and trees faster against the slices than
-# sign-off's extraction and the slices' own parasitics do. On the layout of commit 9e32840
-# the flat check read the top's registers 5.0 ps (slow) and 6.0 ps (fast) later against the
-# chip's mean than this balance did, so the trees aim that much before the slices' mean.
-set BALANCE_OFFSET {slow 5.0 fast 6.0}
+# The trees aim at the slices' mean. Until release 1.3 they aimed 5.0 ps (slow) and 6.0 ps
+# (fast) before it, which made up for the router's own extraction reading the top's trunk and
+# trees faster than sign-off's does (commit 664f96d). The stages now extract as sign-off does
+# (flow/extract.tcl), and with that offset kept the flat check read the top's registers 7.3 ps
+# before the chip's mean at the slow corner and its setup at 18.1 ps (run hold_rework).
 proc balance_target {{corner slow}} {
-  global BALANCE_OFFSET
-  expr {[slices_mean $corner] - [dict get $BALANCE_OFFSET $corner]}
+  slices_mean $corner
 }
 
 # The registers behind a tap, through the buffers and clock gates of its tree.

@@ -479,9 +479,17 @@ estimate_parasitics -placement
 read_constraints
 # Hold repair keeps 20 ps of setup slack, which the routed wires take back in part.
 repair_timing -setup
+# The ingress inputs wait for the ECO stage, whose tree is balanced on extracted parasitics:
+# here their hold turns on the slices' clock pins, which these estimates leave 10 to 30 ps
+# off, and the 3,871 cells that this repair gave them in release 1.3 kept 22 ps of hold above
+# the ECO's margin on average once routed (run hold_rework).
+source $::env(LEVEL_DIR)/hold_margins.tcl
+set ingress [get_ports $INGRESS_INPUTS]
+set_false_path -hold -from $ingress
 free_scan_enable
 repair_hold $HOLD_DELAY_CELLS -hold_margin 5 -setup_margin 20
 hold_scan_enable
+unset_path_exceptions -hold -from $ingress
 detailed_placement
 check_placement -verbose
 global_connect

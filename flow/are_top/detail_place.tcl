@@ -53,14 +53,25 @@ foreach port [[ord::get_db_block] getBTerms] {
 detailed_placement
 
 # The long wires across the die lose time in legalization, so timing is repaired once more
-# in functional mode.
+# in functional mode. Legalization also moves some cells far (327 um on a layout of run
+# hold_rework, where the NACK link of slice 7 then missed its clock gates' enables by 498 ps
+# and setup repair could not recover it), so the electrical repair first runs again on the
+# legal placement.
 set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
+estimate_parasitics -placement
+repair_design
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 
 # Paths that still fail may take SLVT cells, once the port buffers stand. The NACK merge's
 # round robin into its port queue missed by 15 ps here with the other thresholds alone.
+# Only the threshold is let in: the kit's delay cells and the other barred kinds stay barred
+# in SLVT too. Let in with the rest, HB1xp67 in SLVT became the output buffer of 2,261
+# egress ports once the slice's views changed (run hold_rework), each one a cell of the
+# hold class.
 unset_dont_use *_ASAP7_75t_SL
+set_dont_use [lsearch -all -inline -not -exact $DONT_USE_CELLS *_ASAP7_75t_SL]
 repair_timing -setup
 set_dont_use $DONT_USE_CELLS
 

@@ -29,10 +29,8 @@ write_verilog -remove_cells [concat $fillers $TAP_CELL_NAME] $::env(RESULTS)/fin
 
 # parasitics and timing
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $::env(RESULTS)/final.spef
-read_spef -corner slow $::env(RESULTS)/final.spef
-read_spef -corner fast $::env(RESULTS)/final.spef
+source flow/extract.tcl
+extract_spef final
 read_constraints
 report_design_area
 report_worst_slack -max

@@ -142,10 +142,8 @@ detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_
 save_checkpoint 9_route
 
 # reports on the routes
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $::env(RESULTS)/9_route.spef
-read_spef -corner slow $::env(RESULTS)/9_route.spef
-read_spef -corner fast $::env(RESULTS)/9_route.spef
+source flow/extract.tcl
+extract_spef 9_route
 read_constraints
 report_design_area
 report_worst_slack -max
