@@ -136,7 +136,7 @@ Each counterexample of the protocol models also becomes a case of the slice benc
 Cases from the closing runs
 ---------------------------
 
-The runs that closed release 1.0 showed five more cases, the first cut of release 1.1 two more (CL-6's further draws and CL-7), and the runs after release 1.1 three (CL-8 to CL-10). Each row gives the failing case as a run measured it, and the run that closes it.
+The runs that closed release 1.0 showed five more cases, the first cut of release 1.1 two more (CL-6's further draws and CL-7), the runs after release 1.1 three (CL-8 to CL-10), release 1.3 one (CL-11) and release 1.4 two (CL-12 and CL-13). Each row gives the failing case as a run measured it, and the run that closes it.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +165,7 @@ The runs that closed release 1.0 showed five more cases, the first cut of releas
      - high
      - The top's registers hang where the slices' last trunk wires start and aim at the slices' mean arrival at both corners, and input paths keep hold slack for the rest of the gap (run ``ports_and_clock_reference``).
      - flat timing with the two means printed; top sign-off
-     - open after five attempts: on the main branch (runs ``top_clock_aim`` and ``hold_margin``) the means differ by -0.8 ps (slow) and +5.1 ps (fast), from 5.2 and 10.0 ps on release 1.1 (run ``release_1_1_release``), 12.5 and 19.2 ps on its first cut and -15.4 and -25.0 ps in release 1.0; both readings are met, flat timing +26.2 ps of setup and +7.4 ps of hold (run ``hold_margin``). The fifth attempt, a repeater on the west strip's feed and a trim of the chains' last buffer, read -1.5 and +5.2 ps and was not kept (run ``top_clock_trim``)
+     - closed as a figure: both readings of the port budgets are met, so the offset is a figure for integration and no longer a target of its own. On release 1.4 the means differ by +1.6 ps (slow) and +4.7 ps (fast), with flat setup +36.6 ps and hold +8.3 ps and the top's sign-off +34.0 ps and +8.4 ps (run ``hold_rework``); on release 1.3 -0.8 and +5.1 ps after five attempts (runs ``top_clock_aim``, ``hold_margin`` and ``top_clock_trim``), from 5.2 and 10.0 ps on release 1.1, 12.5 and 19.2 ps on its first cut and -15.4 and -25.0 ps in release 1.0
    * - CL-4
      - Eight of the slice's drawn mutants and three of the top's survived the benches.
      - medium
@@ -207,10 +207,23 @@ The runs that closed release 1.0 showed five more cases, the first cut of releas
      - medium
      - The balance aims by the offset measured between its reading and the flat check's, and a second column buffer delays the slices so that the top's trees, which have no delay left to give up, can reach them (commit 664f96d). The documents give the trunk by sign-off's extraction.
      - own check ``flat_timing`` with both means; the balance's reading against its aim in the ECO log
-     - open: the balance agreed with the flat check within 1.5 ps on layout 6, and its calibration, taken again there, missed the next layout's flat reading by 1.8 ps (slow) and 1.2 ps (fast) (run ``top_clock_trim``); the trunk misses the plan's split at 352.2 to 360.9 ps, within the 595 ps insertion limit (run ``top_clock_aim``)
+     - open for the trunk: the stages now extract as sign-off does (CL-13), so the balance aims at the slices' mean with no offset, and the flow and sign-off read the same trunk, 341.8 to 351.7 ps to the slice pins against the plan's 300 ps, within the 595 ps insertion limit (578.0 ps, run ``hold_rework``). The tree was not to grow in that run
    * - CL-11
      - The ECO stage put delay cells on every input path of the top with less than 25 ps of hold, a margin set while the flat check read the top's registers 13 to 19 ps after the chip's mean at the fast corner. With them 5.1 ps after it, the margin still took 3,459 of the top's 8,691 hold buffers (run ``top_clock_aim``).
      - low
      - The margin is 20 ps (commit 2c6dc5d), the smallest of the three tried that leaves the flat check more than the 4 to 6 ps by which flat hold can fall short of a block's own (15 ps left it 0.5 ps).
      - own checks ``flat_timing`` and ``cell_classes_top``; top sign-off
-     - passed: 2,442 port delay cells and 7,674 hold buffers, flat hold +7.4 ps, sign-off setup +27.9 ps and hold +7.8 ps (run ``hold_margin``)
+     - passed on release 1.3: 2,442 port delay cells and 7,674 hold buffers, flat hold +7.4 ps, sign-off setup +27.9 ps and hold +7.8 ps (run ``hold_margin``); since replaced by the margin of CL-13
+
+   * - CL-12
+     - Release 1.3 carried 7,674 hold cells in the top and 1,906 in each slice, 22,922 in the chip. 7,406 of the top's lay on the 4,096 ingress data bits, which the slice had padded for its own constraint as well; each level added its margin and each cell's quantum to the same path, and the clock tree stages of both levels repaired them on estimates that miss the routed clock. On sign-off's parasitics 1,281 of the top's cells and 1,262 of the slice's kept more hold than their margin plus their own delay.
+     - medium
+     - The ingress paths get their hold once, in the ECO stage on extracted parasitics, from one delay cell sized to what each lacks, and the slice carries it (36 ps at its ``in_data`` pins, so that the top's ingress bits need none). Each ECO stage takes back every hold cell whose paths keep their margin without it, before and after its hold repair and after its routes. The top's placement no longer lets the delay cells in with SLVT (commits d57034d and 356c45e).
+     - ``make hold-causes`` at every stage of both levels; own check ``cell_classes``; both sign-offs and the flat check
+     - passed: top 260 hold cells and slice 1,121 (9,228 in the chip), no cell of either level keeps more hold than its margin plus its own delay; sign-off top +34.0 ps setup and +8.4 ps hold, slice +70.5 ps and +6.8 ps; flat +36.6 ps and +8.3 ps (run ``hold_rework``)
+   * - CL-13
+     - The top's input margin of 20 ps paid for 14.5 ps between the flow's reading of the configuration inputs and the flat check's, where the two clock means differ by 5.1 ps. On release 1.3's layout ``cfg_data[31]`` read 22.4 ps in the flow, 12.7 ps in sign-off and 7.4 ps in the flat check: 5.3 ps came from the two reference registers and 9.7 ps from the router's own extraction, which read the trunk's ``clock_trunk_2_net`` at 21.0 fF against sign-off's 24.0 fF; with sign-off's parasitics loaded the flow's timer read 12.7 ps.
+     - medium
+     - The route, ECO and final stages of both levels extract as sign-off does (``flow/extract.tcl``), the slice's views come from those parasitics, and the top's trees aim at the slices' mean with no offset. The input margin is 12 ps, from the measured 5.3 ps, the 5 ps to keep and 1.7 ps for the ECO's routes.
+     - top sign-off's slack against the flow's final report; the flat check on the same layouts
+     - passed: the flow and sign-off read the top's setup and hold within 0.3 ps and 0.0 ps; ``cfg_data[31]`` reads 16.9 ps in both and 13.0 ps in the flat check, whose reference register clocks 4.0 ps earlier (run ``hold_rework``)

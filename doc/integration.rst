@@ -3,7 +3,7 @@ Integration notes
 
 The engine is delivered as one hard block, ``are_top``, which holds eight hardened slices (``are_slice``) and the shared top logic. It takes contributions from the switch's packet pipeline on eight ingress buses and hands each one to the reduction ALUs with its verdict on eight egress buses. It also has a configuration port and one merged NACK port. The ports and their rules are specified in *Interface*, and the design behind them in *Aggregation reliability engine: specification*.
 
-Release 1.3 is commit 052eff5. In a clean clone of it ``make signoff`` gives SIGNOFF PASS at both levels and every own check passes, the four-state reset check included, and ``signoff run --release`` gives SIGNOFF PASS at both levels. The figures below come from that run, ``release_1_3``, unless a row names another run. Its layouts are byte for byte those of run ``hold_margin``; the slice's and the clock tree are those of release 1.2, and the top has 1,017 fewer hold delay cells on its input paths.
+Release 1.4 is the commit that ``VERSION`` 1.4 names in the repository. Its figures below come from run ``hold_rework``, the sign-off of both levels with ``--record`` on the release layouts, where both levels gave SIGNOFF PASS and every own check passed, unless a row names another run; the README's table of releases gives the clean-clone run of the release. Release 1.4 has the RTL, benches and constraints of release 1.3 and lays both levels out again: the ingress data's hold delay now sits in the slices, behind their ``in_data`` pins, and the top carries 260 hold cells where release 1.3 carried 7,674 (run ``hold_rework``). Release 1.3 is commit 052eff5 (run ``release_1_3``).
 
 Outline and slices
 ------------------
@@ -51,26 +51,26 @@ Both clocks enter at the southwest corner on the west edge, ``clk`` at y = 2.03 
      - measured
    * - ``clk`` port to the slice clock pins
      - 300 ps (plan)
-     - 352.2 to 360.9 ps (sign-off's extraction; 313.0 to 317.4 ps by the flow's)
+     - 341.8 to 351.7 ps (sign-off's extraction, which the flow now uses)
    * - mean arrival at the top's registers (flat, with derate)
      -
-     - 524.8 ps (383.3 ps at the fast corner)
+     - 518.4 ps (375.4 ps at the fast corner)
    * - mean arrival at the slices' registers (flat, with derate)
      -
-     - 525.7 ps (378.0 ps at the fast corner)
+     - 516.7 ps (370.5 ps at the fast corner)
    * - mean arrival at a slice's registers, from its pin
      - 250 ps (plan)
-     - 210.7 ps (121.3 ps at the fast corner), slice sign-off
+     - 210.9 ps at the port registers (121.6 ps at the fast corner), slice sign-off
    * - largest insertion through the hierarchy, with derate
      - 595 ps
-     - 586.6 ps, at a rollback register of slice 5
+     - 578.0 ps, at a rollback register of slice 5
    * - spread over all registers
      - 100 ps
-     - 81.4 ps over 58,916 registers
+     - 81.9 ps over 58,916 registers
 
-The figures come from run ``top_clock_aim``, and the flat check of run ``release_1_3`` read the same means. The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them. The flat check reads the mean arrival at the top's own registers 524.8 ps after the port at the slow corner (383.3 ps at the fast corner), and the mean over every register of the engine 525.6 ps (378.2 ps), because the slices hold 56,152 of its 58,916 registers. Sign-off counts the port budgets from the former. The two differ by -0.8 and +5.1 ps (see Open items). The top's input paths keep the hold slack to meet either reading. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
+The figures come from the flat check and the slice's sign-off of run ``hold_rework``. The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them. The flat check reads the mean arrival at the top's own registers 518.4 ps after the port at the slow corner (375.4 ps at the fast corner), and the mean over every register of the engine 516.8 ps (370.7 ps), because the slices hold 56,152 of its 58,916 registers. Sign-off counts the port budgets from the former. The two differ by +1.6 and +4.7 ps; both readings of the budgets are met, so this offset is a figure for integration, not a target. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
 
-The trunk misses the plan's 300 ps to the slice pins. Each column of two slices has two buffers in series, the second added to bring the slices' registers to the top's, whose trees have no delay left to give up. The slices' trees stay well inside their 250 ps, so the insertion limit holds, with 8.4 ps to spare.
+The trunk misses the plan's 300 ps to the slice pins. Each column of two slices has two buffers in series, the second added to bring the slices' registers to the top's, whose trees have no delay left to give up. The slices' trees stay well inside their 250 ps, so the insertion limit holds, with 17.0 ps to spare.
 
 Resets
 ------
@@ -107,45 +107,91 @@ A budget is the external delay that the engine allows on an interface, on its in
    * - ingress inputs
      - ``s<k>_in_valid``, ``s<k>_in_data``, ``s<k>_in_last``
      - 350 ps
-     - 653.4 ps (+303.4)
-     - +42.3 ps
+     - 649.6 ps (+299.6)
+     - +39.3 ps
    * - ingress output
      - ``s<k>_in_ready``
      - 350 ps
-     - 622.8 ps (+272.8)
-     - +90.2 ps
+     - 618.7 ps (+268.7)
+     - +84.4 ps
    * - egress outputs
      - ``s<k>_out_valid``, ``_data``, ``_first``, ``_last``, ``_verdict``
      - 400 ps
-     - 466.5 ps (+66.5)
-     - +53.0 ps
+     - 502.1 ps (+102.1)
+     - +43.0 ps
    * - egress input
      - ``s<k>_out_ready``
      - 400 ps
-     - 486.7 ps (+86.7)
-     - +49.4 ps
+     - 494.8 ps (+94.8)
+     - +42.0 ps
    * - configuration inputs
      - ``cfg_valid``, ``cfg_data``, ``cfg_last``, ``cfg_rsp_ready``
      - 550 ps
-     - 629.5 ps (+79.5)
-     - +43.7 ps
+     - 627.9 ps (+77.9)
+     - +39.9 ps
    * - configuration outputs
      - ``cfg_ready``, ``cfg_rsp_*``
      - 550 ps
-     - 624.2 ps (+74.2)
-     - +46.9 ps
+     - 621.0 ps (+71.0)
+     - +45.5 ps
    * - NACK input
      - ``nack_ready``
      - 550 ps
-     - 615.6 ps (+65.6)
-     - +54.7 ps
+     - 623.0 ps (+73.0)
+     - +40.3 ps
    * - NACK outputs
      - ``nack_*``
      - 550 ps
-     - 612.1 ps (+62.1)
-     - +48.8 ps
+     - 626.7 ps (+76.7)
+     - +44.6 ps
 
-These margins come from the Liberty views of the release database (``make check-views``, run ``release_1_3``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives +27.9 ps of setup at the slow corner (from ``nack_ready``) and +7.8 ps of hold at the fast corner. Against release 1.2, whose top put a delay cell on every input path with less than 25 ps of hold where release 1.3 takes 20 ps, the ingress inputs' hold margin at the fast corner fell from +47.7 to +42.3 ps and the configuration inputs' from +47.5 to +43.7 ps, the ingress inputs' setup margin rose from +278.6 to +303.4 ps, and the other margins moved by less than 2 ps. Against release 1.1 the bus ports' setup margins at the slow corner fell by 19 to 42 ps, the configuration and NACK ports' moved by -19 to +7 ps, and the hold margins moved by -13 to +14 ps. Every margin stays positive. The budgets now count from 478.7 ps instead of 463.8 ps at the slow corner, since the top's registers follow the slices' later clock, and at the slice pins the ingress data must arrive 11.9 ps earlier and the egress data leaves 57.1 ps later than on release 1.1. The slices' clock pins come some 20 ps later, which accounts for part of the egress change and works against the ingress one. The rest lies in the slice's views after the merge fix and was not traced further. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
+These margins come from the Liberty views of the release database (``make check-views``, run ``hold_rework``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives +34.0 ps of setup at the slow corner and +8.4 ps of hold at the fast corner. Against release 1.3 the hold margins at the fast corner moved by -14.4 to -1.4 ps (the NACK input's from +54.7 to +40.3 ps, the egress outputs' from +53.0 to +43.0 ps, the ingress inputs' from +42.3 to +39.3 ps) and the setup margins at the slow corner by -4.1 to +35.6 ps (the egress outputs' from +66.5 to +102.1 ps); every margin stays positive. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
+
+Input hold of the slices and the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 puts the ingress data's hold delay inside the slices. The slice's ECO stage gives each of its ``in_data``, ``in_valid`` and ``in_last`` paths delay cells until it keeps 36 ps of hold against the slice's own constraints, and the top's ECO stage gives every other input path of the top delay cells until it keeps 12 ps (5.3 ps between sign-off's and the flat check's readings, 5 ps to keep and 1.7 ps for the ECO's own routes; ``flow/are_slice/hold_margins.tcl`` and ``flow/are_top/hold_margins.tcl``). So the top's ingress bits carry only their port buffer. The slice's fast view asks these requirements of its input pins, in ps (the first entry of each table and, in brackets, its largest, over the group's pins and both edges; ``scripts/view_requirements.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice pins
+     - setup, release 1.3
+     - setup, release 1.4
+     - hold, release 1.3
+     - hold, release 1.4
+   * - ``in_data``
+     - 23.4 (63.5)
+     - 22.2 (61.7)
+     - 84.7 (97.3)
+     - 63.1 (75.5)
+   * - ``in_valid``
+     - -23.2 (15.5)
+     - -7.1 (34.3)
+     - 70.5 (83.1)
+     - 54.3 (66.6)
+   * - ``in_last``
+     - -22.5 (19.2)
+     - -14.1 (32.4)
+     - 68.6 (81.2)
+     - 57.1 (69.4)
+   * - ``out_ready``
+     - 60.9 (96.7)
+     - 51.4 (91.5)
+     - 77.3 (89.9)
+     - 78.2 (90.6)
+   * - ``jt_entry``, ``jt_index``, ``jt_valid``
+     - -18.2 to -4.3 (30.4 to 43.9)
+     - -45.4 to -32.5 (-2.6 to 21.0)
+     - 56.4 to 74.1 (69.7 to 87.4)
+     - 86.1 to 91.6 (99.2 to 104.7)
+   * - ``nack_credit``, ``tick``, ``rst_n``, ``scan_in``
+     - -28.9 to -8.5 (15.1 to 35.0)
+     - -47.4 to -34.1 (-1.7 to 21.5)
+     - 55.4 to 81.0 (68.7 to 94.4)
+     - 83.5 to 88.4 (96.6 to 101.5)
+
+The ingress pins ask about 21 ps less hold than on release 1.3, and the pins that the top drives from its own registers ask 7 to 30 ps more: the views now come from parasitics extracted as sign-off's, which put the slice's tree later at the fast corner, and the slice's own hold cells on those inputs were taken back to its 7 ps margin. The top meets them in its own register paths. A design that builds its own top around the slice should give these pins that hold.
 
 Scan
 ----
@@ -189,22 +235,25 @@ The specification's 3% static drop is shared out as 1% inside a slice and 2% in 
      - measured
    * - power of one slice (sign-off workload)
      -
-     - 81.24 mW
+     - 80.88 mW
    * - current of one slice at its M6 straps
      -
      - about 116 mA
+   * - power of the top alone
+     -
+     - 5.57 mW (the chip's less eight slices)
    * - power of the chip
      -
-     - 656.2 mW
+     - 652.6 mW
    * - static drop inside a slice
      - 1%
      - 0.47% VDD, 0.48% VSS
    * - static drop in the top
      - 2%
-     - 1.80% VDD, 1.68% VSS
+     - 1.79% VDD, 1.67% VSS
    * - static drop, slice and top together
      - 3%
-     - 2.26% VDD, 2.15% VSS (own check ``ir_sum``)
+     - 2.25% VDD, 2.14% VSS (own check ``ir_sum``)
 
 The SRAM powers are the specification's figures (1.5 mW for each 128x64, 1.2 mW for each 256x34 and 3 mW for each 64x256), not a model's, so every power and drop figure is an estimate.
 
@@ -254,9 +303,9 @@ Open items
    * - item
      - figure and cause
    * - clock reference of the port budgets
-     - the top's registers come 0.8 ps before the mean over every register of the engine at the slow corner and 5.1 ps after it at the fast one (runs ``top_clock_aim`` and ``release_1_3``; 5.2 and 10.0 ps after it on release 1.1; a fifth attempt, run ``top_clock_trim``, was not kept). The top's register trees are SLVT above their LVT leaves and speed up less from the slow corner to the fast one than the slices' LVT trees. Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both pass, the flat check with +7.4 ps of hold at the fast corner. A clock edge aimed at the engine's mean gives the ports slightly less hold margin than sign-off reads
+     - a figure, not an open target: the top's registers come 1.6 ps (slow) and 4.7 ps (fast) after the mean over every register of the engine (run ``hold_rework``; -0.8 and +5.1 ps on release 1.3). Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both readings are met
    * - DRC coverage
-     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release layouts passed the slice's default draw and seeds 1 to 4 and the top's default draw and seeds 1 and 2 (runs ``release_1_1_release``, ``release_1_2`` and, for the top, ``release_1_3``; the slice's release 1.3 GDS is that of release 1.2). Each draw is independent of the others, so some windows of either level may not have been read
+     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. Release 1.4's layouts are new at both levels; run ``hold_rework`` lists the draws that they passed. Each draw is independent of the others, so some windows of either level may not have been read
    * - rollback budget
      - the slice bench spends the budget with gap rollbacks in jobs 3, 8 and 12 and, from commit af463f7, with busy rollbacks in every job (run ``budget``). Each job's budget ran out at exactly 127 rollbacks, and the run accepts 127 or more, because no port shows when a walk pass starts, so a budget one too large would pass. For the same reason the protocol model's case of a loss while the budget is spent is not run (*Protocol models*)
    * - timeout rollback after a rank compare

@@ -300,3 +300,23 @@ holds back for the detailed router.
      - 0 (deck, every draw asked), 0 (router)
      - 2,614
      - 22,338
+   * - ``hold_rework`` trials 1 to 6: ingress hold repaired once and carried by the slice, extraction as sign-off's, hold cells taken back, and the fixes that their misses asked for (see the record)
+     - trials on 91465fa and after
+     - the flow's final stage; sign-off ``--only slack`` and the flat check for trials 6 and 7
+     - +3.7 to +25.4 (top)
+     - 0
+     - +7.2 to +9.0 (top)
+     - none
+     -
+     -
+     - 2,583 to 324 hold cells (top)
+   * - ``hold_rework``: both levels laid out again with the hold rework, the whole sign-off of each with ``--record``, and the own checks
+     - 356c45e
+     - SIGNOFF PASS are_slice (28) and are_top (29), the record written; every own check passes
+     - +34.0 (top), +70.5 (slice)
+     - 0
+     - +8.4 (top), +6.8 (slice)
+     - none
+     - 0 (deck, the default draws), 0 (router)
+     - 2,255 (top), 5,410 (slice)
+     - 17,292 (top), 35,552 (slice)
