@@ -3,7 +3,7 @@ Integration notes
 
 The engine is delivered as one hard block, ``are_top``, which holds eight hardened slices (``are_slice``) and the shared top logic. It takes contributions from the switch's packet pipeline on eight ingress buses and hands each one to the reduction ALUs with its verdict on eight egress buses. It also has a configuration port and one merged NACK port. The ports and their rules are specified in *Interface*, and the design behind them in *Aggregation reliability engine: specification*.
 
-Release 1.4 is the commit that ``VERSION`` 1.4 names in the repository. Its figures below come from run ``hold_rework``, the sign-off of both levels with ``--record`` on the release layouts, where both levels gave SIGNOFF PASS and every own check passed, unless a row names another run; the README's table of releases gives the clean-clone run of the release. Release 1.4 has the RTL, benches and constraints of release 1.3 and lays both levels out again: the ingress data's hold delay now sits in the slices, behind their ``in_data`` pins, and the top carries 260 hold cells where release 1.3 carried 7,674 (run ``hold_rework``). Release 1.3 is commit 052eff5 (run ``release_1_3``).
+Release 1.4 is commit 8d034ea. In a clean clone of it ``make signoff`` gives SIGNOFF PASS at both levels and every own check passes, and ``signoff run --release`` gives SIGNOFF PASS at both levels (run ``release_1_4``). Its layouts are byte for byte those of run ``hold_rework``, whose figures the release run compared, and the figures below come from those two runs as each row names. Release 1.4 has the RTL, benches and constraints of release 1.3 and lays both levels out again: the ingress data's hold delay now sits in the slices, behind their ``in_data`` pins, and the top carries 260 hold cells where release 1.3 carried 7,674 (run ``hold_rework``). Release 1.3 is commit 052eff5 (run ``release_1_3``).
 
 Outline and slices
 ------------------
@@ -305,7 +305,7 @@ Open items
    * - clock reference of the port budgets
      - a figure, not an open target: the top's registers come 1.6 ps (slow) and 4.7 ps (fast) after the mean over every register of the engine (run ``hold_rework``; -0.8 and +5.1 ps on release 1.3). Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both readings are met
    * - DRC coverage
-     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. Release 1.4's layouts are new at both levels; run ``hold_rework`` lists the draws that they passed. Each draw is independent of the others, so some windows of either level may not have been read
+     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release 1.4 layouts passed the default draw and seeds 1 to 4 at each level (run ``release_1_4``). Each draw is independent of the others, so some windows of either level may not have been read
    * - rollback budget
      - the slice bench spends the budget with gap rollbacks in jobs 3, 8 and 12 and, from commit af463f7, with busy rollbacks in every job (run ``budget``). Each job's budget ran out at exactly 127 rollbacks, and the run accepts 127 or more, because no port shows when a walk pass starts, so a budget one too large would pass. For the same reason the protocol model's case of a loss while the budget is spent is not run (*Protocol models*)
    * - timeout rollback after a rank compare

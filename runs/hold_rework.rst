@@ -384,7 +384,7 @@ then the own checks (``make checks``) on those two runs::
 
 The power figures are estimates, since the SRAMs' power is the specification's assumed figure.
 The top's extra DRC draws (seeds 1 to 4) and the slice's (seeds 1 to 4) on these GDS were not
-part of this run.
+part of this run; run ``release_1_4`` gives them.
 
 .. image:: are_top_routed.png
    :alt: the routed top of this run

@@ -320,3 +320,13 @@ holds back for the detailed router.
      - 0 (deck, the default draws), 0 (router)
      - 2,255 (top), 5,410 (slice)
      - 17,292 (top), 35,552 (slice)
+   * - ``release_1_4``: clean clone of the release commit, ``make signoff``, then ``--release`` at each level, the extra DRC draws of both levels and the views
+     - 8d034ea
+     - SIGNOFF PASS are_slice (29) and are_top (30), the record compared; with ``--release`` the same; every own check passes
+     - +34.0 (top), +70.5 (slice)
+     - 0
+     - +8.4 (top), +6.8 (slice)
+     - none
+     - 0 (deck, every draw asked), 0 (router)
+     - 2,255 (top), 5,410 (slice)
+     - 17,292 (top), 35,552 (slice)
