@@ -183,7 +183,7 @@ The runs that closed release 1.0 showed five more cases, the first cut of releas
      - low
      - More draws of the final layouts: the slice with the default draw and seeds 1 to 4, the top with the default draw and seeds 1 and 2 (1 to 4 from release 1.4).
      - sign-off ``drc`` with ``--seed``
-     - passed: the release layouts (b983e29 and fa13009 are the same) passed every draw asked, the slice its default draw and seeds 1 to 4 and the top its default draw and seeds 1 and 2, with no marker outside the stock rules (runs ``release_1_1_final`` and ``release_1_1_release``), and so did the release 1.2 layouts (run ``release_1_2``). The release 1.4 layouts passed the default draw and seeds 1 to 4 at both levels (run ``release_1_4``). Each draw is independent, so some windows may still be unread
+     - passed: the release layouts (b983e29 and fa13009 are the same) passed every draw asked, the slice its default draw and seeds 1 to 4 and the top its default draw and seeds 1 and 2, with no marker outside the stock rules (runs ``release_1_1_final`` and ``release_1_1_release``), and so did the release 1.2 layouts (run ``release_1_2``). The release 1.4 layouts passed the default draw and seeds 1 to 8 at both levels (seeds 1 to 4 in run ``release_1_4``, 5 to 8 in run ``release_1_4_repeat``). Each draw is independent, so some windows may still be unread
    * - CL-7
      - The own four-state reset check failed at both levels on the first cut of release 1.1: ``out_first`` and ``out_last`` were unknown during reset, because the egress queue's first and last flags had no reset and reach the port through its mux while ``out_valid`` is low (run ``release_1_1``).
      - low

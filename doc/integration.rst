@@ -305,7 +305,7 @@ Open items
    * - clock reference of the port budgets
      - a figure, not an open target: the top's registers come 1.6 ps (slow) and 4.7 ps (fast) after the mean over every register of the engine (run ``hold_rework``; -0.8 and +5.1 ps on release 1.3). Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both readings are met
    * - DRC coverage
-     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release 1.4 layouts passed the default draw and seeds 1 to 4 at each level (run ``release_1_4``). Each draw is independent of the others, so some windows of either level may not have been read
+     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release 1.4 layouts passed the default draw and seeds 1 to 8 at each level (seeds 1 to 4 in run ``release_1_4``, 5 to 8 in run ``release_1_4_repeat``). Each draw is independent of the others, so some windows of either level may not have been read
    * - rollback budget
      - the slice bench spends the budget with gap rollbacks in jobs 3, 8 and 12 and, from commit af463f7, with busy rollbacks in every job (run ``budget``). Each job's budget ran out at exactly 127 rollbacks, and the run accepts 127 or more, because no port shows when a walk pass starts, so a budget one too large would pass. For the same reason the protocol model's case of a loss while the budget is spent is not run (*Protocol models*)
    * - timeout rollback after a rank compare

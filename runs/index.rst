@@ -330,3 +330,13 @@ holds back for the detailed router.
      - 0 (deck, every draw asked), 0 (router)
      - 2,255 (top), 5,410 (slice)
      - 17,292 (top), 35,552 (slice)
+   * - ``release_1_4_repeat``: the release rebuilt in a new clean clone on a replaced machine, ``make signoff``; DRC seeds 5 to 8 at both levels; ``make formal``
+     - 8d034ea
+     - SIGNOFF PASS are_slice (29) and are_top (30), the record compared; every own check passes; GDS of both levels byte for byte those of ``release_1_4``
+     - +34.0 (top), +70.5 (slice)
+     - 0
+     - +8.4 (top), +6.8 (slice)
+     - none
+     - 0 (deck, every draw asked), 0 (router)
+     - 2,255 (top), 5,410 (slice)
+     - 17,292 (top), 35,552 (slice)
