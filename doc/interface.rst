@@ -23,7 +23,7 @@ Clocks and resets
      - core reset, active low, asynchronous. Synchronized into ``clk``, then stretched to at least 16 cycles and pipelined to the slices
    * - ``rst_n``
      - slice
-     - core reset, active low, sampled synchronously on ``clk``
+     - core reset, active low, sampled synchronously on ``clk`` and held low for at least 16 cycles
    * - ``ref_rst_n``
      - top
      - time reference reset, active low, asynchronous. Synchronized into ``ref_clk`` and into ``clk``
@@ -32,7 +32,7 @@ Clocks and resets
      - scan shift enable. Held low in functional mode
 
 Reset of ``rst_n`` alone
-   Every register on ``clk`` is reset. The job table is emptied (every entry disabled), the NACK FIFOs are emptied, slot and rank state is lost, and the timebase divisor returns to 156. ``out_valid``, ``nack_valid`` and ``cfg_rsp_valid`` are low in reset. ``in_ready``, ``cfg_ready`` and every slice's NACK link stay low from the time the reset reaches the logic behind them until the rank table of every slice has been initialized, which takes 256 cycles after the slice leaves reset. At the slice, ``rst_n`` is registered at its pin, so the slice is in reset from the second rising edge that samples ``rst_n`` low. At the top, ``rst_n`` passes a two-stage synchronizer and the reset pipeline first, so the ports fall at most six cycles after ``rst_n`` is asserted, and a pulse of ``rst_n`` must span two rising edges of ``clk`` to be seen. The configuration port stays off until 384 cycles after the stretched reset ends. A contribution that was partly accepted when reset came is lost, and no verdict is given for it. A beat offered in the first cycle in which ``in_ready`` is high again is accepted. The ``ref_clk`` divider keeps running.
+   Every register on ``clk`` is reset. The job table is emptied (every entry disabled), the NACK FIFOs are emptied, slot and rank state is lost, and the timebase divisor returns to 156. ``out_valid``, ``nack_valid`` and ``cfg_rsp_valid`` are low in reset. ``in_ready``, ``cfg_ready`` and every slice's NACK link stay low from the time the reset reaches the logic behind them until the rank table of every slice has been initialized. At the slice, ``rst_n`` is registered at its pin, so the slice is in reset from the second rising edge that samples ``rst_n`` low, and ``in_ready`` is first high at the 258th rising edge after the first one that samples ``rst_n`` high. At the top, ``rst_n`` passes a two-stage synchronizer and the reset pipeline first, so the ports fall at most six cycles after ``rst_n`` is asserted, and a pulse of ``rst_n`` must span two rising edges of ``clk`` to be seen. There ``in_ready`` rises at the 277th rising edge after ``rst_n`` is released, and ``cfg_ready`` 126 cycles after ``in_ready``. A contribution that was partly accepted when reset came is lost, and no verdict is given for it. A beat offered in the first cycle in which ``in_ready`` is high again is accepted. The ``ref_clk`` divider keeps running.
 
 Reset of ``ref_rst_n`` alone
    The ``ref_clk`` divider stops and ticks are masked in ``clk`` while the reset is asserted and for the synchronizer depth after it, so no tick, no timeout and no NACK retry comes from the reset. The core keeps running, contributions and configuration are served as usual, and the divisor keeps its value. Ticks resume after the release, counting from zero in the prescaler.
@@ -125,7 +125,7 @@ Every good contribution, accepted or dropped, leaves as exactly three beats in i
      - drop-error
      - a field check failed (table under Field checks)
 
-Latency. With ``out_ready`` high, the egress idle and the four beats back to back, the first egress beat of a contribution is accepted exactly 7 cycles after its header beat was accepted: the header at edge 0, ``out_valid`` with the first beat visible after edge 6, that beat accepted at edge 7. With contributions back to back on one slice the latency stays at 7, because the egress needs three cycles for a contribution and the ingress four. The limit for any contribution that sees ``out_ready`` high throughout is 10 cycles.
+Latency. With ``out_ready`` high, the egress idle and the four beats back to back, the first egress beat of a contribution is accepted exactly 7 cycles after its header beat was accepted: the header at edge 0, ``out_valid`` with the first beat visible after edge 6, that beat accepted at edge 7. With contributions back to back on one slice the latency stays at 7, because the egress needs three cycles for a contribution and the ingress four. The limit for any contribution that sees ``out_ready`` high throughout is 10 cycles. Bubbles between a contribution's beats add to both figures, one cycle each.
 
 The egress ports are driven through a 3:1 mux from a queue of three beats. ``out_ready`` moves only the queue's read select and fill level, so a beat stays on the port until it is taken, and ``out_valid`` falls only after a take that empties the queue. The egress runs at one beat a cycle with any pattern of ``out_ready``.
 
@@ -141,7 +141,7 @@ A four-beat contribution is dropped with drop-error, and changes no state, when 
 Go-back-N rules
 ---------------
 
-Each slice keeps, for each job, the current epoch E (8 bits), the rollback floor F and the oldest incomplete PSN L (24 bits each), and for each rank its expected PSN X, the epoch R of its last update and a NACK-pending bit P. After a job is initialized E = F = L = 0 and every rank of the job has X = 0, R = 0, P = 0. PSNs do not wrap during a job's life, and epochs compare only as equal or not equal. A sender uses an epoch only once a NACK carrying it has left the NACK port.
+Each slice keeps, for each job, the current epoch E (8 bits), the rollback floor F and the oldest incomplete PSN L (24 bits each), and for each rank its expected PSN X, the epoch R of its last update and a NACK-pending bit P. After a job is initialized E = F = L = 0 and every rank of the job has X = 0, R = 0, P = 0. PSNs do not wrap during a job's life, and epochs compare only as equal or not equal. A sender uses an epoch only once a NACK carrying it has left the NACK port. At the slice, a NACK has left once its fourth flit is on ``nack_flit``.
 
 Contributions on one slice take effect one at a time, in the order in which their last beats were accepted, and each sees every state change of the ones before it. The rules for a contribution with header epoch e, rank r and PSN p:
 
@@ -153,7 +153,7 @@ Contributions on one slice take effect one at a time, in the order in which thei
 
 A rollback at PSN g:
 
-- The new floor is F' = g when every rank has been rebased since the last rollback, and F' = min(g, F) otherwise. Every rank counts as rebased when the job has had no rollback since it was initialized, when L is above F (slot F has then completed in the current epoch, which needs every rank), and when the rank walk or arrivals have rebased every rank of the job since the last rollback. The bench cannot see the walk, so after a rollback it must accept either floor once a walk pass could have ended.
+- The new floor is F' = g when every rank has been rebased since the last rollback, and F' = min(g, F) otherwise. Every rank counts as rebased when the job has had no rollback since it was initialized, when L is above F (slot F has then completed in the current epoch, which needs every rank), and when a pass of the rank walk that started after the last rollback has ended. Ranks that arrivals rebase before then do not count. The bench cannot see the walk, so after a rollback it must accept either floor once a walk pass could have ended.
 - E rises by one (modulo 256), F becomes F'.
 - The slots of PSNs F' to L + W - 1 of the job become invalid.
 - One NACK is queued with the job, the new E, the PSN F', the rank and the cause.
@@ -166,7 +166,7 @@ Timeouts and retries
 
 The slice counts ticks in a 10-bit time. A slot records the time of its first contribution, sampled at some cycle from the acceptance of its header to that of its last beat. A valid slot whose age (time minus start time, modulo 1,024) has reached the job's timeout causes a rollback at its PSN with cause timeout. The scrubber finds such a slot no later than two ticks plus 512 cycles after the age reaches the timeout. Just before it raises the request the scrubber checks the slot again, and drops it for that pass if an arrival holds the slot or has read it since the scrub read, or if a rollback of any job is in flight. A request once raised is never dropped.
 
-After every rollback the job's retry timer runs. When it has run for the job's timeout in ticks, and no contribution at PSN F with epoch E has been accepted since the rollback, the NACK for E and F is queued again with cause retry and the timer restarts. The timer stops when such a contribution is accepted, and when the job is written.
+After every rollback the job's retry timer runs. When it has run for the job's timeout in ticks, and no contribution at PSN F with epoch E has been accepted since the rollback, the NACK for E and F is queued again with cause retry and the timer restarts. The timer stops when such a contribution is accepted, and when the job is written. A retry is decided within 16 cycles of the tick that completes its timer, and when no other request or NACK waits, its first flit is on ``nack_flit`` at most 21 cycles after the edge that samples that tick.
 
 The NACK of a rollback is sent only after the rollback's slots are invalid. The time from the acceptance of the last beat of the contribution that causes a rollback to the first flit of its NACK on the slice link therefore bounds the clear time. That bound must stay within ``SLOTS``/4 cycles (192 at 768 slots) for a rollback over a full window (W = 512) while arrivals continue at one beat a cycle.
 
@@ -191,7 +191,7 @@ Requests that meet
    * - scrubber against an arrival on the same bank
      - the arrival has the bank. The scrubber reads in free cycles only
    * - job table write against traffic of that job
-     - contributions whose last beat is accepted after ``jt_valid`` reaches the slice and before ``jt_done`` are dropped with drop-error. The order against contributions already in flight is free
+     - a contribution of that job whose last beat is accepted after the edge that samples ``jt_valid``, and whose header is accepted before the edge at which ``jt_done`` rises, is dropped with drop-error. One whose last beat is accepted at that edge or earlier is judged in the old entry, and one whose header is accepted at the rise of ``jt_done`` or later in the new one. At the top, where neither pulse is seen, a contribution of the written job is judged in the old entry when its last beat is accepted before the command, and in the new entry when its header is accepted after the response. One between may be judged in the old entry, dropped with drop-error or judged in the new entry, in that order in time
    * - NACKs of several slices at the NACK port
      - round robin over the slices, one NACK each per turn. NACKs of one slice stay in order
    * - reset against traffic
@@ -215,6 +215,8 @@ Command beat:
      - job index
    * - 42:0
      - job entry (job write) or divisor in 15:0 (divisor write)
+
+Bits that a command does not use are ignored (55:43 always, 42:0 of a read, 42:16 of a divisor write).
 
 Job entry:
 
@@ -243,12 +245,14 @@ Job entry:
      - timeout in ticks
      - 1 to 1,023
 
-Response beat: 63:60 the opcode, 59:56 the job index, 55:52 the status, and 42:0 the entry or divisor read (zero for writes and errors). The other bits are zero. A status-2 response echoes the opcode and job index of the packet's first beat. The fields of a job write are checked even when its enable bit is 0. Status 0 is done, 1 an unknown opcode, 2 a packet of more than one beat, and 3 an illegal field, in which case nothing changes. A job write is broadcast to every slice, which reinitializes the job (its E, F, L, retry timer, every rank of its new range, the valid bits of its new window, and those of its old window when the old entry was enabled). After reset every entry reads as zero. The response is sent only when every slice has finished. A divisor of 0 is illegal.
+The rank ranges and slot windows of enabled jobs must not overlap.
+
+Response beat: 63:60 the opcode, 59:56 the job index, 55:52 the status, and 42:0 the entry or divisor read (zero for writes and errors). The other bits are zero. A status-2 response echoes the opcode and job index of the packet's first beat. The fields of a job write are checked even when its enable bit is 0. Status 0 is done, 1 an unknown opcode, 2 a packet of more than one beat, and 3 an illegal field, in which case nothing changes. A job write is broadcast to every slice, which reinitializes the job's E, F, L and retry timer and, when the new entry is enabled, every rank of its new range and the valid bits of its new window. The valid bits of the old window are cleared too when the old entry was enabled. After reset every entry reads as zero. The response is sent only when every slice has finished. A divisor of 0 is illegal.
 
 Timebase
 --------
 
-The ``ref_clk`` domain toggles a register every ``ref_clk`` cycle. The toggle is synchronized into ``clk``, and a prescaler in ``clk`` counts its edges and sends a one-cycle tick to every slice every divisor ``ref_clk`` cycles (default 156, about 1 us).
+The ``ref_clk`` domain toggles a register every ``ref_clk`` cycle. The toggle is synchronized into ``clk``, and a prescaler in ``clk`` counts its edges and sends a one-cycle tick to every slice every divisor ``ref_clk`` cycles (default 156, about 1 us). The prescaler keeps its count when the divisor is written, so the first tick at the new divisor reaches the slices at most that many ``ref_clk`` cycles and 3 ``clk`` cycles after the write's response.
 
 NACK port (top)
 ---------------
@@ -268,7 +272,7 @@ Slice link ports
      - description
    * - ``jt_valid``
      - in
-     - one-cycle pulse with a job table write
+     - one-cycle pulse with a job table write. After a reset it may come from the first cycle in which ``in_ready`` is high
    * - ``jt_index[3:0]``
      - in
      - job index
@@ -280,7 +284,7 @@ Slice link ports
      - one-cycle pulse when the write has been applied and the job initialized
    * - ``tick``
      - in
-     - one-cycle timebase tick
+     - one-cycle timebase tick, at least 6 cycles apart
    * - ``nack_flit_valid``
      - out
      - a flit of a NACK record is on ``nack_flit``

@@ -158,11 +158,11 @@ Each counterexample is written as a bench case in ``tests/cases`` (table at the 
 
 **The ports can spend the budget, but not run the hang.** No bench runs the case above, because the budget counts the rollbacks since the walk last started a pass and no port shows when a pass starts. A sender may use an epoch only once its NACK has left, so gap or busy rollbacks in the current epoch come at most one every 12 cycles (four beats, about five cycles to the first flit and four flits), and 127 of them take about 1,520 cycles. With all 256 ranks in jobs and arrivals at line rate a pass of our walk takes at most 1,040 cycles, near the 1,024 of the specification ("Slice pipeline"), and less when arrivals leave it more cycles. A gap with an older epoch and a PSN below the floor raises a rollback without waiting for a NACK, but it lowers the floor to its rank's expected PSN, so the next such gap needs a rank that expects at least two PSNs less. 127 ranks that expect 2, 4 and so on up to 254 (about 16,000 contributions to set up) give 127 rollbacks in 508 cycles, and a pass starts among them about every second time, unseen. The hang needs more: after the 127th rollback every rank of the job must accept the floor PSN and then lose the next one before the next pass starts, two contributions for each of at least 128 ranks, which adds about 1,000 cycles. The case therefore needs some 1,500 cycles between two pass starts. *Interface* allows up to 2,048, and our walk stays well inside that while arrivals leave it free cycles. It does not when contributions that write nothing hold the walked rank back to back (drop-error ones, for example), or when one-beat contributions arrive in every cycle, because the walk then never gets the rank or the port, and the case above may become reachable. The bench run ``walk`` shows both from the ports through the floor of the next gap, and it fails until the walk stops waiting for such arrivals. The slice bench run ``budget`` does spend the budget: on each of two jobs it sets up 255 ranks that expect 2, 4 and so on, then sends 255 gaps with an older epoch back to back, and checks that between 127 and 254 of them raise a rollback (146 to 148 did in the runs seen). It does not go on to the loss that would hang the job.
 
-**Timeout against completion (DR-3).** With no second check of a timeout, the scrubber reads slot 0 in the cycle after an arrival read it, the arrival completes PSN 0 at edge 4, and the clear two cycles later would roll the job back to PSN 0 below L. The check at the request, or the check of *Interface* at the clear, stops this.
+**Timeout against completion (DR-3).** With no second check of a timeout, the scrubber reads slot 0 in the cycle after an arrival read it, the arrival completes PSN 0 at edge 4, and the clear two cycles later would roll the job back to PSN 0 below L. The check at the request, or a second check at the clear, stops this.
 
-**Second check at the clear.** The rule of *Interface* drops a timeout at its clear if an arrival held or wrote the slot since the scrub read, while the cancel rule has already cancelled that arrival. In the counterexample a gap contribution for PSN 4 reads slot 0 just after the scrub read. The timeout cancels it, and then the timeout is dropped, so the contribution gives drop-stale, no rollback happens and no NACK is sent. Checking the slot once, when the request is raised, removes the case (proposed rule 6).
+**Second check at the clear.** Dropping a timeout at its clear when an arrival has held or written the slot since the scrub read fails, because the cancel rule has already cancelled that arrival. In the counterexample a gap contribution for PSN 4 reads slot 0 just after the scrub read. The timeout cancels it, and then the timeout is dropped, so the contribution gives drop-stale, no rollback happens and no NACK is sent. Checking the slot once, when the request is raised, removes the case (rule 6).
 
-**Cancel by slot.** Cancelling the arrivals whose slot lies in the cleared range does not give the verdicts of the rules. A contribution for PSN 4 maps to slot 0, outside a range that starts at PSN 1, so it escapes the cancel. It then raises a second rollback from a rank compare made before the first clear, where the rules give drop-stale. A late duplicate of PSN 0 whose slot now belongs to PSN 4 inside the range is cancelled, and gets drop-stale where the rules give drop-duplicate. Cancelling by PSN at or above the new floor matches the rules in every run (proposed rule 7).
+**Cancel by slot.** Cancelling the arrivals whose slot lies in the cleared range does not give the verdicts of the rules. A contribution for PSN 4 maps to slot 0, outside a range that starts at PSN 1, so it escapes the cancel. It then raises a second rollback from a rank compare made before the first clear, where the rules give drop-stale. A late duplicate of PSN 0 whose slot now belongs to PSN 4 inside the range is cancelled, and gets drop-stale where the rules give drop-duplicate. Cancelling by PSN at or above the new floor matches the rules in every run (rule 7).
 
 **Walk against an arrival (SR-2).** With the walk's write let through, the walk reads rank 1 before an arrival of rank 1 completes PSN 0 and writes its old copy afterwards. Rank 1 then expects PSN 0 again. With the interlock the model passes.
 
@@ -171,7 +171,7 @@ Each counterexample is written as a bench case in ``tests/cases`` (table at the 
 Decisions
 ---------
 
-The models needed the decisions below, which *Interface* does not state. Rules 6 and 7 replace sentences of *Interface* ("Timeouts and retries", "Requests that meet") and of the specification ("Slice pipeline"). The others add to them.
+The models needed the decisions below. *Interface* states rules 6 and 7 under "Timeouts and retries" and "Requests that meet", and the others add to it.
 
 1. Every sender keeps a retransmission timer. When it expires, the sender resends from the oldest PSN whose result it has not received, with its current epoch.
 2. A NACK moves a sender back to the NACK's PSN only if the sender has passed it. A sender that has not reached that PSN goes on from where it is, with the new epoch.

@@ -110,7 +110,7 @@ Slice units
      - ``are_rollback``
      - per-job E, F and L, range invalidation, timeout scrubber, retry timers, NACK queue and the NACK link
 
-The slot word is 64 bits: job 4, epoch 8, base PSN 24, count 9, fan-in 9 and start time 10. The valid bit is not in the SRAM. It lives in one flop per slot, so a rollback clears its whole range in one cycle without writing the banks, and the arrival pipeline reads the valid bit in the same cycle as the bank. Sweeps and arrivals therefore never contend for a bank. The parameter ``SLOTS`` sets the slot count, 1,024 by default.
+The slot word is 64 bits: job 4, epoch 8, base PSN 24, count 9, fan-in 9 and start time 10. The valid bit is not in the SRAM. It lives in one flop per slot, so a rollback clears its whole range in one cycle without writing the banks, and the arrival pipeline reads the valid bit in the same cycle as the bank. Sweeps and arrivals therefore never contend for a bank. The parameter ``SLOTS`` sets the slot count, 768 by default, which is the chip's count.
 
 Slice pipeline
 --------------
@@ -141,9 +141,9 @@ The table gives the schedule of a contribution whose four beats arrive back to b
 
 The sender may pause between beats, so nothing is committed before the beat with ``in_last`` has been accepted. The slot write, the rank write, the verdict's entry into the queue and any rollback request all wait for that beat, and the egress reads start only after all three payload beats are in the staging buffer. A contribution of the wrong length commits nothing. A contribution occupies the ingress for at least four cycles, so the next one's reads always come after the previous one's writes, and neither SRAM needs a bypass.
 
-The rollback clear takes effect two cycles after the request. When a request is raised, every arrival of the same job that has read a slot in the range and not yet written it is cancelled until the clear. Its writes are suppressed and its verdict becomes drop-stale. An arrival that had passed its rank compare when the request was raised is cancelled on its PSN alone. Its header came before the NACK with the new epoch could leave, so its epoch is older whatever its value. A later rollback before the arrival's last beat never lifts the cancel. An arrival that is not cancelled writes its rank in the epoch that holds at its last beat. Its verdict is that of its rank and slot compares, judged as for a current contribution, because its PSN lies below every new floor. If a rollback came after its rank compare, the expected PSN it writes is first rebased to the new floor, as the walk would do, and after several such rollbacks to the lowest of their floors. A late duplicate of PSN 0 against a rank that expects 6, met by a timeout at PSN 2, therefore leaves the rank expecting 2 in the new epoch. The NACK of a rollback enters the NACK queue only after the clear, so a sender can never resend into a slot that still holds old state.
+The rollback clear takes effect two cycles after the request. The arrivals in flight that the rollback cancels are those that *Interface* names under "Timeouts and retries". The cancel looks at the PSN alone. An arrival that had passed its rank compare when the request was raised has a header from before the NACK with the new epoch could leave, so its epoch is older whatever its value. An arrival that is not cancelled writes its rank in the epoch that holds at its last beat. Its verdict is that of its rank and slot compares, judged as for a current contribution, because its PSN lies below every new floor. If a rollback came after its rank compare, the expected PSN it writes is first rebased to the new floor, as the walk would do, and after several such rollbacks to the lowest of their floors. A late duplicate of PSN 0 against a rank that expects 6, met by a timeout at PSN 2, therefore leaves the rank expecting 2 in the new epoch. The NACK of a rollback enters the NACK queue only after the clear, so a sender can never resend into a slot that still holds old state.
 
-The timeout scrubber reads one row across all eight banks in any cycle in which no arrival uses a bank, and compares the start time of each valid slot with the slice's time. At line rate an arrival uses the banks in two cycles out of four, so a full scan of 128 rows takes about 256 cycles. The header of a one-beat contribution reads neither SRAM, because the contribution is dropped for its length, so a stream of them leaves every cycle to the scrubber and the walk. A timeout request is checked again at the clear and dropped if an arrival has held or written the slot since the scrub read. The background walk of the rank table uses the cycles that arrivals leave free in the same way. A rank needs one read and one write, so at line rate the walk covers a rank every four cycles and a pass every 1,024 cycles. If an arrival writes a rank between the walk's read and write, the walk discards its own write and goes on to the next rank, because the arrival's write has rebased the rank. An arrival that only holds the rank does not stop the walk. Its own write, if it makes one, comes later and starts from the same word, and arrivals that write nothing could otherwise keep the walk on one rank for as long as they come.
+The timeout scrubber reads one row across all eight banks in any cycle in which no arrival uses a bank, and compares the start time of each valid slot with the slice's time. At line rate an arrival uses the banks in two cycles out of four, so a full scan of 128 rows takes about 256 cycles. The header of a one-beat contribution reads neither SRAM, because the contribution is dropped for its length, so a stream of them leaves every cycle to the scrubber and the walk. The background walk of the rank table uses the cycles that arrivals leave free in the same way. A rank needs one read and one write, so at line rate the walk covers a rank every four cycles and a pass every 1,024 cycles. If an arrival writes a rank between the walk's read and write, the walk discards its own write and goes on to the next rank, because the arrival's write has rebased the rank. An arrival that only holds the rank does not stop the walk. Its own write, if it makes one, comes later and starts from the same word, and arrivals that write nothing could otherwise keep the walk on one rank for as long as they come.
 
 The staging buffer writes each payload beat into the bank that the egress read leaves free in that cycle, and keeps the bank of each beat in a flop per staging index. ``in_ready`` falls when the verdict queue or the NACK queue could not take every contribution already in flight.
 
