@@ -110,7 +110,7 @@ Slice units
      - ``are_rollback``
      - per-job E, F and L, range invalidation, timeout scrubber, retry timers, NACK queue and the NACK link
 
-The slot word is 64 bits: job 4, epoch 8, base PSN 24, count 9, fan-in 9 and start time 10. The valid bit is not in the SRAM. It lives in one flop per slot, so a rollback clears its whole range in one cycle without writing the banks, and the arrival pipeline reads the valid bit in the same cycle as the bank. Sweeps and arrivals therefore never contend for a bank. The parameter ``SLOTS`` sets the slot count, 768 by default, which is the chip's count.
+The slot word is 64 bits: job 4, base PSN 24, count 9 and start time 27. The start time takes every bit that the others leave, so that the age of a slot that nobody completes stays past its timeout far longer than the scrubber can take to find it, at any divisor. The valid bit is not in the SRAM. It lives in one flop per slot, so a rollback clears its whole range in one cycle without writing the banks, and the arrival pipeline reads the valid bit in the same cycle as the bank. Sweeps and arrivals therefore never contend for a bank. The parameter ``SLOTS`` sets the slot count, 768 by default, which is the chip's count.
 
 Slice pipeline
 --------------

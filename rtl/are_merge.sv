@@ -38,7 +38,7 @@ module are_merge
   input logic [PSN_W-1:0] update_psn,
   input logic jt_load,
   input logic [JOB_W-1:0] jt_load_index,
-  input logic [TIME_W-1:0] time_now,
+  input logic [SLICE_TIME_W-1:0] time_now,
 
   // table reads
   input rank_word_t rank_read,
@@ -236,10 +236,8 @@ module are_merge
         end
       end else begin
         merged_slot_word.job = parsed_job;
-        merged_slot_word.epoch = current_epoch;
         merged_slot_word.psn = parsed_psn;
         merged_slot_word.count = FAN_IN_W'(1);
-        merged_slot_word.fan_in = parsed_fan_in;
         merged_slot_word.start = time_now;
         if (parsed_single) begin
           merged_code = VERDICT_ACCEPT_SINGLE;

@@ -11,6 +11,7 @@ package are_pkg;
   localparam int SLOT_W = 11;
   localparam int SLOT_INDEX_W = 10;
   localparam int TIME_W = 10;
+  localparam int SLICE_TIME_W = 27;
   localparam int FAN_IN_W = 9;
   localparam int BEAT_W = 512;
   localparam int VERDICT_W = 19;
@@ -45,14 +46,13 @@ package are_pkg;
     logic [PSN_W-1:0] expected;
   } rank_word_t;
 
-  // slot state word
+  // Slot state word. The start time takes every bit that the other fields leave, so
+  // that a slot's age stays at or above any timeout for 2^27 - 1,023 ticks.
   typedef struct packed {
     logic [JOB_W-1:0] job;
-    logic [EPOCH_W-1:0] epoch;
     logic [PSN_W-1:0] psn;
     logic [FAN_IN_W-1:0] count;
-    logic [FAN_IN_W-1:0] fan_in;
-    logic [TIME_W-1:0] start;
+    logic [SLICE_TIME_W-1:0] start;
   } slot_word_t;
 
   // NACK record, bits 63:46 of the link record are zero

@@ -34,7 +34,7 @@ module are_rollback
   output logic [PSN_W-1:0] update_floor,
   output logic update_floor_is_psn,
   output logic [PSN_W-1:0] update_psn,
-  output logic [TIME_W-1:0] time_now,
+  output logic [SLICE_TIME_W-1:0] time_now,
   output logic [JOBS-1:0] budget_left,
 
   // arrival commit

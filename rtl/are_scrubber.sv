@@ -21,7 +21,7 @@ module are_scrubber
   output logic [BANK_ROW_W-1:0] scrub_rewind_row,
 
   // job state
-  input logic [TIME_W-1:0] time_now,
+  input logic [SLICE_TIME_W-1:0] time_now,
   input job_entry_t job_table [JOBS],
   input logic [JOBS-1:0] job_busy,
   input logic [JOBS-1:0] budget_left,
@@ -62,6 +62,10 @@ module are_scrubber
   logic tainted_after_read;
   logic [JOB_W-1:0] scrub_job [BANKS];
   logic [PSN_W-1:0] scrub_psn [BANKS];
+  logic [SLICE_TIME_W-TIME_W-1:0] time_high;
+  logic [SLICE_TIME_W-TIME_W-1:0] time_high_before;
+  logic [BANKS-1:0] age_near;
+  logic [BANKS-1:0] scrub_age_far;
   logic [TIME_W-1:0] scrub_age [BANKS];
   logic [TIME_W-1:0] scrub_timeout [BANKS];
   logic [BANKS-1:0] scrub_job_ok;
@@ -74,6 +78,23 @@ module are_scrubber
     end
   end
 
+  // Ages of 1,024 ticks or more are past any timeout. The high bits are compared for
+  // equality rather than subtracted, since a 27-bit borrow chain after the SRAM's read
+  // misses the cycle: the age is below 1,024 when the start's high part equals the
+  // time's, or the time's less one where the low part borrows.
+  assign time_high = time_now[SLICE_TIME_W-1:TIME_W];
+  assign time_high_before = time_high - 1'b1;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (time_now[TIME_W-1:0] < bank_read[bank].start[TIME_W-1:0]) begin
+        age_near[bank] = bank_read[bank].start[SLICE_TIME_W-1:TIME_W] == time_high_before;
+      end else begin
+        age_near[bank] = bank_read[bank].start[SLICE_TIME_W-1:TIME_W] == time_high;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     scrub_row <= scrub_read_row;
     scrub_slot_valid <= scrub_read_valid;
@@ -82,7 +103,8 @@ module are_scrubber
     for (int bank = 0; bank < BANKS; bank++) begin
       scrub_job[bank] <= bank_read[bank].job;
       scrub_psn[bank] <= bank_read[bank].psn;
-      scrub_age[bank] <= time_now - bank_read[bank].start;
+      scrub_age_far[bank] <= !age_near[bank];
+      scrub_age[bank] <= time_now[TIME_W-1:0] - bank_read[bank].start[TIME_W-1:0];
       scrub_timeout[bank] <= job_table[bank_read[bank].job].timeout;
       scrub_job_ok[bank] <= job_table[bank_read[bank].job].enable && !job_busy[bank_read[bank].job];
     end
@@ -105,7 +127,7 @@ module are_scrubber
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       expired[bank] = scrub_slot_valid[bank] && !held[bank] && scrub_job_ok[bank] && budget_left[scrub_job[bank]]
-                      && (scrub_age[bank] >= scrub_timeout[bank]);
+                      && (scrub_age_far[bank] || scrub_age[bank] >= scrub_timeout[bank]);
     end
   end
 

@@ -223,7 +223,7 @@ module are_slice
   logic [PSN_W-1:0] update_floor;
   logic update_floor_is_psn;
   logic [PSN_W-1:0] update_psn;
-  logic [TIME_W-1:0] time_now;
+  logic [SLICE_TIME_W-1:0] time_now;
   logic commit;
   logic [3:0] verdict_code;
   logic oldest_advance;
