@@ -286,18 +286,25 @@ module are_merge
   end
 
   // commit on the last beat
+  logic cancelled_now;
+  logic rolled_back_now;
   logic stale;
   logic writes_ok;
   logic rank_ok;
+
+  // A rollback of the job whose first stage is the commit cycle itself counts as one
+  // that landed before the commit, because its clear comes after the compare.
+  assign cancelled_now = cancelled || (update_hits && cancel_on_update);
+  assign rolled_back_now = rolled_back || update_hits;
 
   // The compare judged the stale rule against the epoch and floor of its own cycle. Once
   // a rollback has landed since, the header counts as older whatever its epoch, so the
   // cancel alone decides, and a contribution below every new floor keeps the verdict of
   // its rank and slot compares.
-  assign stale = cancelled || (result_stale && !rolled_back);
+  assign stale = cancelled_now || (result_stale && !rolled_back_now);
   assign commit = end_now && active;
   assign writes_ok = commit && !job_rewritten && !stale;
-  assign rank_ok = commit && !job_rewritten && !cancelled;
+  assign rank_ok = commit && !job_rewritten && !cancelled_now;
 
   always_comb begin
     if (job_rewritten) begin
@@ -339,13 +346,22 @@ module are_merge
 
   assign result_gap = (result_code == VERDICT_DROP_GAP);
 
+  // a rollback in the commit cycle, as the registers would hold it after that edge
+  logic [EPOCH_W-1:0] epoch_now;
+  logic rank_behind_now;
+  logic [PSN_W-1:0] lowest_floor_now;
+
+  assign epoch_now = update_hits ? update_epoch : current_epoch;
+  assign rank_behind_now = rank_behind || (update_hits && update_below_held);
+  assign lowest_floor_now = (update_hits && (!rolled_back || floor_drops)) ? update_floor : lowest_floor;
+
   always_comb begin
     rank_write_word.valid = 1'b1;
     rank_write_word.pending = result_pending;
-    rank_write_word.epoch = current_epoch;
+    rank_write_word.epoch = epoch_now;
     rank_write_word.expected = result_expected;
-    if (rank_behind) begin
-      rank_write_word.expected = lowest_floor;
+    if (rank_behind_now) begin
+      rank_write_word.expected = lowest_floor_now;
     end
     if (!stale && result_accept) begin
       rank_write_word.pending = 1'b0;
@@ -359,7 +375,7 @@ module are_merge
   assign slot_write = writes_ok && result_slot_write;
   assign valid_write = writes_ok && result_valid_write;
   assign oldest_advance = writes_ok && result_advance;
-  assign retry_stop = writes_ok && result_accept && result_at_floor && !rolled_back;
+  assign retry_stop = writes_ok && result_accept && result_at_floor && !rolled_back_now;
   assign rollback_request = writes_ok && result_request;
 
   // The assertions hold once a reset has lasted four edges. From a random start, as in a
