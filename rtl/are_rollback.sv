@@ -205,9 +205,13 @@ module are_rollback
   logic retry_grant;
   logic retry_restart;
   logic retry_clear;
+  logic rollback_now;
 
+  // A job whose rollback is in its first stage restarts its timer at this edge, so its
+  // expired count no longer stands.
   assign retry_due = retry_running[retry_pointer] && (retry_ticks[retry_pointer] >= job_table[retry_pointer].timeout)
-                     && budget_left[retry_pointer] && !job_busy[retry_pointer];
+                     && budget_left[retry_pointer] && !job_busy[retry_pointer]
+                     && !(rollback_now && request_job == retry_pointer);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -286,7 +290,6 @@ module are_rollback
   logic [6:0] rollback_count [JOBS];
   logic all_rebased;
   logic [PSN_W-1:0] new_floor;
-  logic rollback_now;
   logic init_now;
 
   assign epoch = job_epoch[request_job];
