@@ -247,7 +247,7 @@ Job entry:
 
 The rank ranges and slot windows of enabled jobs must not overlap.
 
-Response beat: 63:60 the opcode, 59:56 the job index, 55:52 the status, and 42:0 the entry or divisor read (zero for writes and errors). The other bits are zero. A status-2 response echoes the opcode and job index of the packet's first beat. The fields of a job write are checked even when its enable bit is 0. Status 0 is done, 1 an unknown opcode, 2 a packet of more than one beat, and 3 an illegal field, in which case nothing changes. A job write is broadcast to every slice, which reinitializes the job's E, F, L and retry timer and, when the new entry is enabled, every rank of its new range and the valid bits of its new window. The valid bits of the old window are cleared too when the old entry was enabled. After reset every entry reads as zero. The response is sent only when every slice has finished. A divisor of 0 is illegal.
+Response beat: 63:60 the opcode, 59:56 the job index, 55:52 the status, and 42:0 the entry or divisor read (zero for writes and errors). The other bits are zero. A status-2 response echoes the opcode and job index of the packet's first beat. The fields of a job write are checked even when its enable bit is 0. Status 0 is done, 1 an unknown opcode, 2 a packet of more than one beat, and 3 an illegal field, in which case nothing changes. A job write is broadcast to every slice, which reinitializes the job's E, F, L and retry timer and, when the new entry is enabled, every rank of its new range and the valid bits of its new window. The valid bits of the old window are cleared too when the old entry was enabled. After reset every entry reads as zero. The response is sent only when every slice has finished and every NACK of the job queued before the write has left the NACK port, so no NACK of the job's earlier entry leaves after the response. While ``nack_ready`` is held low the response therefore waits as long as such a NACK waits. A divisor of 0 is illegal.
 
 Timebase
 --------
@@ -281,7 +281,7 @@ Slice link ports
      - the entry, laid out as in the configuration command
    * - ``jt_done``
      - out
-     - one-cycle pulse when the write has been applied and the job initialized
+     - one-cycle pulse when the write has been applied, the job initialized, and every NACK of the job queued before the write has been sent and its credit has come back on ``nack_credit``
    * - ``tick``
      - in
      - one-cycle timebase tick, at least 6 cycles apart

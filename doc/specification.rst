@@ -163,7 +163,7 @@ Top units
      - pin registers for the command beat, one-beat commands on ``cfg_*``, responses on ``cfg_rsp_*``
    * - job table
      - ``are_job_table``
-     - 16 entries, each write broadcast to every slice on ``jt_*``, response after every ``jt_done``
+     - 16 entries, each write broadcast to every slice on ``jt_*``, response after every ``jt_done`` once no NACK of the job is left in the NACK merge
    * - timebase
      - ``are_timebase``
      - toggle register on ``ref_clk``, synchronizer into ``clk``, prescaler with the programmable divisor, tick pipeline

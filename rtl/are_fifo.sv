@@ -10,7 +10,9 @@ module are_fifo #(
   input logic pop,
   output logic [WIDTH-1:0] head,
   output logic not_empty,
-  output logic [$clog2(DEPTH):0] count
+  output logic [$clog2(DEPTH):0] count,
+  output logic [WIDTH-1:0] contents [DEPTH],
+  output logic [DEPTH-1:0] filled
 );
 
   localparam int POINTER_W = $clog2(DEPTH);
@@ -49,6 +51,17 @@ module are_fifo #(
 
   assign head = entries[read_pointer];
   assign not_empty = (count != '0);
+
+  // entries between the pointers
+  logic [POINTER_W-1:0] behind_read [DEPTH];
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      contents[entry] = entries[entry];
+      behind_read[entry] = POINTER_W'(entry) - read_pointer;
+      filled[entry] = {1'b0, behind_read[entry]} < count;
+    end
+  end
 
   // The assertions hold once a reset has lasted four edges. From a random start, as in a
   // gate-level run of the chip, whose reset pipeline starts random too, the reset register

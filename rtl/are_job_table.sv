@@ -4,7 +4,8 @@
 // pulses jt_valid through one link register per slice, while the slices read
 // index and entry from the decoder's command register, which holds them from
 // two cycles before the pulse until the response. write_done pulses once every
-// slice has returned jt_done.
+// slice has returned jt_done and no NACK of the job that was queued before the write
+// is left in the NACK merge.
 
 module are_job_table #(
   parameter int SLICES = 8,
@@ -21,7 +22,8 @@ module are_job_table #(
   output logic                         write_done,
   input  logic [SLICES-1:0]            slice_rst_n,
   output logic [SLICES-1:0]            jt_valid,
-  input  logic [SLICES-1:0]            jt_done
+  input  logic [SLICES-1:0]            jt_done,
+  input  logic                         nacks_queued
 );
 
   logic [JOBS-1:0][WIDTH-1:0] entries;
@@ -82,7 +84,7 @@ module are_job_table #(
         done_seen <= '0;
       end else begin
         done_seen <= done_seen | done_link;
-        if (pending && &done_seen) begin
+        if (pending && &done_seen && !nacks_queued) begin
           pending    <= 1'b0;
           write_done <= 1'b1;
         end

@@ -10,7 +10,9 @@ module are_nack_link_tx
   output logic record_taken,
   input logic nack_credit,
   output logic nack_flit_valid,
-  output logic [15:0] nack_flit
+  output logic [15:0] nack_flit,
+  input logic [JOB_W-1:0] written_job,
+  output logic written_job_sent
 );
 
   localparam int CREDITS = 4;
@@ -57,6 +59,40 @@ module are_nack_link_tx
     end else begin
       nack_flit <= rest[15:0];
       rest <= {16'd0, rest[NACK_W-17:16]};
+    end
+  end
+
+  // Jobs of the records whose credits are still out. The top returns a record's credit
+  // when the record leaves its FIFO for the port queue, in the order sent.
+  logic [JOB_W-1:0] sent_job [CREDITS];
+  logic [1:0] sent_first;
+  logic [2:0] credits_out;
+
+  assign credits_out = 3'(CREDITS) - credits;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_first <= '0;
+    end else if (credit_return) begin
+      sent_first <= sent_first + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_taken) begin
+      sent_job[sent_first + credits_out[1:0]] <= record.job;
+    end
+  end
+
+  logic [1:0] behind_first [CREDITS];
+
+  always_comb begin
+    written_job_sent = 1'b0;
+    for (int entry = 0; entry < CREDITS; entry++) begin
+      behind_first[entry] = 2'(entry) - sent_first;
+      if ({1'b0, behind_first[entry]} < credits_out && sent_job[entry] == written_job) begin
+        written_job_sent = 1'b1;
+      end
     end
   end
 

@@ -22,7 +22,9 @@ module are_nack_merge #(
   output logic [23:0]             nack_psn,
   output logic [7:0]              nack_rank,
   output logic [1:0]              nack_cause,
-  input  logic                    nack_ready
+  input  logic                    nack_ready,
+  input  logic [3:0]              written_job,
+  output logic                    written_job_queued
 );
 
   localparam int RECORD_WIDTH = are_pkg::NACK_W;
@@ -146,6 +148,24 @@ module are_nack_merge #(
     nack_valid  <= take ? valid_taken : valid_held;
     full        <= take ? 1'b0 : full_held;
     read_select <= take ? select_taken : select_held;
+  end
+
+  // Records of the job being written in the port queue. The job table answers the
+  // write only once none is left, and a slice returns jt_done only once the credits of
+  // its records of the job are back, when those records have left their FIFO.
+  logic [ENTRIES-1:0] entry_written_job;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_written
+    assign entry_written_job[entry] = entry_record[entry][3:0] == written_job
+                                      && (full || (nack_valid && read_select[entry]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_job_queued <= 1'b0;
+    end else begin
+      written_job_queued <= |entry_written_job;
+    end
   end
 
   // Port mux

@@ -188,7 +188,11 @@ module are_rollback
     end
   end
 
-  assign write_finished = write_active && write_init_cleared && write_ranks_done && !jt_load;
+  // The write finishes only once every NACK of the job queued before it has left the
+  // top's FIFO, so that the top can hold the response until they have left its port too.
+  logic write_nacks_left;
+
+  assign write_finished = write_active && write_init_cleared && write_ranks_done && !jt_load && !write_nacks_left;
 
   always_comb begin
     job_busy = '0;
@@ -471,6 +475,10 @@ module are_rollback
   logic nack_ready;
   logic nack_taken;
 
+  logic [NACK_W-1:0] nack_queued [NACK_DEPTH];
+  logic [NACK_DEPTH-1:0] nack_filled;
+  logic written_job_sent;
+
   are_fifo #(
     .DEPTH(NACK_DEPTH),
     .WIDTH(NACK_W)
@@ -482,8 +490,21 @@ module are_rollback
     .pop(nack_taken),
     .head(nack_head),
     .not_empty(nack_ready),
-    .count(nack_count)
+    .count(nack_count),
+    .contents(nack_queued),
+    .filled(nack_filled)
   );
+
+  // NACKs of the job being written, in the queue (the job is a record's low bits) or
+  // sent and not yet past the top's FIFO
+  always_comb begin
+    write_nacks_left = written_job_sent;
+    for (int entry = 0; entry < NACK_DEPTH; entry++) begin
+      if (nack_filled[entry] && nack_queued[entry][JOB_W-1:0] == write_job) begin
+        write_nacks_left = 1'b1;
+      end
+    end
+  end
 
   are_nack_link_tx u_nack_link (
     .clk(clk),
@@ -494,7 +515,9 @@ module are_rollback
     .record_taken(nack_taken),
     .nack_credit(nack_credit),
     .nack_flit_valid(nack_flit_valid),
-    .nack_flit(nack_flit)
+    .nack_flit(nack_flit),
+    .written_job(write_job),
+    .written_job_sent(written_job_sent)
   );
 
   // The assertions hold once a reset has lasted four edges. From a random start, as in a

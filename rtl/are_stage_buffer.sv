@@ -142,7 +142,9 @@ module are_stage_buffer
     .pop(issued && issued_last),
     .head(head_verdict),
     .not_empty(head_valid),
-    .count(queue_count)
+    .count(queue_count),
+    .contents(),
+    .filled()
   );
 
   // egress queue entries

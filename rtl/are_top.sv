@@ -149,6 +149,7 @@ module are_top (
   logic [SLICES-1:0]       nack_flit_valid;
   logic [SLICES-1:0][15:0] nack_flit;
   logic [SLICES-1:0]       nack_credit;
+  logic                    written_job_queued;
 
   // Resets
   are_reset #(
@@ -218,7 +219,8 @@ module are_top (
     .write_done  (job_write_done),
     .slice_rst_n (slice_rst_n),
     .jt_valid    (jt_valid),
-    .jt_done     (jt_done)
+    .jt_done     (jt_done),
+    .nacks_queued (written_job_queued)
   );
 
   // NACK merge
@@ -239,7 +241,9 @@ module are_top (
     .nack_psn        (nack_psn),
     .nack_rank       (nack_rank),
     .nack_cause      (nack_cause),
-    .nack_ready      (nack_ready)
+    .nack_ready      (nack_ready),
+    .written_job        (job_index),
+    .written_job_queued (written_job_queued)
   );
 
   // Slices
