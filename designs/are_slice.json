@@ -32,11 +32,11 @@
       "+test=framing",
       "+test=reset,short_reset",
       "+test=window",
-      "+test=scrub,starve,crowded_timeout",
+      "+test=scrub,starve,crowded_timeout,timeout_near_wrap",
       "+test=silent,held_duplicate_two_jobs,held_duplicate_epoch_wrap",
-      "+test=floor,walk",
+      "+test=floor,walk,timeout_at_compare,timeout_at_commit",
       "+test=reuse,egress_toggle,egress_hold,rewrite_floor",
-      "+test=retry,stall,late_duplicate,held_duplicate_rebase",
+      "+test=retry,stall,late_duplicate,held_duplicate_rebase,retry_at_rollback",
       "+test=single,egress_land,egress_skid,egress_edges,budget",
       "+test=model"
     ]

@@ -61,7 +61,8 @@
       "+test=latency,cfg_port_gaps,nack_port_edges",
       "+test=rollback,nack_port_toggle",
       "+test=quiet_timeout",
-      "+test=first_write"
+      "+test=first_write",
+      "+test=rewrite_nack"
     ]
   },
   "spec": "doc/interface.rst",

@@ -333,8 +333,6 @@ package are_ref_pkg;
     are_nack buffered[$];
     int completions;
     longint last_rollback = -1000000;
-    are_retry written_retry;
-    longint written_time;
 
     // A directed job is checked by its test: verdicts come with the contribution
     // and NACKs go to a queue that the test reads.
@@ -425,10 +423,6 @@ package are_ref_pkg;
         rank_x[r] = 0;
         rank_r[r] = 0;
         rank_p[r] = 0;
-      end
-      if (state.retries.size() > 0) begin
-        state.written_retry = state.retries[$];
-        state.written_time = t;
       end
       state.config_now = new_config;
       state.initializing = 0;
@@ -985,11 +979,6 @@ package are_ref_pkg;
             timer = state.retries[i];
             timer_index = i;
           end
-        // a retry queued before a job write may leave after jt_done
-        if (timer == null && state.written_retry != null &&
-            state.written_retry.epoch == nack.epoch && state.written_retry.floor == nack.psn &&
-            t - state.written_time <= latency_tolerance + 16)
-          return "";
         if (timer == null)
           return $sformatf("%s retry NACK %s at cycle %0d with no rollback before it", name,
                            nack.show(), t);

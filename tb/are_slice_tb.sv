@@ -100,12 +100,8 @@ module are_slice_tb;
 
   bit out_ready_before;
 
-  // Set by the probe that the bench make file binds in: the scrubber's take of a
-  // timeout candidate, and the timeout rollbacks that landed in the rank compare of
-  // a header of an older epoch between the old and the new floor.
-  logic timeout_taken;
-  int compare_timeouts;
-  bit release_on_take;
+  // edges of single ticks, in order
+  longint tick_edges[$];
 
   function automatic void fail(string text);
     failure_count++;
@@ -156,12 +152,6 @@ module are_slice_tb;
     if (reset_edge && reset_edges >= 1) reset_acted = 1;
     if (reset_acted) check_outputs(reset_edge);
     else if (reset_edge) reset_edges++;
-
-    // a held contribution goes in the cycle in which the scrubber takes a timeout
-    if (release_on_take && timeout_taken === 1'b1) begin
-      agent.hold_owner = null;
-      release_on_take = 0;
-    end
 
     agent.ingress_cycle(cycle, in_ready === 1'b1, reset_edge);
     agent.egress_cycle(cycle, out_valid === 1'b1, out_first, out_last, out_data, out_verdict,
@@ -271,10 +261,12 @@ module are_slice_tb;
 
   function automatic void drive_tick();
     tick = 1'b0;
-    if (tick_period > 0 && ((cycle + 1) % tick_period) == tick_phase) begin
+    if ((tick_period > 0 && ((cycle + 1) % tick_period) == tick_phase) ||
+        (tick_edges.size() > 0 && tick_edges[0] == cycle + 1)) begin
       tick = 1'b1;
       timebase.add(cycle + 1);
     end
+    while (tick_edges.size() > 0 && tick_edges[0] <= cycle + 1) void'(tick_edges.pop_front());
   endfunction
 
   function automatic void monitor_jt_done();
@@ -1345,9 +1337,13 @@ module are_slice_tb;
     end
   endtask
 
+  // first flit of the NACK that expect_nack found last
+  longint expected_nack_cycle;
+
   task automatic expect_nack(int job, int cause, int epoch, int psn, int rank, longint limit);
     are_nack nack;
     next_nack(job, limit, nack);
+    if (nack != null) expected_nack_cycle = nack.t_seen;
     if (nack == null)
       fail($sformatf("job %0d: no NACK within %0d cycles, expected epoch %0d psn %0d cause %s", job,
                      limit, epoch, psn, cause_name(cause)));
@@ -2104,23 +2100,401 @@ module are_slice_tb;
     expect_nack(job, nack.cause, nack.epoch, nack.psn, nack.rank, limit);
   endtask
 
-  // A timeout rollback lands in the rank compare of a header whose epoch is older and
-  // whose PSN lies between the old and the new floor. In job 0 (fan-in 2, eight slots)
-  // a gap of rank a sets epoch 1 with floor 1, both ranks complete PSNs 1 to 6, and a
-  // opens PSNs 7 and 8 in one tick. Slots 7 and 0 then expire together in row 0 of the
-  // scrubber, which takes the lower bank, so PSN 8 times out. L = 7 lies above the
-  // floor, so the floor rises to 8 in epoch 2. Rank b's PSN 7 in epoch 0 waits at the
-  // ingress and goes in the cycle of the scrubber's take, which puts its rank compare
-  // in the cycle of the rollback. The rollback comes before its last beat, so the rules
-  // take it first: PSN 7 lies below the new floor, is handled like a current one and
-  // completes slot 7.
-  task automatic test_timeout_at_compare();
+  // Directed cases that place one contribution against a timeout or a retry. Each try
+  // starts from a reset with the ticks in the same phase, so the slice repeats the case
+  // to the cycle, and edges are counted from the first cycle with in_ready high.
+  int origin_phase;
+  are_nack gathered[$];
+  are_nack rollbacks[$];
+
+  task automatic reset_in_phase(output longint origin);
+    int period = (tick_period > 0) ? tick_period : 1;
+    while ((cycle + 1) % period != 0) step();
+    reset_slice(16);
+    model.directed_nacks.delete();
+    gathered.delete();
+    tick_edges.delete();
+    foreach (retry_epoch[j]) begin
+      retry_epoch[j] = 0;
+      retry_floor[j] = 0;
+    end
+    origin = first_ready_cycle;
+    if (origin_phase < 0) origin_phase = origin % period;
+    expect_model(origin % period == origin_phase,
+                 $sformatf("reset ended at phase %0d of the ticks, the first try's at %0d",
+                           origin % period, origin_phase));
+  endtask
+
+  // four beats back to back, the last accepted at the given edge
+  task automatic send_last_at(are_contribution c, longint last_edge);
+    if (cycle > last_edge - 5)
+      fail($sformatf("bench: cycle %0d is too late for a last beat at %0d", cycle, last_edge));
+    while (cycle < last_edge - 5) step();
+    agent.plan.push_back(c);
+  endtask
+
+  function automatic void check_placed(are_contribution c, longint last_edge);
+    if (agent.last_expect == null || agent.last_expect.c != c)
+      fail($sformatf("bench: %s gave no verdict", c.show()));
+    else if (agent.last_expect.t_last != last_edge || !agent.last_expect.back_to_back)
+      fail($sformatf("bench: last beat of %s at cycle %0d, planned for %0d back to back", c.show(),
+                     agent.last_expect.t_last, last_edge));
+  endfunction
+
+  // NACKs of the directed jobs as they come
+  task automatic gather_nacks(longint cycles);
+    for (longint i = 0; i <= cycles; i++) begin
+      while (model.directed_nacks.size() > 0) gathered.push_back(model.directed_nacks.pop_front());
+      if (i < cycles) step();
+    end
+  endtask
+
+  task automatic wait_gathered(int count, longint limit);
+    longint start = cycle;
+    while (gathered.size() < count && cycle - start < limit) gather_nacks(1);
+  endtask
+
+  // every retry repeats the rollback NACK before it
+  function automatic void find_rollbacks(string label);
+    rollbacks.delete();
+    foreach (gathered[i]) begin
+      if (gathered[i].cause != CAUSE_RETRY) rollbacks.push_back(gathered[i]);
+      else if (rollbacks.size() == 0)
+        fail($sformatf("%s: retry NACK %s at cycle %0d before any rollback", label, gathered[i].show(),
+                       gathered[i].t_seen));
+      else if (gathered[i].epoch != rollbacks[$].epoch || gathered[i].psn != rollbacks[$].psn ||
+               gathered[i].rank != 0)
+        fail($sformatf("%s: retry NACK %s at cycle %0d after %s", label, gathered[i].show(),
+                       gathered[i].t_seen, rollbacks[$].show()));
+    end
+  endfunction
+
+  function automatic bit nack_is(are_nack nack, int cause, int epoch, int psn, int rank);
+    if (nack == null) return 0;
+    return nack.cause == cause && nack.epoch == epoch && nack.psn == psn && nack.rank == rank;
+  endfunction
+
+  function automatic string nacks_text(are_nack list[$], longint from);
+    string text = "";
+    foreach (list[i]) begin
+      longint offset = list[i].t_seen - from;
+      text = {text, (i > 0) ? ", " : "", $sformatf("%s at %s%0d", list[i].show(), (offset >= 0) ? "+" : "", offset)};
+    end
+    return (text == "") ? "no NACK" : text;
+  endfunction
+
+  // Slots of jobs with a timeout of 1,023 ticks, at a tick every 6 cycles. An age kept
+  // modulo 1,024 would stand at 1,023 for a single tick and then wrap, which is shorter
+  // than a scrubber round, and every slot must still time out. Each of the 16 jobs opens
+  // one slot, 17 ticks after the job before, so that the ticks at which the ages reach
+  // 1,023 fall at every phase of a scrubber round. A job's NACK comes no earlier than
+  // the tick that can first bring its age to 1,023, and no later than two ticks plus
+  // 512 cycles after the tick that surely has, plus 192 cycles of clear time.
+  localparam int WRAP_JOBS = 16;
+
+  task automatic test_timeout_near_wrap();
+    int period = 6;
+    int timeout = 1023;
+    int start_low[WRAP_JOBS];
+    int start_high[WRAP_JOBS];
+    longint opened[WRAP_JOBS];
+    longint earliest[WRAP_JOBS];
+    longint due[WRAP_JOBS];
+    longint bound[WRAP_JOBS];
+    are_nack found[WRAP_JOBS];
+    longint last_bound;
+    int missed = 0;
+    ticks_on(period);
+    for (int job = 0; job < WRAP_JOBS; job++) begin
+      setup_job(job, 2, 2 * job, 8 * job, 3, timeout, 0);
+      model.jobs[job].directed = 1;
+      found[job] = null;
+      earliest[job] = -1;
+      due[job] = -1;
+      bound[job] = -1;
+    end
+    gathered.delete();
+
+    // one slot a job, 17 ticks apart
+    for (int job = 0; job < WRAP_JOBS; job++) begin
+      are_contribution opener;
+      int ticks = timebase.ticks.size();
+      while (timebase.ticks.size() < ticks + ((job == 0) ? 1 : 17)) gather_nacks(1);
+      opener = directed(job, 0, 2 * job, 0, ACCEPT_FIRST);
+      wait_directed();
+      check_placed(opener, opener.t_header + 3);
+      opened[job] = agent.last_expect.t_last;
+      start_low[job] = timebase.count_low(opener.t_header);
+      start_high[job] = timebase.count_high(opened[job]);
+    end
+
+    last_bound = -1;
+    while (last_bound < 0 || cycle <= last_bound) begin
+      gather_nacks(1);
+      last_bound = 0;
+      for (int job = 0; job < WRAP_JOBS; job++) begin
+        if (earliest[job] < 0 && timebase.ticks.size() >= start_low[job] + timeout)
+          earliest[job] = timebase.ticks[start_low[job] + timeout - 1];
+        if (due[job] < 0) begin
+          due[job] = timebase.time_of_count(start_high[job] + timeout);
+          if (due[job] >= 0) bound[job] = due[job] + 2 * period + 512 + 192;
+        end
+        if (bound[job] < 0) last_bound = -1;
+        else if (last_bound >= 0 && bound[job] > last_bound) last_bound = bound[job];
+      end
+    end
+
+    foreach (gathered[i]) begin
+      are_nack nack = gathered[i];
+      if (nack.job >= WRAP_JOBS || found[nack.job] != null || nack.t_seen > bound[nack.job])
+        fail($sformatf("timeout near wrap: NACK %s at cycle %0d%s", nack.show(), nack.t_seen,
+                       (nack.job < WRAP_JOBS && found[nack.job] == null) ?
+                       $sformatf(", after the bound at cycle %0d", bound[nack.job]) : ""));
+      else if (!nack_is(nack, CAUSE_TIMEOUT, 1, 0, 0))
+        fail($sformatf("timeout near wrap: NACK %s at cycle %0d, expected a timeout at psn 0 in epoch 1",
+                       nack.show(), nack.t_seen));
+      else if (earliest[nack.job] < 0 || nack.t_seen < earliest[nack.job])
+        fail($sformatf("timeout near wrap: timeout NACK %s at cycle %0d, before the age of its slot could reach %0d at cycle %0d",
+                       nack.show(), nack.t_seen, timeout, earliest[nack.job]));
+      if (nack.job < WRAP_JOBS && found[nack.job] == null) found[nack.job] = nack;
+    end
+    for (int job = 0; job < WRAP_JOBS; job++) begin
+      if (found[job] == null || found[job].t_seen > bound[job]) begin
+        missed++;
+        fail($sformatf("timeout near wrap: job %0d has no timeout NACK by cycle %0d, its slot opened at cycle %0d reached an age of %0d by cycle %0d",
+                       job, bound[job], opened[job], timeout, due[job]));
+      end
+    end
+    $display("timeout near wrap: %0d of %0d slots timed out within the bound", WRAP_JOBS - missed, WRAP_JOBS);
+    for (int job = 0; job < WRAP_JOBS; job++) setup_job(job, 2, 2 * job, 8 * job, 3, timeout, 0, 0);
+  endtask
+
+  // A timeout rollback against a gap's commit. Job 0 has fan-in 3 (ranks a, b and c),
+  // eight slots and a timeout of four ticks. PSN 0 completes, a and b leave PSN 1 in
+  // slot 1, and slot 1 times out. A try without a gap gives the cycle of the timeout
+  // NACK's first flit. Each later try sends a gap of rank c at PSN 3 in epoch 0 with its
+  // last beat one cycle later than the try before, from 20 cycles before that flit to 4
+  // after it, so that some try puts the rollback's first stage in the gap's commit
+  // cycle. By the rules either the timeout comes first and the gap is stale, with no
+  // rank write and no rollback of its own, or the gap comes first and rolls the job
+  // into epoch 1, and the timeout follows in epoch 2 if it had been raised.
+  localparam int COMMIT_SWEEP_FROM = -20;
+  localparam int COMMIT_SWEEP_TO = 4;
+
+  task automatic commit_case_open(output longint origin);
+    reset_in_phase(origin);
+    setup_job(0, 3, 0, 0, 3, 4, 0);
+    model.jobs[0].directed = 1;
+    void'(directed(0, 0, 0, 0, ACCEPT_FIRST));
+    void'(directed(0, 0, 1, 0, ACCEPT_MERGE));
+    void'(directed(0, 0, 2, 0, ACCEPT_COMPLETE));
+    void'(directed(0, 0, 0, 1, ACCEPT_FIRST));
+    void'(directed(0, 0, 1, 1, ACCEPT_MERGE));
+    wait_directed();
+  endtask
+
+  task automatic test_timeout_at_commit();
     int a = 0;
     int b = 1;
-    are_contribution held;
-    longint start;
-    ticks_on(64);
+    int c = 2;
+    longint origin;
+    longint flit;
+    string outcomes = "";
+    int stale_tries = 0;
+    int gap_tries = 0;
+    ticks_on(16);
     agent.filler_job = 15;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    origin_phase = -1;
+
+    // the timeout alone
+    commit_case_open(origin);
+    wait_gathered(1, 2000);
+    if (gathered.size() == 0) begin
+      fail("timeout at commit: no timeout NACK within 2000 cycles");
+      finish_run();
+    end
+    if (!nack_is(gathered[0], CAUSE_TIMEOUT, 1, 1, 0))
+      fail($sformatf("timeout at commit: NACK %s at cycle %0d, expected a timeout at psn 1 in epoch 1",
+                     gathered[0].show(), gathered[0].t_seen));
+    flit = gathered[0].t_seen - origin;
+
+    for (int offset = COMMIT_SWEEP_FROM; offset <= COMMIT_SWEEP_TO; offset++) begin
+      are_contribution gap = agent.make(0, 0, c, 3);
+      longint last;
+      int stale_before;
+      bit stale;
+      int epoch;
+      int count;
+      commit_case_open(origin);
+      last = origin + flit + offset;
+      gap.expect_code = DROP_GAP;
+      gap.other_code = DROP_STALE;
+      stale_before = agent.job_verdicts[0][DROP_STALE];
+      send_last_at(gap, last);
+      wait_directed();
+      check_placed(gap, last);
+      stale = agent.job_verdicts[0][DROP_STALE] > stale_before;
+      gather_nacks(150);
+      find_rollbacks("timeout at commit");
+
+      if (stale) begin
+        stale_tries++;
+        if (rollbacks.size() != 1 || !nack_is(rollbacks[0], CAUSE_TIMEOUT, 1, 1, 0))
+          fail($sformatf("timeout at commit: gap's last beat %0d cycles from the timeout NACK's flit: drop-stale with %s, expected the timeout at psn 1 in epoch 1 alone",
+                         offset, nacks_text(rollbacks, last)));
+
+        // the cancelled gap left rank c alone, so c's next gap rolls back
+        void'(directed(0, 1, c, 2, DROP_GAP));
+        wait_directed();
+        gather_nacks(100);
+        find_rollbacks("timeout at commit");
+        if (rollbacks.size() != 2 || !nack_is(rollbacks[1], CAUSE_GAP, 2, 1, c))
+          fail($sformatf("timeout at commit: gap's last beat %0d cycles from the timeout NACK's flit: after the stale gap, rank %0d's gap at psn 2 gave %s, expected a gap at psn 1 in epoch 2",
+                         offset, c, nacks_text(rollbacks, last)));
+      end else begin
+        gap_tries++;
+        if (rollbacks.size() < 1 || rollbacks.size() > 2 || !nack_is(rollbacks[0], CAUSE_GAP, 1, 1, c) ||
+            (rollbacks.size() == 2 && !nack_is(rollbacks[1], CAUSE_TIMEOUT, 2, 1, 0)))
+          fail($sformatf("timeout at commit: gap's last beat %0d cycles from the timeout NACK's flit: drop-gap with %s, expected the gap at psn 1 in epoch 1, then at most the timeout in epoch 2",
+                         offset, nacks_text(rollbacks, last)));
+      end
+      outcomes = {outcomes, stale ? "s" : "g"};
+
+      // the senders resend from PSN 1
+      epoch = (rollbacks.size() > 0) ? rollbacks[$].epoch : 1;
+      count = rollbacks.size();
+      for (int p = 1; p < 4; p++) begin
+        void'(directed(0, epoch, a, p, ACCEPT_FIRST));
+        void'(directed(0, epoch, b, p, ACCEPT_MERGE));
+        void'(directed(0, epoch, c, p, ACCEPT_COMPLETE));
+      end
+      wait_directed();
+      gather_nacks(100);
+      find_rollbacks("timeout at commit");
+      if (rollbacks.size() != count)
+        fail($sformatf("timeout at commit: gap's last beat %0d cycles from the timeout NACK's flit: %s after the resend from psn 1",
+                       offset, nacks_text(rollbacks, last)));
+    end
+    $display("timeout at commit: gap's last beat from %0d to %0d cycles from the timeout NACK's flit at %0d: %s (s drop-stale, g drop-gap)",
+             COMMIT_SWEEP_FROM, COMMIT_SWEEP_TO, flit, outcomes);
+    expect_model(stale_tries > 0 && gap_tries > 0, "timeout at commit: the sweep did not cross the timeout");
+    setup_job(0, 3, a, 0, 3, 4, 0, 0);
+  endtask
+
+  // A retry timer that expires as a gap of the same job rolls it back. Job 0 has fan-in
+  // 3 (ranks a, b and c), eight slots and a timeout of three ticks, with the ticks given
+  // one at a time. PSN 0 completes, and rank a's PSN 2 rolls the job back to PSN 1 in
+  // epoch 1. Three ticks 40 cycles apart complete the retry timer, the last at edge t,
+  // and no tick follows. A try without a gap gives the retry NACK's first flit. Each
+  // later try sends a gap of rank c at PSN 3 in epoch 1 with its last beat one cycle
+  // later than the try before, from edge t to two cycles past that flit. The gap rolls
+  // the job into epoch 2 and restarts the timer, so no retry may follow it. A retry of
+  // epoch 1 queued before the gap's rollback is also correct, and once the retry's first
+  // flit has left before the gap's last beat it must be there.
+  task automatic retry_case_open(longint first_tick, output longint origin, output longint third_tick);
+    reset_in_phase(origin);
+    setup_job(0, 3, 0, 0, 3, 3, 0);
+    model.jobs[0].directed = 1;
+    void'(directed(0, 0, 0, 0, ACCEPT_FIRST));
+    void'(directed(0, 0, 1, 0, ACCEPT_MERGE));
+    void'(directed(0, 0, 2, 0, ACCEPT_COMPLETE));
+    void'(directed(0, 0, 0, 2, DROP_GAP));
+    wait_directed();
+    wait_gathered(1, 400);
+    if (gathered.size() == 0 || !nack_is(gathered[0], CAUSE_GAP, 1, 1, 0)) begin
+      fail($sformatf("retry at rollback: %s, expected a gap at psn 1 in epoch 1",
+                     nacks_text(gathered, origin)));
+      finish_run();
+    end
+    if (first_tick >= 0 && gathered[0].t_seen - origin + 40 != first_tick)
+      fail($sformatf("retry at rollback: gap NACK at %0d cycles from the reset, the first try's at %0d",
+                     gathered[0].t_seen - origin, first_tick - 40));
+    if (first_tick < 0) first_tick = gathered[0].t_seen - origin + 40;
+    for (int n = 0; n < 3; n++) tick_edges.push_back(origin + first_tick + 40 * n);
+    third_tick = origin + first_tick + 80;
+  endtask
+
+  task automatic test_retry_at_rollback();
+    int c = 2;
+    longint origin;
+    longint first_tick = -1;
+    longint third_tick;
+    longint flit;
+    string outcomes = "";
+    ticks_off();
+    agent.filler_job = 15;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    origin_phase = -1;
+
+    // the retry alone
+    retry_case_open(first_tick, origin, third_tick);
+    first_tick = gathered[0].t_seen - origin + 40;
+    while (cycle < third_tick + 200) gather_nacks(1);
+    if (gathered.size() != 2 || !nack_is(gathered[1], CAUSE_RETRY, 1, 1, 0) || gathered[1].t_seen <= third_tick ||
+        gathered[1].t_seen > third_tick + 21) begin
+      fail($sformatf("retry at rollback: after the third tick %s, expected one retry at psn 1 in epoch 1 within 21 cycles",
+                     nacks_text(gathered, third_tick)));
+      finish_run();
+    end
+    flit = gathered[1].t_seen - third_tick;
+
+    for (int offset = 0; offset <= flit + 2; offset++) begin
+      are_contribution gap = agent.make(0, 1, c, 3);
+      are_nack after[$];
+      bit retried;
+      retry_case_open(first_tick, origin, third_tick);
+      gap.expect_code = DROP_GAP;
+      send_last_at(gap, third_tick + offset);
+      wait_directed();
+      check_placed(gap, third_tick + offset);
+      gather_nacks(300);
+      after = gathered[1:$];
+      retried = after.size() == 2 && nack_is(after[0], CAUSE_RETRY, 1, 1, 0) && after[0].t_seen > third_tick &&
+                nack_is(after[1], CAUSE_GAP, 2, 1, c);
+      if (!retried && !(after.size() == 1 && nack_is(after[0], CAUSE_GAP, 2, 1, c)))
+        fail($sformatf("retry at rollback: gap's last beat %0d cycles after the third tick: %s, expected the gap at psn 1 in epoch 2, after at most a retry of epoch 1",
+                       offset, nacks_text(after, third_tick)));
+      else if (!retried && offset > flit)
+        fail($sformatf("retry at rollback: gap's last beat %0d cycles after the third tick: no retry, though the try without the gap sent it %0d cycles after that tick",
+                       offset, flit));
+      outcomes = {outcomes, retried ? "r" : "-"};
+    end
+    $display("retry at rollback: gap's last beat from 0 to %0d cycles after the third tick, retry flit at %0d without the gap: %s (r retry first, - no retry)",
+             flit + 2, flit, outcomes);
+    setup_job(0, 3, 0, 0, 3, 3, 0, 0);
+  endtask
+
+  // A timeout rollback between a contribution's rank compare and its commit. In job 0
+  // (fan-in 2, eight slots) a gap of rank a sets epoch 1 with floor 1, both ranks
+  // complete PSNs 1 to 6, and a opens PSNs 7 and 8 in one tick. Slots 7 and 0 then
+  // expire together in row 0 of the scrubber, which takes the lower bank, so PSN 8
+  // times out. L = 7 lies above the floor, so the floor rises to 8 in epoch 2, and slot
+  // 7 times out next (floor 7, epoch 3) unless it has completed.
+  //
+  // Rank b's PSN 7 of epoch 0 is stale when it commits before the rollback. When the
+  // rollback comes first, even between b's rank compare and its commit, the rules take
+  // the rollback first: PSN 7 lies below the new floor, is handled like a current one
+  // and completes slot 7. The two are told apart only by the cycle at which the rollback
+  // takes effect, and the ports show that cycle through a marker, rank a's PSN 9 of epoch
+  // 1, which is accepted before the rollback and stale after it. A try without either
+  // gives the timeout NACK's first flit. A first sweep moves the marker's last beat one
+  // cycle a try and finds the offset from that try's timeout flit at which the marker
+  // turns stale. A second sweep moves b's last beat across the same offset, so that some
+  // tries put the rollback between b's rank compare and its commit, and b must give
+  // accept-complete exactly from that offset on. This rests on the rollback's NACK
+  // leaving a fixed number of cycles after the rollback takes effect.
+  localparam int MARKER_SWEEP_FROM = -16;
+  localparam int MARKER_SWEEP_TO = 4;
+  localparam int HELD_SWEEP_BEFORE = 8;
+  localparam int HELD_SWEEP_AFTER = 4;
+
+  task automatic compare_case_open(output longint origin);
+    int a = 0;
+    int b = 1;
+    reset_in_phase(origin);
     setup_job(0, 2, a, 0, 3, 2, 0);
     model.jobs[0].directed = 1;
 
@@ -2144,38 +2518,154 @@ module are_slice_tb;
     void'(predicted(0, 1, a, 7));
     void'(predicted(0, 1, a, 8));
     wait_directed();
+  endtask
 
-    model.rollback(0, 8, CAUSE_TIMEOUT, 0, cycle, model.seq++, 1);
-    held = predicted(0, 0, b, 7);
-    expect_model(held.expect_code == ACCEPT_COMPLETE,
-                 $sformatf("model gives %s for PSN 7 of epoch 0 after the timeout, the rules accept-complete",
-                           verdict_name(held.expect_code[3:0])));
-    agent.hold_owner = held;
-    agent.hold_from = 0;
-    compare_timeouts = 0;
-    release_on_take = 1;
-    start = cycle;
-    while (release_on_take) begin
-      step();
-      if (cycle - start > 1000) begin
-        release_on_take = 0;
-        agent.hold_owner = null;
-        fail("timeout at compare: the scrubber took no timeout within 1000 cycles");
+  // the timeout NACK that the model queued next, and its first flit
+  task automatic compare_case_nack(output longint flit);
+    expected_nack_cycle = -1;
+    expect_predicted_nack(0, 1000);
+    if (expected_nack_cycle < 0) finish_run();
+    flit = expected_nack_cycle;
+  endtask
+
+  // the senders resend from the floor of the last timeout
+  task automatic compare_case_resend(int epoch);
+    int a = 0;
+    int b = 1;
+    if (epoch == 2) begin
+      void'(predicted(0, 2, a, 8));
+      void'(predicted(0, 2, b, 7));
+      void'(predicted(0, 2, b, 8));
+    end else begin
+      for (int p = 7; p < 9; p++) begin
+        void'(predicted(0, epoch, a, p));
+        void'(predicted(0, epoch, b, p));
       end
     end
     wait_directed();
-    expect_predicted_nack(0, 400);
-
-    // the senders resend from PSN 8 in epoch 2
-    void'(predicted(0, 2, a, 8));
-    void'(predicted(0, 2, b, 7));
-    void'(predicted(0, 2, b, 8));
-    wait_directed();
     expect_quiet(0, 600);
-    $display("timeout at compare: %0d timeout rollbacks in the held header's rank compare",
-             compare_timeouts);
-    if (compare_timeouts == 0)
-      fail("timeout at compare: no timeout rollback landed in the rank compare of the held header");
+  endtask
+
+  function automatic void expect_code(bit [3:0] code, bit [3:0] rule, string text);
+    expect_model(code == rule, $sformatf("model gives %s for %s, the rules %s", verdict_name(code), text,
+                                         verdict_name(rule)));
+  endfunction
+
+  task automatic test_timeout_at_compare();
+    int a = 0;
+    int b = 1;
+    longint origin;
+    longint flit;
+    longint second_flit;
+    longint first_flit;
+    longint before_high = -1000;
+    longint after_low = 1000;
+    longint boundary;
+    string marks = "";
+    string outcomes = "";
+    int stale_tries = 0;
+    int complete_tries = 0;
+    int edge_tries = 0;
+    ticks_on(64);
+    agent.filler_job = 15;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    origin_phase = -1;
+
+    // the timeouts alone
+    compare_case_open(origin);
+    model.rollback(0, 8, CAUSE_TIMEOUT, 0, cycle, model.seq++, 1);
+    model.rollback(0, 7, CAUSE_TIMEOUT, 0, cycle, model.seq++, 1);
+    compare_case_nack(flit);
+    flit -= origin;
+    compare_case_nack(second_flit);
+    compare_case_resend(3);
+
+    // the marker's verdict turns at the cycle of the rollback
+    for (int offset = MARKER_SWEEP_FROM; offset <= MARKER_SWEEP_TO; offset++) begin
+      are_contribution marker = agent.make(0, 1, a, 9);
+      longint last;
+      int first_before;
+      bit after;
+      compare_case_open(origin);
+      last = origin + flit + offset;
+      marker.expect_code = ACCEPT_FIRST;
+      marker.other_code = DROP_STALE;
+      first_before = agent.job_verdicts[0][ACCEPT_FIRST];
+      send_last_at(marker, last);
+      wait_directed();
+      check_placed(marker, last);
+      after = agent.job_verdicts[0][ACCEPT_FIRST] == first_before;
+      if (after) begin
+        model.rollback(0, 8, CAUSE_TIMEOUT, 0, cycle, model.seq++, 1);
+        expect_code(model.apply(marker, cycle, model.seq++), DROP_STALE, "PSN 9 of epoch 1 after the timeout");
+      end else begin
+        expect_code(model.apply(marker, cycle, model.seq++), ACCEPT_FIRST, "PSN 9 of epoch 1 before the timeout");
+        model.rollback(0, 8, CAUSE_TIMEOUT, 0, cycle, model.seq++, 1);
+      end
+      model.rollback(0, 7, CAUSE_TIMEOUT, 0, cycle, model.seq++, 1);
+      compare_case_nack(first_flit);
+      if (after && last - first_flit < after_low) after_low = last - first_flit;
+      if (!after && last - first_flit > before_high) before_high = last - first_flit;
+      compare_case_nack(second_flit);
+      compare_case_resend(3);
+      marks = {marks, after ? "s" : "a"};
+    end
+    $display("timeout at compare: marker's last beat from %0d to %0d cycles from the timeout NACK's flit at %0d: %s (a accept-first, s drop-stale)",
+             MARKER_SWEEP_FROM, MARKER_SWEEP_TO, flit, marks);
+    if (after_low == 1000 || before_high == -1000 || before_high >= after_low) begin
+      fail($sformatf("timeout at compare: marker accepted up to %0d and stale from %0d cycles from the timeout NACK's flit, so the rollback's cycle is unknown",
+                     before_high, after_low));
+      finish_run();
+    end
+    boundary = after_low;
+    $display("timeout at compare: the rollback takes effect before a last beat from %0d cycles from its NACK's flit",
+             boundary);
+
+    // rank b's PSN 7 of epoch 0 across the same cycle
+    for (longint offset = boundary - HELD_SWEEP_BEFORE; offset <= boundary + HELD_SWEEP_AFTER; offset++) begin
+      are_contribution held = agent.make(0, 0, b, 7);
+      longint last;
+      int complete_before;
+      compare_case_open(origin);
+      last = origin + flit + offset;
+      held.expect_code = ACCEPT_COMPLETE;
+      held.other_code = DROP_STALE;
+      complete_before = agent.job_verdicts[0][ACCEPT_COMPLETE];
+      send_last_at(held, last);
+      wait_directed();
+      check_placed(held, last);
+
+      if (agent.job_verdicts[0][ACCEPT_COMPLETE] > complete_before) begin
+        complete_tries++;
+        model.rollback(0, 8, CAUSE_TIMEOUT, 0, cycle, model.seq++, 1);
+        expect_code(model.apply(held, cycle, model.seq++), ACCEPT_COMPLETE, "PSN 7 of epoch 0 after the timeout");
+        compare_case_nack(first_flit);
+        outcomes = {outcomes, $sformatf(" %0d:c", last - first_flit)};
+        if (last - first_flit >= boundary && last - first_flit <= boundary + 2) edge_tries++;
+        if (last - first_flit < boundary)
+          fail($sformatf("timeout at compare: accept-complete for PSN 7 of epoch 0 with its last beat %0d cycles from the timeout NACK's flit, before the rollback, where the rules give drop-stale",
+                         last - first_flit));
+        compare_case_resend(2);
+      end else begin
+        stale_tries++;
+        expect_code(model.apply(held, cycle, model.seq++), DROP_STALE, "PSN 7 of epoch 0 before the timeout");
+        model.rollback(0, 8, CAUSE_TIMEOUT, 0, cycle, model.seq++, 1);
+        model.rollback(0, 7, CAUSE_TIMEOUT, 0, cycle, model.seq++, 1);
+        compare_case_nack(first_flit);
+        compare_case_nack(second_flit);
+        outcomes = {outcomes, $sformatf(" %0d:s", last - first_flit)};
+        if (last - first_flit >= boundary && last - first_flit <= boundary + 2) edge_tries++;
+        if (last - first_flit >= boundary && last - second_flit < boundary)
+          fail($sformatf("timeout at compare: drop-stale for PSN 7 of epoch 0 with its last beat %0d cycles from the timeout NACK's flit, after the rollback, where the rules give accept-complete",
+                         last - first_flit));
+        compare_case_resend(3);
+      end
+    end
+    $display("timeout at compare: PSN 7's last beat, cycles from the timeout NACK's flit, and verdict:%s (c accept-complete, s drop-stale)",
+             outcomes);
+    expect_model(stale_tries > 0 && complete_tries > 0, "timeout at compare: the sweep did not cross the timeout");
+    expect_model(edge_tries > 0, "timeout at compare: no try put the rollback between PSN 7's rank compare and its commit");
     setup_job(0, 2, a, 0, 3, 2, 0, 0);
   endtask
 
@@ -2670,7 +3160,10 @@ module are_slice_tb;
       "egress_toggle": return 30000;
       "egress_hold": return 20000;
       "late_duplicate": return 20000;
-      "timeout_at_compare": return 6000;
+      "timeout_at_compare": return 60000;
+      "timeout_at_commit": return 30000;
+      "timeout_near_wrap": return 12000;
+      "retry_at_rollback": return 20000;
       "held_duplicate_rebase": return 40000;
       "held_duplicate_two_jobs": return 8000;
       "held_duplicate_epoch_wrap": return 90000;
@@ -2706,6 +3199,9 @@ module are_slice_tb;
       "egress_hold": test_egress_hold();
       "late_duplicate": test_late_duplicate();
       "timeout_at_compare": test_timeout_at_compare();
+      "timeout_at_commit": test_timeout_at_commit();
+      "timeout_near_wrap": test_timeout_near_wrap();
+      "retry_at_rollback": test_retry_at_rollback();
       "held_duplicate_rebase": test_held_duplicate_rebase();
       "held_duplicate_two_jobs": test_held_duplicate_two_jobs();
       "held_duplicate_epoch_wrap": test_held_duplicate_epoch_wrap();

@@ -274,6 +274,40 @@ module are_top_tb;
     timebase.running = 0;
   endfunction
 
+  // Job write against the NACKs of the job's earlier incarnation. From the write's
+  // response until the test raises the new job's first rollback, no NACK of the job
+  // may leave the port.
+  localparam int REWRITE_JOB = 2;
+  localparam int REWRITE_RANK = 40;
+  localparam int REWRITE_SLOT_BASE = 64;
+  localparam int REWRITE_LOG2W = 3;
+
+  bit rewrite_waiting;
+  bit rewrite_open;
+  longint rewrite_response;
+  longint rewrite_last_nack = -1;
+  int rewrite_late;
+  int rewrite_takes;
+
+  function automatic void rewrite_answered();
+    rewrite_waiting = 0;
+    rewrite_open = 1;
+    rewrite_response = cycle;
+  endfunction
+
+  function automatic void rewrite_nack_left(int k, bit [48:0] f);
+    rewrite_takes++;
+    if (int'(f[45:42]) != REWRITE_JOB) return;
+    if (!rewrite_open) begin
+      rewrite_last_nack = cycle;
+      return;
+    end
+    rewrite_late++;
+    fail($sformatf("slice %0d: NACK job %0d epoch %0d psn %0d rank %0d cause %s left at cycle %0d, %0d cycles after the response to the job write (cycle %0d) and before the new job's first rollback",
+                   k, f[45:42], f[41:34], f[33:10], f[9:2], cause_name(int'(f[1:0])), cycle,
+                   cycle - rewrite_response, rewrite_response));
+  endfunction
+
   // configuration port
   typedef struct {
     int opcode;
@@ -394,6 +428,7 @@ module are_top_tb;
         models[k].job_write_done(expected.index, cycle);
         agents[k].start_job(expected.index, expected.active);
       end
+      if (rewrite_waiting && expected.index == REWRITE_JOB) rewrite_answered();
     end
     if (expected.action == ACTION_DIVISOR && expected.status == 0) begin
       prescale_divisor = int'(expected.entry[15:0]);
@@ -423,6 +458,7 @@ module are_top_tb;
       int k = f[48:46];
       agents[k].nack(int'(f[45:42]), int'(f[41:34]), int'(f[33:10]), int'(f[9:2]), int'(f[1:0]),
                      nack_present);
+      rewrite_nack_left(k, f);
       round_robin(k);
     end else if (nack_valid_before) begin
       if (nack_valid !== 1'b1 || nack_fields() !== nack_fields_before)
@@ -1303,6 +1339,106 @@ module are_top_tb;
     expect_count(1, ACCEPT_MERGE, 3);
   endtask
 
+  // Job 2 takes a gap on one slice and retries every tick. After its second retry has
+  // left, the job is written again with the same entry, while nack_ready is held low
+  // on the first pass and while six other jobs retry on every slice on the later ones,
+  // the write placed a little later in the retry period on each pass. Each pass then
+  // gives the new job traffic and a gap of its own, which the model judges with E = 0.
+  // The gap moves between PSNs 1 and 2 from pass to pass, so that a retry of the
+  // earlier incarnation would also differ from the new job's own.
+  // The new job stays quiet for longer than a NACK takes through the slice queue, the
+  // link and the port queue of a busy merge, so that a late NACK falls in the window.
+  localparam int REWRITE_PASSES = 9;
+  localparam int REWRITE_STEP = 7;
+  localparam int REWRITE_HOLD = 300;
+  localparam int REWRITE_QUIET = 256;
+  localparam int REWRITE_OTHERS = 6;
+
+  task automatic rewrite_wait_nacks(int k, int count, longint limit = 2000);
+    longint start = cycle;
+    while (agents[k].nacks_seen[REWRITE_JOB] < count) begin
+      step();
+      if (cycle - start > limit) begin
+        fail($sformatf("slice %0d: job %0d gave %0d NACKs in %0d cycles, expected %0d", k, REWRITE_JOB,
+                       agents[k].nacks_seen[REWRITE_JOB], limit, count));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic test_rewrite_nack();
+    bit [42:0] entry = entry_of(1, 2, REWRITE_RANK, REWRITE_SLOT_BASE, REWRITE_LOG2W, 1);
+    int k;
+    int earlier;
+    int firsts;
+    int gap;
+    divisor_write(1);
+    job_write(REWRITE_JOB, 2, REWRITE_RANK, REWRITE_SLOT_BASE, REWRITE_LOG2W, 1, 0);
+    for (int i = 0; i < REWRITE_OTHERS; i++) job_write(8 + i, 2, 2 * i, 128 + 4 * i, 2, 1, 0);
+    rewrite_late = 0;
+
+    for (int pass = 0; pass <= REWRITE_PASSES; pass++) begin
+      int offset = (pass == 0) ? 0 : REWRITE_STEP * (pass - 1);
+      longint offered;
+      longint retried;
+      int takes;
+      k = pass % SLICES;
+
+      // PSNs below the gap complete, then the gap and two retries
+      gap = 1 + pass % 2;
+      for (int p = 0; p < gap; p++) begin
+        agents[k].send_epoch_of(REWRITE_JOB, 0, REWRITE_RANK, p);
+        agents[k].send_epoch_of(REWRITE_JOB, 0, REWRITE_RANK + 1, p);
+      end
+      wait_settled(REWRITE_JOB);
+      rewrite_open = 0;
+      earlier = agents[k].nacks_seen[REWRITE_JOB];
+      firsts = agents[k].job_verdicts[REWRITE_JOB][ACCEPT_FIRST];
+      agents[k].send_epoch_of(REWRITE_JOB, 0, REWRITE_RANK, gap + 1);
+      rewrite_wait_nacks(k, earlier + 3);
+      retried = rewrite_last_nack;
+      if (pass == REWRITE_PASSES) break;
+
+      // The same entry again, with nack_ready held low across it on the first pass.
+      // nack_ready rises after a fixed time and not on the response, since a response
+      // that waits for the job's NACKs to leave would otherwise never come.
+      run(offset);
+      if (pass == 0) nack_port_mode = NACK_PORT_HOLD;
+      offered = cycle;
+      takes = rewrite_takes;
+      rewrite_waiting = 1;
+      cfg_command(1, REWRITE_JOB, entry, 1, 0, ACTION_JOB, ALL, '0, 0);
+      if (pass == 0) begin
+        run(REWRITE_HOLD);
+        nack_port_mode = NACK_PORT_RANDOM;
+      end
+      wait_responses();
+      $display("rewrite pass %0d on slice %0d: second retry left at cycle %0d, write offered at %0d, response at %0d, last NACK of job %0d before the response at %0d, %0d of %0d cycles with a NACK taken",
+               pass, k, retried, offered, rewrite_response, REWRITE_JOB, rewrite_last_nack,
+               rewrite_takes - takes, rewrite_response - offered);
+      run(REWRITE_QUIET);
+
+      // other jobs' gaps on every slice, retried at every tick from now on
+      if (pass == 0) begin
+        for (int s = 0; s < SLICES; s++)
+          for (int i = 0; i < REWRITE_OTHERS; i++) agents[s].send_epoch_of(8 + i, 0, 2 * i, 1);
+        for (int i = 0; i < REWRITE_OTHERS; i++) wait_settled(8 + i);
+      end
+    end
+
+    // the last incarnation resends from its floor in epoch 1
+    agents[k].send_epoch_of(REWRITE_JOB, 1, REWRITE_RANK, gap);
+    agents[k].send_epoch_of(REWRITE_JOB, 1, REWRITE_RANK + 1, gap);
+    wait_settled(REWRITE_JOB);
+    if (agents[k].nack_epoch[REWRITE_JOB] != 1 || agents[k].nack_psn[REWRITE_JOB] != gap)
+      fail($sformatf("slice %0d: last NACK of job %0d carries epoch %0d psn %0d, expected epoch 1 psn %0d", k,
+                     REWRITE_JOB, agents[k].nack_epoch[REWRITE_JOB], agents[k].nack_psn[REWRITE_JOB], gap));
+    if (agents[k].job_verdicts[REWRITE_JOB][ACCEPT_FIRST] != firsts + 1)
+      fail($sformatf("slice %0d: PSN %0d of job %0d in epoch 1 was not accepted after the gap", k, gap,
+                     REWRITE_JOB));
+    $display("rewrite_nack: %0d NACKs of the earlier incarnation left after a write's response", rewrite_late);
+  endtask
+
   // NACK port driver for the nack_port_ runs
   localparam int NACK_PORT_RANDOM = 0;
   localparam int NACK_PORT_EDGES = 1;
@@ -1745,6 +1881,7 @@ module are_top_tb;
       "cfg_port_gaps": return 40000;
       "quiet_timeout": return 10000;
       "first_write": return 20000;
+      "rewrite_nack": return 20000;
       default: return 1000;
     endcase
   endfunction
@@ -1765,6 +1902,7 @@ module are_top_tb;
       "cfg_port_gaps": test_cfg_port_gaps();
       "quiet_timeout": test_quiet_timeout();
       "first_write": test_first_write();
+      "rewrite_nack": test_rewrite_nack();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1782,6 +1920,8 @@ module are_top_tb;
     nack_ready_permille = 1000;
     cfg_rsp_ready_permille = 1000;
     ready_held = 0;
+    rewrite_waiting = 0;
+    rewrite_open = 0;
     foreach (skipped[k]) skipped[k] = 0;
     foreach (slice_fell[k]) begin
       slice_fell[k] = 0;
