@@ -12,15 +12,17 @@ BENCH_PERIOD_NS ?= 1
 BENCH_RTL := rtl/are_pkg.sv $(filter-out rtl/are_pkg.sv,$(sort $(wildcard rtl/are_*.sv))) \
   $(sort $(wildcard rtl/macros/*.sv))
 BENCH_CELLS := tb/are_cell_models.sv
-SLICE_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_slice_tb.sv tb/are_slice_probe.sv
+SLICE_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_slice_tb.sv
 TOP_BENCH_FILES := $(BENCH_CELLS) $(BENCH_RTL) tb/are_ref_pkg.sv tb/are_top_tb.sv tb/are_top_probe.sv
 
-SLICE_RUNS := workload backpressure framing reset,short_reset window scrub,starve,crowded_timeout \
-  silent,held_duplicate_two_jobs,held_duplicate_epoch_wrap floor,walk \
-  reuse,egress_toggle,egress_hold,rewrite_floor retry,stall,late_duplicate,held_duplicate_rebase \
-  single,egress_land,egress_skid,egress_edges,budget model timeout_at_compare
+SLICE_RUNS := workload backpressure framing reset,short_reset window \
+  scrub,starve,crowded_timeout,timeout_near_wrap silent,held_duplicate_two_jobs,held_duplicate_epoch_wrap \
+  floor,walk,timeout_at_compare,timeout_at_commit reuse,egress_toggle,egress_hold,rewrite_floor \
+  retry,stall,late_duplicate,held_duplicate_rebase,retry_at_rollback \
+  single,egress_land,egress_skid,egress_edges,budget model
 TOP_RUNS := workload config,cfg_port_stream reset_core reset_ref backpressure,nack_port_hold \
-  latency,cfg_port_gaps,nack_port_edges rollback,nack_port_toggle quiet_timeout first_write
+  latency,cfg_port_gaps,nack_port_edges rollback,nack_port_toggle quiet_timeout first_write \
+  rewrite_nack
 
 BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique
