@@ -35,8 +35,12 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROU
 global_route -start_incremental
 balance_taps {} 1 1
 # Slew and load limits first, with a margin: a repair buffer that drove 20 loads along the
-# channel left its loads 1.6 ps over the 320 ps limit at sign-off.
+# channel left its loads 1.6 ps over the 320 ps limit at sign-off. scan_en is freed for it,
+# since a held input passes no slew: a branch to the NACK merge's FIFO left ten SE pins at
+# 347 ps at sign-off, where the flow read 144 ps.
+free_scan_enable
 repair_design -slew_margin 5 -cap_margin 5
+hold_scan_enable
 # Hold cells that the clock tree stage placed on its estimates and whose paths keep the margin
 # without them are taken back.
 free_scan_enable
