@@ -1,6 +1,6 @@
 # Schwerin-ARE: aggregation reliability engine, ASAP7
 
-VERSION := 1.4
+VERSION := 1.5
 
 THREADS ?= 8
 KIT ?= $(FLOW_HOME)/platforms/asap7
