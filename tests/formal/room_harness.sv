@@ -95,7 +95,7 @@ module room_harness
   logic [JOB_W-1:0] update_job;
   logic [EPOCH_W-1:0] update_epoch;
   logic [PSN_W-1:0] update_floor, update_psn;
-  logic [TIME_W-1:0] time_now;
+  logic [SLICE_TIME_W-1:0] time_now;
   logic [JOBS-1:0] budget_left;
   logic rank_init_start;
   logic [RANK_W-1:0] rank_init_base;
