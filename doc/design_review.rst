@@ -136,7 +136,7 @@ Each counterexample of the protocol models also becomes a case of the slice benc
 Cases from the closing runs
 ---------------------------
 
-The runs that closed release 1.0 showed five more cases, the first cut of release 1.1 two more (CL-6's further draws and CL-7), the runs after release 1.1 three (CL-8 to CL-10), release 1.3 one (CL-11) and release 1.4 two (CL-12 and CL-13). Each row gives the failing case as a run measured it, and the run that closes it.
+The runs that closed release 1.0 showed five more cases, the first cut of release 1.1 two more (CL-6's further draws and CL-7), the runs after release 1.1 three (CL-8 to CL-10), release 1.3 one (CL-11), release 1.4 two (CL-12 and CL-13) and release 1.5 eight (CL-14 to CL-21). Each row gives the failing case as a run measured it, and the run that closes it.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +165,7 @@ The runs that closed release 1.0 showed five more cases, the first cut of releas
      - high
      - The top's registers hang where the slices' last trunk wires start and aim at the slices' mean arrival at both corners, and input paths keep hold slack for the rest of the gap (run ``ports_and_clock_reference``).
      - flat timing with the two means printed; top sign-off
-     - closed as a figure: both readings of the port budgets are met, so the offset is a figure for integration and no longer a target of its own. On release 1.4 the means differ by +1.6 ps (slow) and +4.7 ps (fast), with flat setup +36.6 ps and hold +8.3 ps and the top's sign-off +34.0 ps and +8.4 ps (run ``hold_rework``); on release 1.3 -0.8 and +5.1 ps after five attempts (runs ``top_clock_aim``, ``hold_margin`` and ``top_clock_trim``), from 5.2 and 10.0 ps on release 1.1, 12.5 and 19.2 ps on its first cut and -15.4 and -25.0 ps in release 1.0
+     - reopened on release 1.5 as CL-20, where the means differ by +12.5 ps (slow) and +14.7 ps (fast); before that, closed as a figure: both readings of the port budgets are met, so the offset is a figure for integration and no longer a target of its own. On release 1.4 the means differ by +1.6 ps (slow) and +4.7 ps (fast), with flat setup +36.6 ps and hold +8.3 ps and the top's sign-off +34.0 ps and +8.4 ps (run ``hold_rework``); on release 1.3 -0.8 and +5.1 ps after five attempts (runs ``top_clock_aim``, ``hold_margin`` and ``top_clock_trim``), from 5.2 and 10.0 ps on release 1.1, 12.5 and 19.2 ps on its first cut and -15.4 and -25.0 ps in release 1.0
    * - CL-4
      - Eight of the slice's drawn mutants and three of the top's survived the benches.
      - medium
@@ -227,3 +227,51 @@ The runs that closed release 1.0 showed five more cases, the first cut of releas
      - The route, ECO and final stages of both levels extract as sign-off does (``flow/extract.tcl``), the slice's views come from those parasitics, and the top's trees aim at the slices' mean with no offset. The input margin is 12 ps, from the measured 5.3 ps, the 5 ps to keep and 1.7 ps for the ECO's routes.
      - top sign-off's slack against the flow's final report; the flat check on the same layouts
      - passed: the flow and sign-off read the top's setup and hold within 0.3 ps and 0.0 ps; ``cfg_data[31]`` reads 16.9 ps in both and 13.0 ps in the flat check, whose reference register clocks 4.0 ps earlier (run ``hold_rework``)
+   * - CL-14
+     - At divisor 1 (a tick every 6 cycles) a slot of a job with a timeout of 1,023 ticks never timed out: its age, kept modulo 1,024, stood at 1,023 for one tick and then wrapped, while the scrubber comes back to a row every 96 cycles or more. A job with one contribution of PSN 0 and nothing after it gave no NACK in 20,000 cycles. Every timeout within a scrubber round of 1,024 failed the same way.
+     - high
+     - The slice time and the slot's start time are 27 bits, in the slot word's bits that nothing read, so the age stays at or above any timeout for 2^27 - 1,023 ticks (commit 67d1db0).
+     - slice bench ``timeout_near_wrap``
+     - passed: 1 of 16 slots timed out on the RTL before the fix, 16 of 16 within the bound after; slice sign-off, run ``release_1_5``
+   * - CL-15
+     - A timeout rollback whose first stage fell in a contribution's commit cycle cancelled nothing. A gap of PSN 3 that met the timeout at PSN 1 there gave drop-gap and a second rollback (NACK epoch 2), where the rules give drop-stale and no rollback.
+     - medium
+     - The commit takes that cycle's update into its cancel and rolled-back flags, and into the rank's epoch, rebase and lowest floor and the retry stop (commit b8d0c20).
+     - slice bench ``timeout_at_commit``
+     - passed: the sweep of the gap's last beat found drop-gap with a second NACK at -4 cycles from the timeout NACK's flit before the fix, and the rules' outcome at every offset after; slice sign-off, run ``release_1_5``
+   * - CL-16
+     - A retry was granted in the cycle in which its job's rollback was in its first stage, and read the new epoch and floor a cycle later: NACK {epoch 2, PSN 1, retry} 4 cycles after {epoch 2, PSN 1, gap}, with no tick between.
+     - medium
+     - Such a job is left out of the retry decision in that cycle (commit abeec33).
+     - slice bench ``retry_at_rollback``
+     - passed: the extra retry came with the gap's last beat 7 and 8 cycles after the tick before the fix, at no offset after; slice sign-off, run ``release_1_5``
+   * - CL-17
+     - NACKs of a job queued before a write of that job left after the write's response: 3 to 59 cycles after it with other jobs' retries keeping the NACK merge busy, and for as long as ``nack_ready`` was held low. Senders that follow them take an epoch that the new job does not have, and the job hangs.
+     - high
+     - The response waits until every NACK of the job queued before the write has left the NACK port. A slice returns ``jt_done`` once no NACK of the job is in its queue and the credits of those it sent are back, and the job table waits for the port queue to hold none (commit 0b233f5).
+     - top bench ``rewrite_nack``
+     - passed: 10 NACKs of the earlier entry left after the responses before the fix (the held-port pass 284 cycles after it), none after; top sign-off, run ``release_1_5``
+   * - CL-18
+     - The slice run ``timeout_at_compare``, which covers CL-8, ran only in the make file's full bench, since it needed a probe that only the make file bound in. Sign-off's bench, its gate-level runs, its mutants and CI never ran it, and with the merge of release 1.1 put back every run of sign-off's list still passed.
+     - medium
+     - The run finds the rollback's cycle from the ports, with a marker PSN whose verdict turns when the rollback takes effect, and is in the sign-off list (commit c21eccd). The probe is removed.
+     - slice bench ``timeout_at_compare`` in sign-off's list
+     - passed: fails with the release 1.1 merge (drop-stale for PSN 7 at -3 and -2 cycles from the timeout NACK's flit), passes on the present merge; slice sign-off, run ``release_1_5``
+   * - CL-19
+     - The top ECO stage repaired slew with ``scan_en`` held, and a held input passes no slew: on the first layout of release 1.5, sign-off found ten SE pins of the NACK merge's FIFO 0 at 347 ps against 320 ps, where the flow read 144 ps.
+     - low
+     - ``scan_en`` is freed for the ECO's slew repair (commit fe2ab4e).
+     - top sign-off ``electrical``
+     - passed: 13 of 13 on the same layout after the change; top sign-off, run ``release_1_5``
+   * - CL-20
+     - On release 1.5 the flat check misses hold by 0.01 ps at the fast corner, on ``nack_ready`` into the NACK merge's ``nack_valid`` register. The mended slice's tree reaches its registers about 20 ps earlier (190.0 ps at the slow corner, 210.9 ps on release 1.4), the top's trees have no delay left to give up, and the top's registers come 12.5 ps (slow) and 14.7 ps (fast) after the chip's mean, which the top's 12 ps input margin was not set for.
+     - medium
+     - not yet fixed: the slices' clock pins could be delayed by some 15 ps more, or the top's input margin raised
+     - own check ``flat_timing``
+     - open: flat hold -0.01 ps, top sign-off +8.3 ps on the same path (run ``release_1_5``)
+   * - CL-21
+     - The top's default mutant draws on release 1.5 leave survivors 10 (a read address bit of the slice's NACK queue inverted in the job compare of the write's wait), 91 (``rolled_back_now`` of a slice's merge stuck at 0) and 101 (bit 26 of the slice time stuck at 0), besides 17, which the proof answers. The slice's own draws catch 30 of 30 and 20 of 20.
+     - low
+     - not yet answered: 10 needs a top run whose written job's NACK sits in the swapped queue entry, 91 a top run with a rollback in a commit cycle; 101 needs 2^26 ticks
+     - top sign-off ``mutants``
+     - open: 28 of 30 and 18 of 20, within the bars (run ``release_1_5``)

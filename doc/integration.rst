@@ -3,7 +3,7 @@ Integration notes
 
 The engine is delivered as one hard block, ``are_top``, which holds eight hardened slices (``are_slice``) and the shared top logic. It takes contributions from the switch's packet pipeline on eight ingress buses and hands each one to the reduction ALUs with its verdict on eight egress buses. It also has a configuration port and one merged NACK port. The ports and their rules are specified in *Interface*, and the design behind them in *Aggregation reliability engine: specification*.
 
-Release 1.4 is commit 8d034ea. In a clean clone of it ``make signoff`` gives SIGNOFF PASS at both levels and every own check passes, and ``signoff run --release`` gives SIGNOFF PASS at both levels (run ``release_1_4``). Its layouts are byte for byte those of run ``hold_rework``, whose figures the release run compared, and the figures below come from those two runs as each row names. Release 1.4 has the RTL, benches and constraints of release 1.3 and lays both levels out again: the ingress data's hold delay now sits in the slices, behind their ``in_data`` pins, and the top carries 260 hold cells where release 1.3 carried 7,674 (run ``hold_rework``). Release 1.3 is commit 052eff5 (run ``release_1_3``).
+Release 1.5 is commit ca90ee1. In a clean clone of it ``make signoff`` gives SIGNOFF PASS at both levels, with the record compared, and 8 of the 9 own checks pass: flat timing misses hold by 0.01 ps at the fast corner on ``nack_ready`` (see Open items), so release 1.5 is not signed off by the specification's rule, and ``signoff run --release`` was not run on it (run ``release_1_5``). The figures below come from that run unless a row names another. Release 1.5 mends four function faults of release 1.4 and lays both levels out again: the slice's time is 27 bits, a rollback in a contribution's commit cycle cancels it, a retry is not granted in its job's rollback cycle, and a job write's response waits until the job's NACKs queued before it have left the NACK port (*Interface*, "Configuration port (top)"). Release 1.4 is commit 8d034ea, the last release signed off by the rule (run ``release_1_4``).
 
 Outline and slices
 ------------------
@@ -51,26 +51,26 @@ Both clocks enter at the southwest corner on the west edge, ``clk`` at y = 2.03 
      - measured
    * - ``clk`` port to the slice clock pins
      - 300 ps (plan)
-     - 341.8 to 351.7 ps (sign-off's extraction, which the flow now uses)
+     - 340.7 to 353.7 ps (sign-off's extraction, which the flow uses)
    * - mean arrival at the top's registers (flat, with derate)
      -
-     - 518.4 ps (375.4 ps at the fast corner)
+     - 510.4 ps (376.0 ps at the fast corner)
    * - mean arrival at the slices' registers (flat, with derate)
      -
-     - 516.7 ps (370.5 ps at the fast corner)
+     - 497.3 ps (360.6 ps at the fast corner)
    * - mean arrival at a slice's registers, from its pin
      - 250 ps (plan)
-     - 210.9 ps at the port registers (121.6 ps at the fast corner), slice sign-off
+     - 190.0 ps at the port registers (110.9 ps at the fast corner), slice sign-off
    * - largest insertion through the hierarchy, with derate
      - 595 ps
-     - 578.0 ps, at a rollback register of slice 5
+     - 568.0 ps, at a register of the NACK merge's FIFO 1
    * - spread over all registers
      - 100 ps
-     - 81.9 ps over 58,916 registers
+     - 92.7 ps over 59,261 registers
 
-The figures come from the flat check and the slice's sign-off of run ``hold_rework``. The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them. The flat check reads the mean arrival at the top's own registers 518.4 ps after the port at the slow corner (375.4 ps at the fast corner), and the mean over every register of the engine 516.8 ps (370.7 ps), because the slices hold 56,152 of its 58,916 registers. Sign-off counts the port budgets from the former. The two differ by +1.6 and +4.7 ps; both readings of the budgets are met, so this offset is a figure for integration, not a target. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
+The figures come from the flat check and the slice's sign-off of run ``release_1_5``. The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them. The flat check reads the mean arrival at the top's own registers 510.4 ps after the port at the slow corner (376.0 ps at the fast corner), and the mean over every register of the engine 498.0 ps (361.3 ps), because the slices hold 56,496 of its 59,261 registers. Sign-off counts the port budgets from the former. The two differ by +12.5 and +14.7 ps (+1.6 and +4.7 ps on release 1.4), because the mended slice's tree reaches its registers about 20 ps earlier while the top's trees have no delay left to give up. The flat check's reading of the ``nack_ready`` budget then misses hold by 0.01 ps at the fast corner, where sign-off's reading meets it with +8.3 ps. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
 
-The trunk misses the plan's 300 ps to the slice pins. Each column of two slices has two buffers in series, the second added to bring the slices' registers to the top's, whose trees have no delay left to give up. The slices' trees stay well inside their 250 ps, so the insertion limit holds, with 17.0 ps to spare.
+The trunk misses the plan's 300 ps to the slice pins. Each column of two slices has two buffers in series, the second added to bring the slices' registers to the top's, whose trees have no delay left to give up. The slices' trees stay well inside their 250 ps, so the insertion limit holds, with 27.0 ps to spare.
 
 Resets
 ------
@@ -107,91 +107,91 @@ A budget is the external delay that the engine allows on an interface, on its in
    * - ingress inputs
      - ``s<k>_in_valid``, ``s<k>_in_data``, ``s<k>_in_last``
      - 350 ps
-     - 649.6 ps (+299.6)
-     - +39.3 ps
+     - 632.3 ps (+282.3)
+     - +55.1 ps
    * - ingress output
      - ``s<k>_in_ready``
      - 350 ps
-     - 618.7 ps (+268.7)
-     - +84.4 ps
+     - 692.3 ps (+342.3)
+     - +52.7 ps
    * - egress outputs
      - ``s<k>_out_valid``, ``_data``, ``_first``, ``_last``, ``_verdict``
      - 400 ps
-     - 502.1 ps (+102.1)
-     - +43.0 ps
+     - 515.4 ps (+115.4)
+     - +34.2 ps
    * - egress input
      - ``s<k>_out_ready``
      - 400 ps
-     - 494.8 ps (+94.8)
-     - +42.0 ps
+     - 499.8 ps (+99.8)
+     - +47.6 ps
    * - configuration inputs
      - ``cfg_valid``, ``cfg_data``, ``cfg_last``, ``cfg_rsp_ready``
      - 550 ps
-     - 627.9 ps (+77.9)
-     - +39.9 ps
+     - 623.7 ps (+73.7)
+     - +40.8 ps
    * - configuration outputs
      - ``cfg_ready``, ``cfg_rsp_*``
      - 550 ps
-     - 621.0 ps (+71.0)
-     - +45.5 ps
+     - 652.4 ps (+102.4)
+     - +46.0 ps
    * - NACK input
      - ``nack_ready``
      - 550 ps
-     - 623.0 ps (+73.0)
-     - +40.3 ps
+     - 654.9 ps (+104.9)
+     - +39.9 ps
    * - NACK outputs
      - ``nack_*``
      - 550 ps
-     - 626.7 ps (+76.7)
-     - +44.6 ps
+     - 618.0 ps (+68.0)
+     - +51.9 ps
 
-These margins come from the Liberty views of the release database (``make check-views``, run ``hold_rework``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives +34.0 ps of setup at the slow corner and +8.4 ps of hold at the fast corner. Against release 1.3 the hold margins at the fast corner moved by -14.4 to -1.4 ps (the NACK input's from +54.7 to +40.3 ps, the egress outputs' from +53.0 to +43.0 ps, the ingress inputs' from +42.3 to +39.3 ps) and the setup margins at the slow corner by -4.1 to +35.6 ps (the egress outputs' from +66.5 to +102.1 ps); every margin stays positive. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
+These margins come from the Liberty views of the release database (``make check-views``, run ``release_1_5``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives +37.2 ps of setup at the slow corner and +8.3 ps of hold at the fast corner. Against release 1.4 the hold margins at the fast corner moved by -31.7 to +15.8 ps (the ingress output's from +84.4 to +52.7 ps, the ingress inputs' from +39.3 to +55.1 ps, the egress outputs' from +43.0 to +34.2 ps) and the setup margins at the slow corner by -17.3 to +73.6 ps; every margin stays positive. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
 
 Input hold of the slices and the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 puts the ingress data's hold delay inside the slices. The slice's ECO stage gives each of its ``in_data``, ``in_valid`` and ``in_last`` paths delay cells until it keeps 36 ps of hold against the slice's own constraints, and the top's ECO stage gives every other input path of the top delay cells until it keeps 12 ps (5.3 ps between sign-off's and the flat check's readings, 5 ps to keep and 1.7 ps for the ECO's own routes; ``flow/are_slice/hold_margins.tcl`` and ``flow/are_top/hold_margins.tcl``). So the top's ingress bits carry only their port buffer. The slice's fast view asks these requirements of its input pins, in ps (the first entry of each table and, in brackets, its largest, over the group's pins and both edges; ``scripts/view_requirements.py``):
+The ingress data's hold delay sits inside the slices. The slice's ECO stage gives each of its ``in_data``, ``in_valid`` and ``in_last`` paths delay cells until it keeps 36 ps of hold against the slice's own constraints, and the top's ECO stage gives every other input path of the top delay cells until it keeps 12 ps (5.3 ps between sign-off's and the flat check's readings, 5 ps to keep and 1.7 ps for the ECO's own routes; ``flow/are_slice/hold_margins.tcl`` and ``flow/are_top/hold_margins.tcl``). So the top's ingress bits carry only their port buffer. The slice's fast view asks these requirements of its input pins, in ps (the first entry of each table and, in brackets, its largest, over the group's pins and both edges; ``scripts/view_requirements.py``):
 
 .. list-table::
    :header-rows: 1
 
    * - slice pins
-     - setup, release 1.3
      - setup, release 1.4
-     - hold, release 1.3
+     - setup, release 1.5
      - hold, release 1.4
+     - hold, release 1.5
    * - ``in_data``
-     - 23.4 (63.5)
      - 22.2 (61.7)
-     - 84.7 (97.3)
+     - 12.4 (59.7)
      - 63.1 (75.5)
+     - 46.3 (58.6)
    * - ``in_valid``
-     - -23.2 (15.5)
      - -7.1 (34.3)
-     - 70.5 (83.1)
+     - 2.1 (46.7)
      - 54.3 (66.6)
+     - 41.9 (54.2)
    * - ``in_last``
-     - -22.5 (19.2)
      - -14.1 (32.4)
-     - 68.6 (81.2)
+     - -3.2 (44.7)
      - 57.1 (69.4)
+     - 44.9 (57.2)
    * - ``out_ready``
-     - 60.9 (96.7)
      - 51.4 (91.5)
-     - 77.3 (89.9)
+     - 61.1 (113.8)
      - 78.2 (90.6)
+     - 67.2 (79.4)
    * - ``jt_entry``, ``jt_index``, ``jt_valid``
-     - -18.2 to -4.3 (30.4 to 43.9)
      - -45.4 to -32.5 (-2.6 to 21.0)
-     - 56.4 to 74.1 (69.7 to 87.4)
+     - -26.6 to -10.1 (21.9 to 31.4)
      - 86.1 to 91.6 (99.2 to 104.7)
+     - 65.6 to 71.7 (78.6 to 84.6)
    * - ``nack_credit``, ``tick``, ``rst_n``, ``scan_in``
-     - -28.9 to -8.5 (15.1 to 35.0)
      - -47.4 to -34.1 (-1.7 to 21.5)
-     - 55.4 to 81.0 (68.7 to 94.4)
+     - -32.1 to -19.4 (18.9 to 29.3)
      - 83.5 to 88.4 (96.6 to 101.5)
+     - 64.0 to 73.7 (77.0 to 86.6)
 
-The ingress pins ask about 21 ps less hold than on release 1.3, and the pins that the top drives from its own registers ask 7 to 30 ps more: the views now come from parasitics extracted as sign-off's, which put the slice's tree later at the fast corner, and the slice's own hold cells on those inputs were taken back to its 7 ps margin. The top meets them in its own register paths. A design that builds its own top around the slice should give these pins that hold.
+On release 1.5 every input pin asks 11 to 20 ps less hold than on release 1.4 and up to 20 ps more setup, because the slice's tree reaches its port registers earlier (190.0 ps at the slow corner, 210.9 ps on release 1.4). The top meets them in its own register paths. A design that builds its own top around the slice should give these pins that hold.
 
 Scan
 ----
@@ -208,7 +208,7 @@ The chip has 67 scan chains, shifted with ``scan_en`` high and both clocks at 10
    * - 2 of the top
      - ``scan_in[1:0]`` to ``scan_out[1:0]``, west edge
      - ``clk``
-     - up to 1,383
+     - up to 1,384
    * - 1 of the top
      - ``scan_in[2]`` to ``scan_out[2]``, west edge
      - ``ref_clk``
@@ -216,7 +216,7 @@ The chip has 67 scan chains, shifted with ``scan_en`` high and both clocks at 10
    * - 8 in each slice, 64 in all
      - ``s<k>_scan_in[7:0]`` to ``s<k>_scan_out[7:0]``, long edge beside the slice
      - ``clk``
-     - 874 or 875
+     - 881 or 882
 
 The slice chains run from the chip's pins to the slice pins over unregistered top-level wires. In shift mode the tester may take 30% of the shift period at each chip scan pin. With ``scan_en`` low the scan outputs carry no function. The project's own scan check flushes every chain of the chip in simulation.
 
@@ -235,7 +235,7 @@ The specification's 3% static drop is shared out as 1% inside a slice and 2% in 
      - measured
    * - power of one slice (sign-off workload)
      -
-     - 80.88 mW
+     - 81.30 mW
    * - current of one slice at its M6 straps
      -
      - about 116 mA
@@ -244,16 +244,16 @@ The specification's 3% static drop is shared out as 1% inside a slice and 2% in 
      - 5.57 mW (the chip's less eight slices)
    * - power of the chip
      -
-     - 652.6 mW
+     - 656.0 mW
    * - static drop inside a slice
      - 1%
-     - 0.47% VDD, 0.48% VSS
+     - 0.48% VDD, 0.48% VSS
    * - static drop in the top
      - 2%
-     - 1.79% VDD, 1.67% VSS
+     - 1.80% VDD, 1.68% VSS
    * - static drop, slice and top together
      - 3%
-     - 2.25% VDD, 2.14% VSS (own check ``ir_sum``)
+     - 2.28% VDD, 2.15% VSS (own check ``ir_sum``)
 
 The SRAM powers are the specification's figures (1.5 mW for each 128x64, 1.2 mW for each 256x34 and 3 mW for each 64x256), not a model's, so every power and drop figure is an estimate.
 
@@ -303,9 +303,9 @@ Open items
    * - item
      - figure and cause
    * - clock reference of the port budgets
-     - a figure, not an open target: the top's registers come 1.6 ps (slow) and 4.7 ps (fast) after the mean over every register of the engine (run ``hold_rework``; -0.8 and +5.1 ps on release 1.3). Sign-off counts the ports from the top's own mean, the flat check from the engine's, and both readings are met
+     - open on release 1.5: the top's registers come 12.5 ps (slow) and 14.7 ps (fast) after the mean over every register of the engine (run ``release_1_5``; +1.6 and +4.7 ps on release 1.4). Sign-off counts the ports from the top's own mean and meets every budget; the flat check counts them from the engine's and misses the hold of ``nack_ready`` by 0.01 ps at the fast corner. Delaying the slices' clock pins by some 15 ps more, or a larger input margin at the top, would answer it; neither was tried
    * - DRC coverage
-     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release 1.4 layouts passed the default draw and seeds 1 to 8 at each level (seeds 1 to 4 in run ``release_1_4``, 5 to 8 in run ``release_1_4_repeat``). Each draw is independent of the others, so some windows of either level may not have been read
+     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release 1.5 layouts passed the default draw at each level and seeds 1 to 4 at the slice (run ``release_1_5``); no further draw of the top was run on them. Each draw is independent of the others, so some windows of either level may not have been read
    * - rollback budget
      - the slice bench spends the budget with gap rollbacks in jobs 3, 8 and 12 and, from commit af463f7, with busy rollbacks in every job (run ``budget``). Each job's budget ran out at exactly 127 rollbacks, and the run accepts 127 or more, because no port shows when a walk pass starts, so a budget one too large would pass. For the same reason the protocol model's case of a loss while the budget is spent is not run (*Protocol models*)
    * - timeout rollback after a rank compare

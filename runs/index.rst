@@ -340,3 +340,13 @@ holds back for the detailed router.
      - 0 (deck, every draw asked), 0 (router)
      - 2,255 (top), 5,410 (slice)
      - 17,292 (top), 35,552 (slice)
+   * - ``release_1_5``: four function faults mended, both levels laid out again; clean clone of the release commit, ``make signoff``; slice DRC seeds 1 to 4, views and the proof
+     - ca90ee1
+     - SIGNOFF PASS are_slice (29) and are_top (30), the record compared; own check ``flat_timing`` fails (hold -0.01 ps), the other eight pass
+     - +37.2 (top), +33.6 (slice)
+     - 0
+     - +8.3 (top), +5.8 (slice)
+     - none
+     - 0 (deck, every draw asked), 0 (router)
+     - 2,321 (top), 5,579 (slice)
+     - 17,398 (top), 36,934 (slice)
