@@ -85,6 +85,9 @@ Results
    * - ``make hold-causes``, same build
      - top 290 cells of the hold class, none surplus; slice 1,452, 55 surplus (46 by more than 1 ps, the largest by 6.2 ps)
      - 34 s
+   * - ``.ci/run`` in a fresh clone of ca90ee1, empty HOME
+     - 9 passed, 0 failed
+     - 12.3 minutes
    * - ``make formal`` on 9e9f6bd
      - 6 tasks proved, the 2 tasks that must fail failed
      - 3.4 minutes
