@@ -166,7 +166,7 @@ Timeouts and retries
 
 The slice counts ticks in a 27-bit time. A slot records the time of its first contribution, sampled at some cycle from the acceptance of its header to that of its last beat. A valid slot whose age (time minus start time, modulo 2^27) has reached the job's timeout causes a rollback at its PSN with cause timeout. The age stays at or above any timeout for 2^27 - 1,023 ticks (about 0.8 s at divisor 1), so a timed-out slot stays timed out until the scrubber has found it for as long as the rollback controller can take a request in that time. The scrubber finds such a slot no later than two ticks plus 512 cycles after the age reaches the timeout. Just before it raises the request the scrubber checks the slot again, and drops it for that pass if an arrival holds the slot or has read it since the scrub read, or if a rollback of any job is in flight. A request once raised is never dropped.
 
-After every rollback the job's retry timer runs. When it has run for the job's timeout in ticks, and no contribution at PSN F with epoch E has been accepted since the rollback, the NACK for E and F is queued again with cause retry and the timer restarts. The timer stops when such a contribution is accepted, and when the job is written. A retry is decided within 16 cycles of the tick that completes its timer, and when no other request or NACK waits, its first flit is on ``nack_flit`` at most 21 cycles after the edge that samples that tick.
+After every rollback the job's retry timer runs. When it has run for the job's timeout in ticks, and no contribution at PSN F with epoch E has been accepted since the rollback, the NACK for E and F is queued again with cause retry and the timer restarts. The timer stops when such a contribution is accepted, and when the job is written. When no other request or NACK waits, a retry's first flit is on ``nack_flit`` at most 22 cycles after the edge that samples the tick that completes its timer.
 
 The NACK of a rollback is sent only after the rollback's slots are invalid. The time from the acceptance of the last beat of the contribution that causes a rollback to the first flit of its NACK on the slice link therefore bounds the clear time. That bound must stay within ``SLOTS``/4 cycles (192 at 768 slots) for a rollback over a full window (W = 512) while arrivals continue at one beat a cycle.
 
