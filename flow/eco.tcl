@@ -13,12 +13,23 @@ source flow/extract.tcl
 source flow/hold_repair.tcl
 source $::env(LEVEL_DIR)/hold_margins.tcl
 
-# parasitics of the routes
-extract_spef 9_eco_routed
+# The port budgets count from the register nearest the mean clock arrival on the parasitics
+# loaded when the constraints are read, so they are read again with each extraction, as
+# sign-off reads them. Read before any parasitics, the stage counted the ports from a
+# register 6.4 ps before sign-off's at the fast corner and gave the ingress and job table
+# inputs 55 hold cells that their paths kept the margin without (run release_1_5).
+# scan_en is then freed for hold repair of the shift paths, as in the earlier stages.
+proc extract_and_constrain {name} {
+  global SCAN_ENABLE_PORT SCAN_ENABLE_DELAY
+  extract_spef $name
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
+  set_input_delay {*}[at_mean_arrival clk] $SCAN_ENABLE_DELAY [get_ports $SCAN_ENABLE_PORT]
+}
 
-# scan_en is freed for hold repair of the shift paths, as in the earlier stages.
-unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
-set_input_delay {*}[at_mean_arrival clk] $SCAN_ENABLE_DELAY [get_ports $SCAN_ENABLE_PORT]
+# parasitics of the routes
+extract_and_constrain 9_eco_routed
 report_worst_slack -max
 report_worst_slack -min
 
@@ -49,7 +60,7 @@ detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_
 
 # The routes of the new cells move the slacks by a few ps, so hold cells that the routed
 # paths no longer need are taken back once more, and their nets routed again.
-extract_spef 9_eco_trim
+extract_and_constrain 9_eco_trim
 global_route -start_incremental
 trim_hold_cells 0.0
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_trim.rpt
@@ -58,8 +69,9 @@ detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_
 save_checkpoint 9_eco
 
 # reports on the routes
-set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
 extract_spef 9_eco
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
