@@ -301,8 +301,45 @@ foreach entry [lsort -real -index 0 $by_x] {
 }
 lappend clusters $cluster
 
-# A cluster of fewer than CLUSTER_MIN sinks joins its nearer neighbour.
+# A cluster of fewer than CLUSTER_MIN sinks that lies nearer to a slice's link tap than to
+# any other cluster hangs on that tap. Such sinks (the job table's flags of the slices' done)
+# stand at a slice's inner edge, up to 600 um east of the west strip. On the strip's tree,
+# whose skew the tree builder bounds, they would set the arrival of all its registers: two
+# of them at 590 um put the mouth's tree 150 ps after the slices' mean.
 set CLUSTER_MIN 32
+set link_taps {}
+dict for {slice_name entry} $taps {
+  lappend link_taps [list [lindex [pin_centre [[lindex $entry 0] findITerm A]] 0] [lindex $entry 0]]
+}
+set kept {}
+for {set index 0} {$index < [llength $clusters]} {incr index} {
+  set cluster [lindex $clusters $index]
+  set xs [lmap entry $cluster {lindex $entry 0}]
+  set low [tcl::mathfunc::min {*}$xs]
+  set high [tcl::mathfunc::max {*}$xs]
+  set gap Inf
+  if {$index > 0} {
+    set gap [expr {$low - [lindex $clusters $index-1 end 0]}]
+  }
+  if {$index < [llength $clusters] - 1} {
+    set gap [expr {min($gap, [lindex $clusters $index+1 0 0] - $high)}]
+  }
+  set centre [mean_of $xs]
+  set nearest [lindex [lsort -real -index 0 [lmap link $link_taps {list [expr {abs([lindex $link 0] - $centre)}] [lindex $link 1]}]] 0]
+  if {[llength $cluster] < $CLUSTER_MIN && [lindex $nearest 0] < $gap} {
+    set tap [lindex $nearest 1]
+    foreach entry $cluster {
+      [lindex $entry 1] connect [[$tap findITerm Y] getNet]
+    }
+    puts [format "clock tree: %d sinks from x %.1f to %.1f um on %s, %.1f um away" [llength $cluster] $low $high \
+      [$tap getName] [lindex $nearest 0]]
+    continue
+  }
+  lappend kept $cluster
+}
+set clusters $kept
+
+# A cluster of fewer than CLUSTER_MIN sinks joins its nearer neighbour.
 set merged {}
 foreach cluster $clusters {
   if {[llength $merged] && ([llength $cluster] < $CLUSTER_MIN || [llength [lindex $merged end]] < $CLUSTER_MIN)} {

@@ -10,6 +10,9 @@ source $::env(LEVEL_DIR)/link_registers.tcl
 source $::env(LEVEL_DIR)/west_logic.tcl
 
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
+foreach blockage $mouth_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # The top's paths are mostly wire across the die (the job table broadcast and the NACK
 # links), which the placer's own repair leaves on weak buffers, so they are repaired here.

@@ -195,3 +195,19 @@ dict for {side entries} $sides {
 }
 puts [format "west logic: %d cells, %.0f um2, in %.0f um2 of fence (%.0f%%)" [llength $members] $total $room \
   [expr {100 * $total / $room}]]
+
+# mouth
+# The mouth, the strip between the fences and the channel's first WEST_FENCE_MOUTH, carries
+# every net of the west ports. Global placement keeps it at MOUTH_DENSITY of cells, so that the
+# configuration decoder and the job table stand east along the channel and leave the mouth's
+# tracks to those nets. The blockages go after global placement (mouth_blockages), since
+# the tap cells and row ends under them would fail the placement check.
+set mouth_blockages {}
+set mouth_boxes [list \
+  [list [expr {[$core xMin] / double($dbu)}] [expr {$channel_bottom - $WEST_FENCE_MOUTH}] \
+    $WEST_STRIP [expr {$channel_top + $WEST_FENCE_MOUTH}]] \
+  [list $WEST_STRIP $channel_bottom [expr {$WEST_STRIP + $WEST_FENCE_MOUTH}] $channel_top]]
+foreach box $mouth_boxes {
+  lappend mouth_blockages [create_blockage -region $box -max_density $MOUTH_DENSITY]
+  puts [format "west logic: mouth from (%.2f, %.2f) to (%.2f, %.2f) um at most %d%% cells" {*}$box $MOUTH_DENSITY]
+}

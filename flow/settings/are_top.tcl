@@ -125,6 +125,9 @@ set WEST_FENCE_CORNER_CLEARANCE 21.6
 # The fences keep 16.2 um clear of the channel for the port buffers and the merge's mux.
 set WEST_FENCE_MOUTH 16.2
 set WEST_FENCE_DENSITY 0.35
+# Global placement keeps the mouth between the fences to this density of cells (percent),
+# so that the west ports' nets find their tracks there (flow/are_top/west_logic.tcl).
+set MOUTH_DENSITY 25
 
 # extraction
 # Resistance of one cut of each via layer, in ohms, as sign-off extracts it. The kit's
