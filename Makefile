@@ -286,6 +286,7 @@ hold-causes: $(TOP)/final.odb
 	  echo "=== are_top $$stage"; \
 	  HOLD_DB=$(TOP)/$$stage.odb HOLD_SPEF=$$spef DESIGN=are_top RESULTS=$(TOP) SETTINGS=flow/settings/are_top.tcl \
 	    LEVEL_DIR=flow/are_top SDC=$(TOP_FUNC_SDC) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+	    SLICE_ARRIVAL_SLOW=$(SLICE_VIEWS)/internal_arrival.slow.txt SLICE_ARRIVAL_FAST=$(SLICE_VIEWS)/internal_arrival.fast.txt \
 	    $(PLACE_AND_ROUTE) scripts/hold_causes.tcl > $(TOP)/logs/hold_causes.$$stage.log 2>&1; \
 	  grep '^hold_causes:' $(TOP)/logs/hold_causes.$$stage.log || { tail -5 $(TOP)/logs/hold_causes.$$stage.log; exit 1; }; \
 	done

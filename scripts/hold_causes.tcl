@@ -58,6 +58,12 @@ if {[info commands read_constraints] ne ""} {
   set_propagated_clock [all_clocks]
 }
 set block [ord::get_db_block]
+# A level whose input margin follows its clock (input_hold_margin, the top's hold_margins.tcl)
+# takes it from the layout read here, as its ECO stage does.
+if {[info procs input_hold_margin] ne ""} {
+  source $::env(LEVEL_DIR)/clock_balance.tcl
+  set PORT_HOLD_MARGIN [input_hold_margin]
+}
 
 proc is_hold {inst} {
   set master [[$inst getMaster] getName]

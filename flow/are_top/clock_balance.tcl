@@ -203,6 +203,21 @@ proc trim_taps {estimate taps} {
   detailed_placement
 }
 
+# Mean arrival of the top's registers at one corner, and how far it lies after the slices'.
+proc top_mean {corner} {
+  set arrivals {}
+  dict for {name entry} [clock_taps] {
+    foreach register [lindex $entry 1] {
+      lappend arrivals [corner_arrival $register/CLK $corner]
+    }
+  }
+  mean_of $arrivals
+}
+
+proc top_less_slices {corner} {
+  expr {[top_mean $corner] - [slices_mean $corner]}
+}
+
 proc report_arrivals {} {
   set sums {slow 0.0 fast 0.0}
   set count 0

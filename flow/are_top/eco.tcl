@@ -34,6 +34,8 @@ report_tns
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 global_route -start_incremental
 balance_taps {} 1 1
+# The input margin counts the offset of the top's registers on the balanced trees.
+set PORT_HOLD_MARGIN [input_hold_margin]
 # Slew and load limits first, with a margin: a repair buffer that drove 20 loads along the
 # channel left its loads 1.6 ps over the 320 ps limit at sign-off. scan_en is freed for it,
 # since a held input passes no slew: a branch to the NACK merge's FIFO left ten SE pins at
@@ -89,6 +91,7 @@ detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_
 # The routes of the new cells move the slacks by a few ps, so hold cells that the routed
 # paths no longer need are taken back once more, and their nets routed again.
 extract 9_eco_trim
+set PORT_HOLD_MARGIN [input_hold_margin]
 global_route -start_incremental
 free_scan_enable
 trim_hold_cells 0.0

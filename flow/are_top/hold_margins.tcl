@@ -12,14 +12,20 @@ set ECO_SETUP_MARGIN 28.0
 
 # Every input path with less hold slack than PORT_HOLD_MARGIN takes a delay cell, sized to what
 # it lacks, in the ECO stage. Sign-off counts the input budgets from the mean clock arrival of
-# the top's registers, the flat check from the chip's. On release 1.3's layout, whose flow read
-# the configuration input cfg_data[31] at 22.4 ps, sign-off read it at 12.7 ps and the flat
-# check at 7.4 ps: 9.7 ps of that gap came from the flow's own extraction, which the stages
-# no longer use (flow/extract.tcl), and 5.3 ps from the two reference registers, the flat
-# check's clocked 5.2 ps before sign-off's at the fast corner (run hold_rework). The margin is
-# that 5.3 ps, the 5 ps of hold that each reading is to keep, and 1.7 ps for the wires that
-# the ECO's own routes give the new cells.
-set PORT_HOLD_MARGIN 12.0
+# the top's registers, the flat check from the engine's, which the slices' registers set: an
+# input keeps less hold in the flat check than in sign-off by as much as the top's registers
+# come after the slices'. The margin is that offset on the layout as it stands, at the corner
+# where it is larger (top_less_slices, clock_balance.tcl), the 5 ps of hold that each reading
+# is to keep, and 1.7 ps for the wires that the ECO's own routes give the new cells. The
+# offset is taken against the slices' mean rather than the engine's, which the top's own
+# registers pull some 1 ps towards the top's, so the margin errs by that much on the safe side.
+set PORT_HOLD_BASE 6.7
+proc input_hold_margin {} {
+  set offset [tcl::mathfunc::max {*}[lmap corner {slow fast} {top_less_slices $corner}]]
+  set margin [expr {round(10 * ($::PORT_HOLD_BASE + max(0.0, $offset))) / 10.0}]
+  puts [format "input hold: margin %.1f ps, the top's registers %+.1f ps after the slices'" $margin $offset]
+  return $margin
+}
 set PORT_HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 
 # The ingress inputs into the slices get their hold once, in the ECO stage, on the balanced
