@@ -1,6 +1,6 @@
 # Schwerin-ARE: aggregation reliability engine, ASAP7
 
-VERSION := 1.5
+VERSION := 1.6
 
 THREADS ?= 8
 KIT ?= $(FLOW_HOME)/platforms/asap7
