@@ -136,7 +136,7 @@ Each counterexample of the protocol models also becomes a case of the slice benc
 Cases from the closing runs
 ---------------------------
 
-The runs that closed release 1.0 showed five more cases, the first cut of release 1.1 two more (CL-6's further draws and CL-7), the runs after release 1.1 three (CL-8 to CL-10), release 1.3 one (CL-11), release 1.4 two (CL-12 and CL-13) and release 1.5 eight (CL-14 to CL-21). Each row gives the failing case as a run measured it, and the run that closes it.
+The runs that closed release 1.0 showed five more cases, the first cut of release 1.1 two more (CL-6's further draws and CL-7), the runs after release 1.1 three (CL-8 to CL-10), release 1.3 one (CL-11), release 1.4 two (CL-12 and CL-13), release 1.5 eight (CL-14 to CL-21) and the layouts of release 1.6 two (CL-22 and CL-23). Each row gives the failing case as a run measured it, and the run that closes it.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +165,7 @@ The runs that closed release 1.0 showed five more cases, the first cut of releas
      - high
      - The top's registers hang where the slices' last trunk wires start and aim at the slices' mean arrival at both corners, and input paths keep hold slack for the rest of the gap (run ``ports_and_clock_reference``).
      - flat timing with the two means printed; top sign-off
-     - reopened on release 1.5 as CL-20, where the means differ by +12.5 ps (slow) and +14.7 ps (fast); before that, closed as a figure: both readings of the port budgets are met, so the offset is a figure for integration and no longer a target of its own. On release 1.4 the means differ by +1.6 ps (slow) and +4.7 ps (fast), with flat setup +36.6 ps and hold +8.3 ps and the top's sign-off +34.0 ps and +8.4 ps (run ``hold_rework``); on release 1.3 -0.8 and +5.1 ps after five attempts (runs ``top_clock_aim``, ``hold_margin`` and ``top_clock_trim``), from 5.2 and 10.0 ps on release 1.1, 12.5 and 19.2 ps on its first cut and -15.4 and -25.0 ps in release 1.0
+     - closed as a figure on release 1.6, where the means differ by +3.9 ps (slow) and +6.3 ps (fast) and the top's input margin counts the offset (CL-20; run ``release_1_6``); on release 1.5 they differed by +12.5 and +14.7 ps. Before that, closed as a figure: both readings of the port budgets are met, so the offset is a figure for integration and no longer a target of its own. On release 1.4 the means differ by +1.6 ps (slow) and +4.7 ps (fast), with flat setup +36.6 ps and hold +8.3 ps and the top's sign-off +34.0 ps and +8.4 ps (run ``hold_rework``); on release 1.3 -0.8 and +5.1 ps after five attempts (runs ``top_clock_aim``, ``hold_margin`` and ``top_clock_trim``), from 5.2 and 10.0 ps on release 1.1, 12.5 and 19.2 ps on its first cut and -15.4 and -25.0 ps in release 1.0
    * - CL-4
      - Eight of the slice's drawn mutants and three of the top's survived the benches.
      - medium
@@ -266,12 +266,24 @@ The runs that closed release 1.0 showed five more cases, the first cut of releas
    * - CL-20
      - On release 1.5 the flat check misses hold by 0.01 ps at the fast corner, on ``nack_ready`` into the NACK merge's ``nack_valid`` register. The mended slice's tree reaches its registers about 20 ps earlier (190.0 ps at the slow corner, 210.9 ps on release 1.4), the top's trees have no delay left to give up, and the top's registers come 12.5 ps (slow) and 14.7 ps (fast) after the chip's mean, which the top's 12 ps input margin was not set for.
      - medium
-     - not yet fixed: the slices' clock pins could be delayed by some 15 ps more, or the top's input margin raised
-     - own check ``flat_timing``
-     - open: flat hold -0.01 ps, top sign-off +8.3 ps on the same path (run ``release_1_5``)
+     - The top ECO's input hold margin is 6.7 ps plus the offset of the top's registers after the slices' at the corner where it is larger, as the layout stands, for every input but the clocks, resets and ``scan_en`` (commit 8c7eaea); before, it was a fixed 12 ps set for an offset of about 5 ps.
+     - own check ``flat_timing``; ``make hold-causes`` judges the top's cells against the same margin
+     - passed: flat hold +5.9 ps at the fast corner, with the top's registers +3.9 ps (slow) and +6.3 ps (fast) after the chip's mean; the ECO read the offset at +7.9 ps and used a 14.6 ps margin; top hold cells 239, none surplus (run ``release_1_6``)
    * - CL-21
      - The top's default mutant draws on release 1.5 leave survivors 10 (a read address bit of the slice's NACK queue inverted in the job compare of the write's wait), 91 (``rolled_back_now`` of a slice's merge stuck at 0) and 101 (bit 26 of the slice time stuck at 0), besides 17, which the proof answers. The slice's own draws catch 30 of 30 and 20 of 20.
      - low
      - not yet answered: 10 needs a top run whose written job's NACK sits in the swapped queue entry, 91 a top run with a rollback in a commit cycle; 101 needs 2^26 ticks
      - top sign-off ``mutants``
-     - open: 28 of 30 and 18 of 20, within the bars (run ``release_1_5``)
+     - open: 28 of 30 and 18 of 20, within the bars, with the same four survivors (runs ``release_1_5`` and ``release_1_6``)
+   * - CL-22
+     - On release 1.5 ``make hold-causes`` found 55 of the slice's hold cells surplus (42 on input paths to registers, most on ``jt_entry`` and ``jt_index``, the largest by 6.2 ps), where release 1.4 had none. The slice's ECO stage read its constraints before any parasitics, so its port budgets counted from a register 6.4 ps before the one that sign-off takes at the fast corner, and it repaired and trimmed the inputs for 6.4 ps more hold than sign-off asks.
+     - low
+     - The slice's ECO stage reads its constraints again on each extraction, as the top's stages do (commit b170662).
+     - ``make hold-causes``; slice sign-off ``slack``
+     - passed: none surplus, 1,406 hold cells (976 of them the ingress delay cells, against 1,000), slice hold +5.9 ps (run ``release_1_6``)
+   * - CL-23
+     - The first layout of release 1.6's flow placed the top's configuration decoder and job table in the west strip's mouth, at 40% of the strip's area there and 23% of the channel's first 16 um: global routing left 11 edges short of tracks and the detailed router 16 violations in the mouth. Kept out of the mouth, the job table's flags of the slices' done, which stand by their slices up to 600 um east, put the mouth's register tree 150 ps after the slices' mean.
+     - medium
+     - Global placement keeps the mouth to 25% of cells, and a cluster of fewer than 32 register clocks that lies nearer to a slice's link tap than to any other cluster hangs on that tap (commit ef9c247).
+     - top route stage; top sign-off ``routing``; the ECO stage's clock report
+     - passed: 0 violations after the route stage, the mouth's tree at the aim, the top's registers +7.9 ps after the slices' at the ECO (run ``release_1_6``)

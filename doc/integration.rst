@@ -3,7 +3,7 @@ Integration notes
 
 The engine is delivered as one hard block, ``are_top``, which holds eight hardened slices (``are_slice``) and the shared top logic. It takes contributions from the switch's packet pipeline on eight ingress buses and hands each one to the reduction ALUs with its verdict on eight egress buses. It also has a configuration port and one merged NACK port. The ports and their rules are specified in *Interface*, and the design behind them in *Aggregation reliability engine: specification*.
 
-Release 1.5 is commit ca90ee1. In a clean clone of it ``make signoff`` gives SIGNOFF PASS at both levels, with the record compared, and 8 of the 9 own checks pass: flat timing misses hold by 0.01 ps at the fast corner on ``nack_ready`` (see Open items), so release 1.5 is not signed off by the specification's rule, and ``signoff run --release`` was not run on it (run ``release_1_5``). The figures below come from that run unless a row names another. Release 1.5 mends four function faults of release 1.4 and lays both levels out again: the slice's time is 27 bits, a rollback in a contribution's commit cycle cancels it, a retry is not granted in its job's rollback cycle, and a job write's response waits until the job's NACKs queued before it have left the NACK port (*Interface*, "Configuration port (top)"). Release 1.4 is commit 8d034ea, the last release signed off by the rule (run ``release_1_4``).
+Release 1.6 is commit 4184f86. In a clean clone of it ``make signoff`` gives SIGNOFF PASS at both levels, with the record compared, and all 9 own checks pass, so release 1.6 is signed off by the specification's rule (run ``release_1_6``). The figures below come from that run unless a row names another. Release 1.6 has the RTL of release 1.5 (ca90ee1), which mended four function faults of release 1.4: the slice's time is 27 bits, a rollback in a contribution's commit cycle cancels it, a retry is not granted in its job's rollback cycle, and a job write's response waits until the job's NACKs queued before it have left the NACK port (*Interface*, "Configuration port (top)"). Release 1.6 lays both levels out again, with the top's input hold margin counting the offset of its registers from the slices' (see Clocks).
 
 Outline and slices
 ------------------
@@ -51,26 +51,26 @@ Both clocks enter at the southwest corner on the west edge, ``clk`` at y = 2.03 
      - measured
    * - ``clk`` port to the slice clock pins
      - 300 ps (plan)
-     - 340.7 to 353.7 ps (sign-off's extraction, which the flow uses)
+     - 338.3 to 340.5 ps (sign-off's extraction, which the flow uses)
    * - mean arrival at the top's registers (flat, with derate)
      -
-     - 510.4 ps (376.0 ps at the fast corner)
+     - 494.3 ps (360.8 ps at the fast corner)
    * - mean arrival at the slices' registers (flat, with derate)
      -
-     - 497.3 ps (360.6 ps at the fast corner)
+     - 490.3 ps (354.2 ps at the fast corner)
    * - mean arrival at a slice's registers, from its pin
      - 250 ps (plan)
      - 190.0 ps at the port registers (110.9 ps at the fast corner), slice sign-off
    * - largest insertion through the hierarchy, with derate
      - 595 ps
-     - 568.0 ps, at a register of the NACK merge's FIFO 1
+     - 560.8 ps, at a register of the NACK merge's FIFO 0
    * - spread over all registers
      - 100 ps
-     - 92.7 ps over 59,261 registers
+     - 87.9 ps over 59,261 registers
 
-The figures come from the flat check and the slice's sign-off of run ``release_1_5``. The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them. The flat check reads the mean arrival at the top's own registers 510.4 ps after the port at the slow corner (376.0 ps at the fast corner), and the mean over every register of the engine 498.0 ps (361.3 ps), because the slices hold 56,496 of its 59,261 registers. Sign-off counts the port budgets from the former. The two differ by +12.5 and +14.7 ps (+1.6 and +4.7 ps on release 1.4), because the mended slice's tree reaches its registers about 20 ps earlier while the top's trees have no delay left to give up. The flat check's reading of the ``nack_ready`` budget then misses hold by 0.01 ps at the fast corner, where sign-off's reading meets it with +8.3 ps. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
+The figures come from the flat check and the slice's sign-off of run ``release_1_6``. The chip's clock should reach the ``clk`` port so that the engine's registers see the edge together with the registers of the packet pipeline and the ALUs that face them. The flat check reads the mean arrival at the top's own registers 494.3 ps after the port at the slow corner (360.8 ps at the fast corner), and the mean over every register of the engine 490.5 ps (354.5 ps), because the slices hold 56,496 of its 59,261 registers. Sign-off counts the port budgets from the former, the flat check from the latter. The two differ by +3.9 and +6.3 ps, and the top's ECO stage gives its input paths that much more hold (see Input hold of the slices and the top), so both readings meet every budget. The mean arrival of each corner is stated in the delivered SDC (see Hand-off views).
 
-The trunk misses the plan's 300 ps to the slice pins. Each column of two slices has two buffers in series, the second added to bring the slices' registers to the top's, whose trees have no delay left to give up. The slices' trees stay well inside their 250 ps, so the insertion limit holds, with 27.0 ps to spare.
+The trunk misses the plan's 300 ps to the slice pins. Each column of two slices has two buffers in series, the second added to bring the slices' registers to the top's, whose trees have no delay left to give up. The slices' trees stay well inside their 250 ps, so the insertion limit holds, with 34.2 ps to spare.
 
 Resets
 ------
@@ -107,91 +107,77 @@ A budget is the external delay that the engine allows on an interface, on its in
    * - ingress inputs
      - ``s<k>_in_valid``, ``s<k>_in_data``, ``s<k>_in_last``
      - 350 ps
-     - 632.3 ps (+282.3)
-     - +55.1 ps
+     - 649.1 ps (+299.1)
+     - +45.1 ps
    * - ingress output
      - ``s<k>_in_ready``
      - 350 ps
-     - 692.3 ps (+342.3)
-     - +52.7 ps
+     - 689.0 ps (+339.0)
+     - +65.5 ps
    * - egress outputs
      - ``s<k>_out_valid``, ``_data``, ``_first``, ``_last``, ``_verdict``
      - 400 ps
-     - 515.4 ps (+115.4)
-     - +34.2 ps
+     - 512.3 ps (+112.3)
+     - +47.3 ps
    * - egress input
      - ``s<k>_out_ready``
      - 400 ps
-     - 499.8 ps (+99.8)
-     - +47.6 ps
+     - 509.6 ps (+109.6)
+     - +49.6 ps
    * - configuration inputs
      - ``cfg_valid``, ``cfg_data``, ``cfg_last``, ``cfg_rsp_ready``
      - 550 ps
-     - 623.7 ps (+73.7)
-     - +40.8 ps
+     - 666.1 ps (+116.1)
+     - +40.4 ps
    * - configuration outputs
      - ``cfg_ready``, ``cfg_rsp_*``
      - 550 ps
-     - 652.4 ps (+102.4)
-     - +46.0 ps
+     - 629.4 ps (+79.4)
+     - +50.9 ps
    * - NACK input
      - ``nack_ready``
      - 550 ps
-     - 654.9 ps (+104.9)
-     - +39.9 ps
+     - 620.6 ps (+70.6)
+     - +46.4 ps
    * - NACK outputs
      - ``nack_*``
      - 550 ps
-     - 618.0 ps (+68.0)
-     - +51.9 ps
+     - 580.4 ps (+30.4)
+     - +48.6 ps
 
-These margins come from the Liberty views of the release database (``make check-views``, run ``release_1_5``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives +37.2 ps of setup at the slow corner and +8.3 ps of hold at the fast corner. Against release 1.4 the hold margins at the fast corner moved by -31.7 to +15.8 ps (the ingress output's from +84.4 to +52.7 ps, the ingress inputs' from +39.3 to +55.1 ps, the egress outputs' from +43.0 to +34.2 ps) and the setup margins at the slow corner by -17.3 to +73.6 ps; every margin stays positive. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
+These margins come from the Liberty views of the release database (``make check-views``, run ``release_1_6``), which are a model, and every one is an estimate. Sign-off's timing of the top on the same database, with its parasitics, gives +34.5 ps of setup at the slow corner and +8.1 ps of hold at the fast corner. Bits 55 to 43 of ``cfg_data`` are ignored by the engine and have no arc in the view. The scan and reset ports carry no budget of the specification, and the delivered SDC gives their constraints.
 
 Input hold of the slices and the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ingress data's hold delay sits inside the slices. The slice's ECO stage gives each of its ``in_data``, ``in_valid`` and ``in_last`` paths delay cells until it keeps 36 ps of hold against the slice's own constraints, and the top's ECO stage gives every other input path of the top delay cells until it keeps 12 ps (5.3 ps between sign-off's and the flat check's readings, 5 ps to keep and 1.7 ps for the ECO's own routes; ``flow/are_slice/hold_margins.tcl`` and ``flow/are_top/hold_margins.tcl``). So the top's ingress bits carry only their port buffer. The slice's fast view asks these requirements of its input pins, in ps (the first entry of each table and, in brackets, its largest, over the group's pins and both edges; ``scripts/view_requirements.py``):
+The ingress data's hold delay sits inside the slices. The slice's ECO stage gives each of its ``in_data``, ``in_valid`` and ``in_last`` paths delay cells until it keeps 36 ps of hold against the slice's own constraints, and the top's ECO stage gives every other input path of the top delay cells until it keeps 6.7 ps more than the offset of the top's registers after the slices', as its layout stands: 5 ps to keep, 1.7 ps for the ECO's own routes, and the offset, by which the flat check's reading of an input's hold lies below sign-off's (``flow/are_slice/hold_margins.tcl`` and ``flow/are_top/hold_margins.tcl``). On release 1.6 the ECO read the offset at +7.9 ps and kept 14.6 ps. So the top's ingress bits carry only their port buffer. The slice's fast view asks these requirements of its input pins, in ps (the first entry of each table and, in brackets, its largest, over the group's pins and both edges; ``scripts/view_requirements.py``):
 
 .. list-table::
    :header-rows: 1
 
    * - slice pins
-     - setup, release 1.4
-     - setup, release 1.5
-     - hold, release 1.4
-     - hold, release 1.5
+     - setup
+     - hold
    * - ``in_data``
-     - 22.2 (61.7)
-     - 12.4 (59.7)
-     - 63.1 (75.5)
-     - 46.3 (58.6)
+     - 8.9 (52.8)
+     - 52.6 (64.8)
    * - ``in_valid``
-     - -7.1 (34.3)
-     - 2.1 (46.7)
-     - 54.3 (66.6)
-     - 41.9 (54.2)
+     - -7.0 (35.4)
+     - 51.9 (64.2)
    * - ``in_last``
-     - -14.1 (32.4)
      - -3.2 (44.7)
-     - 57.1 (69.4)
      - 44.9 (57.2)
    * - ``out_ready``
-     - 51.4 (91.5)
      - 61.1 (113.8)
-     - 78.2 (90.6)
      - 67.2 (79.4)
    * - ``jt_entry``, ``jt_index``, ``jt_valid``
-     - -45.4 to -32.5 (-2.6 to 21.0)
-     - -26.6 to -10.1 (21.9 to 31.4)
-     - 86.1 to 91.6 (99.2 to 104.7)
-     - 65.6 to 71.7 (78.6 to 84.6)
+     - -26.6 to -10.1 (18.2 to 31.4)
+     - 65.6 to 80.4 (78.6 to 92.8)
    * - ``nack_credit``, ``tick``, ``rst_n``, ``scan_in``
-     - -47.4 to -34.1 (-1.7 to 21.5)
-     - -32.1 to -19.4 (18.9 to 29.3)
-     - 83.5 to 88.4 (96.6 to 101.5)
-     - 64.0 to 73.7 (77.0 to 86.6)
+     - -38.5 to -24.3 (2.2 to 21.4)
+     - 74.0 to 80.4 (87.0 to 93.3)
 
-On release 1.5 every input pin asks 11 to 20 ps less hold than on release 1.4 and up to 20 ps more setup, because the slice's tree reaches its port registers earlier (190.0 ps at the slow corner, 210.9 ps on release 1.4). The top meets them in its own register paths. A design that builds its own top around the slice should give these pins that hold.
+The figures come from the slice's fast view of run ``release_1_6``. The top meets them in its own register paths. A design that builds its own top around the slice should give these pins that hold.
 
 Scan
 ----
@@ -235,16 +221,16 @@ The specification's 3% static drop is shared out as 1% inside a slice and 2% in 
      - measured
    * - power of one slice (sign-off workload)
      -
-     - 81.30 mW
+     - 81.29 mW
    * - current of one slice at its M6 straps
      -
      - about 116 mA
    * - power of the top alone
      -
-     - 5.57 mW (the chip's less eight slices)
+     - 5.58 mW (the chip's less eight slices)
    * - power of the chip
      -
-     - 656.0 mW
+     - 655.9 mW
    * - static drop inside a slice
      - 1%
      - 0.48% VDD, 0.48% VSS
@@ -302,10 +288,8 @@ Open items
 
    * - item
      - figure and cause
-   * - clock reference of the port budgets
-     - open on release 1.5: the top's registers come 12.5 ps (slow) and 14.7 ps (fast) after the mean over every register of the engine (run ``release_1_5``; +1.6 and +4.7 ps on release 1.4). Sign-off counts the ports from the top's own mean and meets every budget; the flat check counts them from the engine's and misses the hold of ``nack_ready`` by 0.01 ps at the fast corner. Delaying the slices' clock pins by some 15 ps more, or a larger input margin at the top, would answer it; neither was tried
    * - DRC coverage
-     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release 1.5 layouts passed the default draw at each level and seeds 1 to 4 at the slice (run ``release_1_5``); no further draw of the top was run on them. Each draw is independent of the others, so some windows of either level may not have been read
+     - each sign-off run draws 490 of the top's 2,450 windows and 58 of the slice's 289. The release 1.6 layouts passed the default draw at each level (run ``release_1_6``) and seeds 1 and 2 at the slice (25,054 and 24,361 markers, all in stock rules); no further draw of the top was run on them, so its layout has been read in one draw, a fifth of its windows. Each draw is independent of the others, so some windows of either level may not have been read
    * - rollback budget
      - the slice bench spends the budget with gap rollbacks in jobs 3, 8 and 12 and, from commit af463f7, with busy rollbacks in every job (run ``budget``). Each job's budget ran out at exactly 127 rollbacks, and the run accepts 127 or more, because no port shows when a walk pass starts, so a budget one too large would pass. For the same reason the protocol model's case of a loss while the budget is spent is not run (*Protocol models*)
    * - timeout rollback after a rank compare

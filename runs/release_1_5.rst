@@ -186,7 +186,7 @@ Figures
      - above 98%
      - 99.5% and 99.1%
 
-.. image:: are_top_routed.png
+.. image:: release_1_5_top_routed.png
    :alt: the routed top of release 1.5
 
 What was not run or is open
