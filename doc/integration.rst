@@ -3,7 +3,7 @@ Integration notes
 
 The engine is delivered as one hard block, ``are_top``, which holds eight hardened slices (``are_slice``) and the shared top logic. It takes contributions from the switch's packet pipeline on eight ingress buses and hands each one to the reduction ALUs with its verdict on eight egress buses. It also has a configuration port and one merged NACK port. The ports and their rules are specified in *Interface*, and the design behind them in *Aggregation reliability engine: specification*.
 
-Release 1.6 is commit 4184f86. In a clean clone of it ``make signoff`` gives SIGNOFF PASS at both levels, with the record compared, and all 9 own checks pass, so release 1.6 is signed off by the specification's rule (run ``release_1_6``). The figures below come from that run unless a row names another. Release 1.6 has the RTL of release 1.5 (ca90ee1), which mended four function faults of release 1.4: the slice's time is 27 bits, a rollback in a contribution's commit cycle cancels it, a retry is not granted in its job's rollback cycle, and a job write's response waits until the job's NACKs queued before it have left the NACK port (*Interface*, "Configuration port (top)"). Release 1.6 lays both levels out again, with the top's input hold margin counting the offset of its registers from the slices' (see Clocks).
+Release 1.6 is commit 4184f86. In a clean clone of it ``make signoff`` gives SIGNOFF PASS at both levels, with the record compared, and all 9 own checks pass, so release 1.6 is signed off by the specification's rule, and ``signoff run --release`` passes at both levels (run ``release_1_6``). The figures below come from that run unless a row names another. Release 1.6 has the RTL of release 1.5 (ca90ee1), which mended four function faults of release 1.4: the slice's time is 27 bits, a rollback in a contribution's commit cycle cancels it, a retry is not granted in its job's rollback cycle, and a job write's response waits until the job's NACKs queued before it have left the NACK port (*Interface*, "Configuration port (top)"). Release 1.6 lays both levels out again, with the top's input hold margin counting the offset of its registers from the slices' (see Clocks).
 
 Outline and slices
 ------------------

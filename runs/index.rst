@@ -350,9 +350,9 @@ holds back for the detailed router.
      - 0 (deck, every draw asked), 0 (router)
      - 2,321 (top), 5,579 (slice)
      - 17,398 (top), 36,934 (slice)
-   * - ``release_1_6``: the flat hold at ``nack_ready`` and the slice's surplus hold cells closed, both levels laid out again; clean clone of the release commit, ``make signoff``; slice DRC seeds 1 and 2, views and the hold report
+   * - ``release_1_6``: the flat hold at ``nack_ready`` and the slice's surplus hold cells closed, both levels laid out again; clean clone of the release commit, ``make signoff`` and ``--release``; slice DRC seeds 1 and 2, views and the hold report
      - 4184f86
-     - SIGNOFF PASS are_slice (29) and are_top (30), the record compared; every own check passes
+     - SIGNOFF PASS are_slice (29) and are_top (30), the record compared; every own check passes; ``--release`` passes at both levels
      - +34.5 (top), +33.6 (slice)
      - 0
      - +8.1 (top), +5.9 (slice)

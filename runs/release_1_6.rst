@@ -73,6 +73,12 @@ Results
    * - ``make signoff``, own checks
      - 9 passed, 0 failed
      - 65 minutes in all
+   * - ``signoff run --release``, slice then top, in the clean clone after ``make signoff``
+     - SIGNOFF PASS are_slice: 29 passed; SIGNOFF PASS are_top: 30 passed
+     - 14.3 and 38.9 minutes
+   * - ``.ci/run`` in a fresh clone of 4184f86, empty HOME
+     - 9 passed, 0 failed
+     - 13.0 minutes
    * - slice ``--only drc --seed 1`` and ``--seed 2``, ``-j 3`` each, on the build of the working copy
      - drc PASS at each, 58 of 289 windows, 25,054 and 24,361 markers in 11 stock rules
      - 690 s and 653 s
@@ -181,7 +187,6 @@ cells against 2,578; which stage chose them was not traced.
 What was not run or is open
 ---------------------------
 
-- ``signoff run --release`` was not run at either level.
 - The top's DRC was drawn once (the default draw); no seed was run at the top.
 - The top's mutant survivors 10, 91 and 101 have no catching run yet; 17 is answered by the
   proof as before.
